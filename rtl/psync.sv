@@ -4,7 +4,7 @@
 // a loop update and eight corrected beam weights. The host reaches
 // registers, loop state, weights and history over AXI4-Lite on ctl_clk.
 module psync #(
-  parameter int ELEMENTS = 24
+  parameter int ELEMENTS = 32
 ) (
   input  logic        core_clk,
   input  logic        ctl_clk,
