@@ -1,0 +1,159 @@
+# Genil-PSYNC, from RTL to placed layout
+
+TOP := psync
+ELEMENTS ?= 32
+BUILD ?= build
+
+# Sources as design.json lists them
+RTL ?= $(shell sed -n 's|^ *"\(rtl/[^"]*\.sv\)",*$$|\1|p' design.json)
+FUNC_SDC ?= constraints/psync_func.sdc
+SIGNOFF_DIR ?= /opt/signoff
+
+# Views at the slow corner: cells from the open flow's platform, as
+# sign-off reads them, and SRAMs from the kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+include tools/tools.mk
+
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+REPORTS := $(LAYOUT_DIR)/reports
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl tools/tools.mk $(FUNC_SDC)
+
+.PHONY: all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
+  netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE
+.DELETE_ON_ERROR:
+
+all: detail_place check-floorplan pictures
+
+# Stamps
+# A stage runs again when the content of its inputs changes, not their
+# dates. Each stamp holds the inputs' sums and is rewritten only when they
+# differ, so that make's date check follows the content.
+# $(1) stamp, $(2) input files, $(3) settings that are not files
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Synthesis
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,ELEMENTS=$(ELEMENTS) THREADS=$(THREADS))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	@rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(SYNTH_DIR),$(ELEMENTS))
+	@cat $(SYNTH_DIR)/counts.txt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Cell counts at the bounds and the middle of the elements' range
+COUNT_ELEMENTS ?= 16 24 32
+counts:
+	@for n in $(COUNT_ELEMENTS); do \
+	  mkdir -p $(BUILD)/counts/n$$n; \
+	  $(call synthesize,$(BUILD)/counts/n$$n,$$n) || exit 1; \
+	done
+	@for n in $(COUNT_ELEMENTS); do echo "== $$n"; cat $(BUILD)/counts/n$$n/counts.txt; done
+
+# Layout stages
+# Each stage reads the checkpoint before it and writes its own, with a DEF
+# beside it. $(1) stage, $(2) checkpoint read, $(3) script
+define layout_stage
+$(LAYOUT_DIR)/$(1).sha: $(2) FORCE
+	$$(call stamp,$$@,$(2) flow/$(3).tcl $(FLOW_COMMON),THREADS=$(THREADS))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
+	FLOW_IN=$(2) FLOW_OUT=$$@ FLOW_REPORTS=$(REPORTS) $$(call layout,flow/$(3).tcl,$(LAYOUT_DIR)/$(1).log)
+
+$(3): $(LAYOUT_DIR)/$(1).odb
+endef
+
+$(LAYOUT_DIR)/2_floorplan.sha: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$@,$< flow/floorplan.tcl $(FLOW_COMMON),THREADS=$(THREADS))
+
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_floorplan.sha
+	FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_OUT=$@ FLOW_REPORTS=$(REPORTS) \
+	  $(call layout,flow/floorplan.tcl,$(LAYOUT_DIR)/2_floorplan.log)
+
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+
+$(eval $(call layout_stage,3_power_grid,$(LAYOUT_DIR)/2_floorplan.odb,power_grid))
+$(eval $(call layout_stage,4_scan_replace,$(LAYOUT_DIR)/3_power_grid.odb,scan_replace))
+$(eval $(call layout_stage,5_global_place,$(LAYOUT_DIR)/4_scan_replace.odb,global_place))
+$(eval $(call layout_stage,6_scan_stitch,$(LAYOUT_DIR)/5_global_place.odb,scan_stitch))
+$(eval $(call layout_stage,7_detail_place,$(LAYOUT_DIR)/6_scan_stitch.odb,detail_place))
+
+# The placed design that the checks read
+PLACED_STAGE ?= 7_detail_place
+PLACED_DEF := $(LAYOUT_DIR)/placed.def
+
+$(PLACED_DEF): $(LAYOUT_DIR)/$(PLACED_STAGE).odb
+	cp $(LAYOUT_DIR)/$(PLACED_STAGE).def $@
+
+placed: $(PLACED_DEF)
+
+# Netlist of the last stage, and a copy without scan outputs for the
+# equivalence check
+NETLIST := $(LAYOUT_DIR)/$(TOP).v
+
+$(NETLIST): $(LAYOUT_DIR)/$(PLACED_STAGE).odb flow/netlist.tcl
+	FLOW_IN=$< FLOW_OUT=$@ FLOW_REPORTS=$(REPORTS) $(call layout,flow/netlist.tcl,$(LAYOUT_DIR)/netlist.log)
+
+netlist: $(NETLIST)
+
+equivalence: $(NETLIST)
+	$(call equivalence,$(LAYOUT_DIR)/$(TOP)_no_scan_out.v,$(SYNTH_DIR)/stages,$(BUILD)/equivalence,$(ELEMENTS))
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF)
+	FLOW_DEF=$(PLACED_DEF) FLOW_REPORTS=$(REPORTS) \
+	  $(call layout,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan.log)
+
+# The check must fail on a placed design with a macro turned and a cell in
+# the notch, and for those two reasons.
+BAD_CASE := tests/cases/check_floorplan_bad.sed
+BAD_REPORTS := $(LAYOUT_DIR)/reports_bad
+check-floorplan-fails: $(PLACED_DEF)
+	sed -f $(BAD_CASE) $(PLACED_DEF) > $(LAYOUT_DIR)/placed_bad.def
+	@if FLOW_DEF=$(LAYOUT_DIR)/placed_bad.def FLOW_REPORTS=$(BAD_REPORTS) \
+	  $(call layout,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan_bad.log) > /dev/null; then \
+	  echo "check-floorplan passed a bad placement"; exit 1; \
+	fi
+	grep "^FAIL macro u_wgt.*orientation" $(BAD_REPORTS)/check_floorplan.rpt
+	grep "^FAIL notch holds 1 cells" $(BAD_REPORTS)/check_floorplan.rpt
+	@echo "check-floorplan refused the bad placement, as it must"
+
+# Pictures of the placed layout and of its estimated congestion
+pictures: $(PLACED_DEF)
+	FLOW_DEF=$(PLACED_DEF) FLOW_IMAGE=$(REPORTS)/layout.png FLOW_RESOLUTION=2 FLOW_VIEW=layout \
+	  $(call picture,flow/picture.tcl,$(LAYOUT_DIR)/picture.log)
+	FLOW_DEF=$(PLACED_DEF) FLOW_IMAGE=$(REPORTS)/congestion.png FLOW_RESOLUTION=2 FLOW_VIEW=congestion \
+	  $(call picture,flow/picture.tcl,$(LAYOUT_DIR)/picture_congestion.log)
+
+# Constraints and taps of the placed design, before routing
+signoff-early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# Continuous integration: the flow through placement and stitching, the
+# floorplan check and its refusal of a bad placement, equivalence and the
+# early sign-off, each of which stops the run when it fails
+ci-flow:
+	$(MAKE) placed
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+	$(MAKE) equivalence
+	$(MAKE) signoff-early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equivalence $(BUILD)/counts
+
+FORCE:

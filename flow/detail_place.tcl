@@ -1,0 +1,30 @@
+# Detailed placement, then a global route for the congestion map
+
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/supply.tcl
+
+set_routing_layers -signal [join $signal_layers -]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies detail_place
+
+estimate_parasitics -placement
+report_clock_slack detail_place $reports/detail_place_clocks.rpt
+report_tns > $reports/detail_place_timing.rpt
+report_wns >> $reports/detail_place_timing.rpt
+report_checks -path_delay max -group_path_count 5 >> $reports/detail_place_timing.rpt
+report_design_area
+
+# Congestion
+# Metal2 and Metal3 carry most pin access, so they are derated most.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+
+write_db $::env(FLOW_OUT)
+write_def [file rootname $::env(FLOW_OUT)].def
