@@ -27,7 +27,7 @@ LAYOUT_DIR := $(BUILD)/layout
 REPORTS := $(LAYOUT_DIR)/reports
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl tools/tools.mk $(FUNC_SDC)
 
-.PHONY: all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
+.PHONY: ci signoff-function all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -152,6 +152,15 @@ ci-flow:
 	$(MAKE) check-floorplan-fails
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
+
+# Function checks on the sources: the lock, design.json and every run of
+# the testbench
+FUNCTION_CHECKS ?= lock,design,bench
+signoff-function:
+	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+# The README's test command
+ci: signoff-function ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equivalence $(BUILD)/counts

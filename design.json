@@ -118,8 +118,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/psync_func.sdc",
-      "constraints/psync_shift.sdc"
+      "constraints/psync_func.sdc"
     ]
   },
   "goal": {
