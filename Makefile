@@ -7,6 +7,7 @@ BUILD ?= build
 # Sources as design.json lists them
 RTL ?= $(shell sed -n 's|^ *"\(rtl/[^"]*\.sv\)",*$$|\1|p' design.json)
 FUNC_SDC ?= constraints/psync_func.sdc
+SHIFT_SDC ?= constraints/psync_shift.sdc
 SIGNOFF_DIR ?= /opt/signoff
 
 # Views at the slow corner: cells from the open flow's platform, as
@@ -27,7 +28,7 @@ LAYOUT_DIR := $(BUILD)/layout
 REPORTS := $(LAYOUT_DIR)/reports
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl tools/tools.mk $(FUNC_SDC)
 
-.PHONY: ci signoff-function all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
+.PHONY: ci signoff-function regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -138,6 +139,11 @@ pictures: $(PLACED_DEF)
 	  $(call picture,flow/picture.tcl,$(LAYOUT_DIR)/picture.log)
 	FLOW_DEF=$(PLACED_DEF) FLOW_IMAGE=$(REPORTS)/congestion.png FLOW_RESOLUTION=2 FLOW_VIEW=congestion \
 	  $(call picture,flow/picture.tcl,$(LAYOUT_DIR)/picture_congestion.log)
+
+# Region areas and densities of the placed design
+regions: $(PLACED_DEF)
+	FLOW_DEF=$(PLACED_DEF) FLOW_REPORTS=$(REPORTS) $(call picture,flow/regions.tcl,$(LAYOUT_DIR)/regions.log)
+	@cat $(REPORTS)/regions.rpt
 
 # Constraints and taps of the placed design, before routing
 signoff-early: $(PLACED_DEF)
