@@ -1,0 +1,38 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and the specification's uncertainties,
+with ideal clocks before the clock tree. Area is standard-cell area
+(scan flops included) without the 641,622 um2 of SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`first-synthesis` (N = 16, 24, 32)
+     - be8d801
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - n/a
+     - n/a
+     - 508,071 / 540,384 / 571,308
+   * - :doc:`first-placement` (N = 32)
+     - e3b400c
+     - detailed placement, scan stitched
+     - core +0.69, ctl +3.22, smp +1.81, lrx +4.32
+     - 0
+     - not run
+     - 1 global-route cell over capacity (9 of 8)
+     - not routed
+     - 712,765 placed
