@@ -108,7 +108,12 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
-  "model": "model/psync_model.py",
+  "model": [
+    "model/correlator.py",
+    "model/link.py",
+    "model/estimator.py",
+    "model/rotation.py"
+  ],
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
