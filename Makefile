@@ -29,6 +29,7 @@ REPORTS := $(LAYOUT_DIR)/reports
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl tools/tools.mk $(FUNC_SDC)
 
 .PHONY: ci signoff-function regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
+  clock_tree global_route detail_route corner-reports final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -67,13 +68,14 @@ counts:
 
 # Layout stages
 # Each stage reads the checkpoint before it and writes its own, with a DEF
-# beside it. $(1) stage, $(2) checkpoint read, $(3) script
+# beside it. $(1) stage, $(2) checkpoint read, $(3) script, $(4) further
+# inputs, $(5) threads if not THREADS
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha: $(2) FORCE
-	$$(call stamp,$$@,$(2) flow/$(3).tcl $(FLOW_COMMON),THREADS=$(THREADS))
+	$$(call stamp,$$@,$(2) flow/$(3).tcl $(FLOW_COMMON) $(4),THREADS=$(or $(5),$(THREADS)))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
-	FLOW_IN=$(2) FLOW_OUT=$$@ FLOW_REPORTS=$(REPORTS) $$(call layout,flow/$(3).tcl,$(LAYOUT_DIR)/$(1).log)
+	FLOW_IN=$(2) FLOW_OUT=$$@ FLOW_REPORTS=$(REPORTS) $$(call layout,flow/$(3).tcl,$(LAYOUT_DIR)/$(1).log,$(5))
 
 $(3): $(LAYOUT_DIR)/$(1).odb
 endef
@@ -93,6 +95,33 @@ $(eval $(call layout_stage,5_global_place,$(LAYOUT_DIR)/4_scan_replace.odb,globa
 $(eval $(call layout_stage,6_scan_stitch,$(LAYOUT_DIR)/5_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,7_detail_place,$(LAYOUT_DIR)/6_scan_stitch.odb,detail_place))
 
+# Stages after placement time both modes at every corner, and run on
+# more threads than those up to placement, which CI runs.
+LATE_THREADS ?= 8
+LATE_COMMON := flow/clocks.tcl flow/steps.tcl $(PNR_HOOKS) $(SHIFT_SDC)
+$(eval $(call layout_stage,8_clock_tree,$(LAYOUT_DIR)/7_detail_place.odb,clock_tree,$(LATE_COMMON),$(LATE_THREADS)))
+$(eval $(call layout_stage,9_global_route,$(LAYOUT_DIR)/8_clock_tree.odb,global_route,$(LATE_COMMON),$(LATE_THREADS)))
+$(eval $(call layout_stage,10_detail_route,$(LAYOUT_DIR)/9_global_route.odb,detail_route,$(LATE_COMMON),$(LATE_THREADS)))
+
+# Timing of a late stage in each mode at each corner, each in a session of
+# its own, three at a time. STAGE names the checkpoint, PARASITICS says
+# where the wires come from (placement, routed or extracted).
+STAGE ?= 8_clock_tree
+PARASITICS ?= placement
+CORNERS := slow typ fast
+corner-reports: $(LAYOUT_DIR)/$(STAGE).odb
+	@for mode in func shift; do \
+	  for corner in $(CORNERS); do \
+	    FLOW_IN=$< FLOW_STAGE=$(STAGE) FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_PARASITICS=$(PARASITICS) \
+	      FLOW_REPORTS=$(REPORTS) $(call layout,flow/corner_report.tcl,$(LAYOUT_DIR)/$(STAGE)_$${mode}_$$corner.log,2) \
+	      > /dev/null & \
+	  done; \
+	  wait; \
+	done
+	@for file in $(REPORTS)/$(STAGE)_*_*_setup.rpt $(REPORTS)/$(STAGE)_*_*_hold.rpt; do \
+	  echo "== $$(basename $$file .rpt)"; cat $$file; \
+	done
+
 # The placed design that the checks read
 PLACED_STAGE ?= 7_detail_place
 PLACED_DEF := $(LAYOUT_DIR)/placed.def
@@ -101,6 +130,55 @@ $(PLACED_DEF): $(LAYOUT_DIR)/$(PLACED_STAGE).odb
 	cp $(LAYOUT_DIR)/$(PLACED_STAGE).def $@
 
 placed: $(PLACED_DEF)
+
+# Routed block as sign-off reads it: DEF, netlist and GDS, with a picture
+ROUTED_STAGE ?= 10_detail_route
+FINAL_DIR := $(BUILD)/final
+ROUTED := $(LAYOUT_DIR)/$(ROUTED_STAGE).odb
+SRAM_GDS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+# The SRAMs' bit-cell kit has cells without layout of their own.
+EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(FINAL_DIR)/$(TOP).def: $(ROUTED)
+	@mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_DIR)/$(ROUTED_STAGE).def $@
+
+$(FINAL_DIR)/$(TOP).v: $(ROUTED) flow/netlist.tcl
+	@mkdir -p $(FINAL_DIR)
+	FLOW_IN=$< FLOW_OUT=$@ FLOW_REPORTS=$(REPORTS) $(call layout,flow/netlist.tcl,$(FINAL_DIR)/netlist.log)
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/merge_gds.py
+	$(call merge_gds,flow/merge_gds.py,$(FINAL_DIR)/gds.log,-rd layout_def=$< -rd out=$@ \
+	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	  -rd gds="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd allow_empty="$(EMPTY_CELLS)")
+	@tail -1 $(FINAL_DIR)/gds.log
+
+$(REPORTS)/routed.png: $(FINAL_DIR)/$(TOP).def
+	FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_RESOLUTION=2 FLOW_VIEW=layout \
+	  $(call picture,flow/picture.tcl,$(LAYOUT_DIR)/picture_routed.log)
+
+final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds $(REPORTS)/routed.png
+
+# Equivalence of the routed netlist with the RTL, as for the placed one
+equivalence-final: $(FINAL_DIR)/$(TOP).v
+	$(call equivalence,$(FINAL_DIR)/$(TOP)_no_scan_out.v,$(SYNTH_DIR)/stages,$(BUILD)/equivalence_final,$(ELEMENTS))
+
+# Sign-off from a clean checkout: synthesis to GDS, the sign-off command,
+# then the project's own scripts, each a command in SIGNOFF_SCRIPTS. The
+# scripts run even when the command fails, and any failure fails the target.
+SIGNOFF_SCRIPTS ?=
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	@status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  echo "== $$script"; \
+	  $$script || status=1; \
+	done; \
+	exit $$status
 
 # Netlist of the last stage, and a copy without scan outputs for the
 # equivalence check
@@ -169,6 +247,9 @@ signoff-function:
 ci: signoff-function ci-flow
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equivalence $(BUILD)/counts
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(BUILD)/equivalence $(BUILD)/counts
 
 FORCE:
+
+# Own checks
+include checks/checks.mk

@@ -18,12 +18,10 @@ report_wns >> $reports/detail_place_timing.rpt
 report_checks -path_delay max -group_path_count 5 >> $reports/detail_place_timing.rpt
 report_design_area
 
-# Congestion
-# Metal2 and Metal3 carry most pin access, so they are derated most.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Congestion, with the capacities of the global route to come
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 write_db $::env(FLOW_OUT)

@@ -22,7 +22,6 @@ foreach inst [$block getInsts] {
 # Outline
 # The notch takes the lower right quarter of a square, so the L is three
 # quarters of it. Sides are kept on the row pitch.
-set row_height 3.78
 set site_width 0.48
 set l_area [expr {($cell_area + $macro_area) / $utilization}]
 set side [expr {ceil(sqrt($l_area / 0.75) / $row_height) * $row_height}]
@@ -128,8 +127,11 @@ lassign [macro_size [sram u_loop]] loop_w loop_h
 set loop_x [expr {$core_ux - $loop_w}]
 set loop_y [expr {$core_uy - $loop_h}]
 put_macro [sram u_loop] $loop_x $loop_y R0
+# u_wgt stands a channel below u_loop, not two halos: with no rows
+# between them, the buffers of u_loop's east output pins stood 500 um away
+# and those pins drove up to 90 fF against their limit of 64.
 lassign [macro_size [sram u_wgt]] wgt_w wgt_h
-put_macro [sram u_wgt] [expr {$core_ux - $wgt_w}] [expr {$loop_y - 2 * $macro_halo - $wgt_h}] R0
+put_macro [sram u_wgt] [expr {$core_ux - $wgt_w}] [expr {$loop_y - $sram_channel - $wgt_h}] R0
 
 # Record pair on the notch's top edge, facing each other across a channel
 # whose west mouth opens on the corridor at the elbow

@@ -4,7 +4,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/supply.tcl
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dllrq_1}
+set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 
 # Outputs get sg13g2_buf_4, which also sets the transmit pins' delay

@@ -17,12 +17,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 straps land.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 37.8 -offset 1.89
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 37.8
-# Metal1 and Metal5 both run horizontally, so the rails climb straight to
-# TopMetal1 where they cross it. Metal5 straps over the whole core made
-# the grid builder's channel repair fail (PDN-0179), so Metal5 carries
-# supply over the SRAMs only.
+
+# Metal1 and Metal5 both run horizontally, so each joins TopMetal1 on its
+# own and the rails climb straight to TopMetal1 where they cross it. Each
+# Metal5 strap lies midway between two rails (the offset is half a row),
+# because a strap over a rail of the other net cuts that rail's stack and
+# the grid builder then fails its channel repair (PDN-0179).
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grids
 # Metal5 straps cross each macro's Metal4 supply pins (VDD!, VDDARRAY!,

@@ -14,6 +14,23 @@ set sram_masters {
   RM_IHPSG13_1P_512x32_c2_bm_bist
 }
 set site CoreSite
+set row_height 3.78
+
+# Corners, as the kit's Liberty files end
+set cell_corners {
+  slow slow_1p08V_125C
+  typ  typ_1p20V_25C
+  fast fast_1p32V_m40C
+}
+set sram_corners {
+  slow slow_1p08V_125C
+  typ  typ_1p20V_25C
+  fast fast_1p32V_m55C
+}
+
+# Cells that no step may add: clock gates and lockup latches come from
+# the RTL and the stitching, and scan flops from the scan swap.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dllrq_1}
 
 # Floorplan
 set utilization 0.52
@@ -29,6 +46,19 @@ set place_density 0.60
 set signal_layers {Metal1 Metal5}
 set grid_layers {Metal1 Metal5 TopMetal1}
 set supply_pin_layer TopMetal1
+set route_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Clock tree and repair
+# The SRAM clock pins lead their domain's registers by sram_lead. A lead
+# buffer and its wire are guessed at 0.12 ns and 0.4 ps per um when the
+# candidate taps are ranked.
+set clock_domains {core ctl smp lrx}
+set sram_lead 0.3
+set lead_buffer_delay 0.12
+set lead_wire_delay 0.0004
+set setup_margin 0.0
+set hold_margin 0.05
 
 # Scan
 set scan_chains 8

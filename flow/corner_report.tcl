@@ -1,0 +1,33 @@
+# Timing of a checkpoint in one mode at one corner, each in a session of
+# its own, because with several corners loaded the generated ltx_clk takes
+# the slow corner's latency at the others.
+
+set timing_corners [list $::env(FLOW_CORNER)]
+set timing_modes [list $::env(FLOW_MODE)]
+set clock_tree_built 1
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/timing.tcl
+
+set corner $::env(FLOW_CORNER)
+set mode $::env(FLOW_MODE)
+set stem $reports/$::env(FLOW_STAGE)_${mode}_$corner
+if {$::env(FLOW_PARASITICS) eq "extracted"} {
+  extract_for_timing $platform_dir/IHP_rcx_patterns.rules
+} elseif {$::env(FLOW_PARASITICS) eq "routed"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+report_clock_slack "$mode $corner setup" ${stem}_setup.rpt $corner max
+report_clock_slack "$mode $corner hold" ${stem}_hold.rpt $corner min
+
+# Paths that fail, and the transmit window at the pins
+report_checks -path_delay max -slack_max 0 -group_path_count 20 -format end > ${stem}_paths.rpt
+report_checks -path_delay min -slack_max 0 -group_path_count 20 -format end >> ${stem}_paths.rpt
+report_checks -path_delay min_max -group_path_count 3 >> ${stem}_paths.rpt
+if {$mode eq "func"} {
+  report_checks -to [get_ports {ltx_data* ltx_frame}] -path_delay min_max -format end -group_path_count 10 \
+    >> ${stem}_paths.rpt
+  report_checks -to [get_ports ltx_frame] -path_delay min_max -path_group ltx_clk >> ${stem}_paths.rpt
+}
