@@ -1,0 +1,140 @@
+# The project's own checks, for what the sign-off command does not measure.
+# Each prints a PASS or FAIL line per target and stops make on a FAIL.
+# Each *-fails target feeds its check a bad input from tests/cases and
+# passes only when the check refuses it.
+
+CHECKS := $(BUILD)/checks
+CHECK_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+CHECK_DEF ?= $(FINAL_DIR)/$(TOP).def
+CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
+UNTREED_DEF ?= $(LAYOUT_DIR)/7_detail_place.def
+CHECK_CORNERS ?= slow typ fast
+
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
+
+.PHONY: own-checks own-checks-fail scan-shift scan-shift-fails reset-known reset-known-fails chain-lengths \
+  chain-lengths-fails clock-trees clock-trees-fails transmit-skew transmit-skew-fails hold-area hold-area-fails
+
+own-checks:
+	@status=0; \
+	for check in scan-shift reset-known chain-lengths clock-trees transmit-skew hold-area; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+own-checks-fail:
+	@for check in scan-shift reset-known chain-lengths clock-trees transmit-skew hold-area; do \
+	  $(MAKE) --no-print-directory $$check-fails || exit 1; \
+	done
+
+# $(1) expected FAIL line, $(2) log of the refused run
+define refused
+	@grep -q "^FAIL $(1)" $(2) || { echo "no 'FAIL $(1)' in $(2): the check passed a bad input"; exit 1; }
+	@echo "refused, as it must: $$(grep -m1 '^FAIL $(1)' $(2))"
+endef
+
+# Scan shift through every chain of the stitched netlist
+# $(1) folder, $(2) netlist
+define scan_shift_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2) checks/scan_shift_tb.sv > $(1)/scan_shift.f
+	-$(call simulate,$(1)/scan_shift.f,scan_shift_tb,$(1)/scan_shift.log)
+endef
+
+scan-shift: $(CHECK_NETLIST) $(CHAIN_REPORT)
+	$(call scan_shift_run,$(CHECKS),$(CHECK_NETLIST))
+	@$(CHECK_SHELL) checks/scan_shift.tcl $(CHECKS)/scan_shift.log $(CHAIN_REPORT) > $(CHECKS)/scan_shift.rpt; \
+	  status=$$?; cat $(CHECKS)/scan_shift.rpt; exit $$status
+
+scan-shift-fails: $(CHECK_NETLIST) $(CHAIN_REPORT)
+	@mkdir -p $(CHECKS)/bad
+	sed -f tests/cases/scan_shift_bad.sed $(CHECK_NETLIST) > $(CHECKS)/bad/$(TOP).v
+	$(call scan_shift_run,$(CHECKS)/bad,$(CHECKS)/bad/$(TOP).v)
+	-@$(CHECK_SHELL) checks/scan_shift.tcl $(CHECKS)/bad/scan_shift.log $(CHAIN_REPORT) > $(CHECKS)/bad/scan_shift.rpt
+	$(call refused,psync-own-scan-shift: chain 3,$(CHECKS)/bad/scan_shift.rpt)
+
+# Control outputs known after the minimum resets, on the RTL
+# $(1) folder, $(2) sources
+define reset_known_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2) checks/reset_known_tb.sv > $(1)/reset_known.f
+	-$(call simulate,$(1)/reset_known.f,reset_known_tb,$(1)/reset_known.log)
+endef
+
+reset-known: $(RTL) checks/reset_known_tb.sv
+	$(call reset_known_run,$(CHECKS),$(RTL))
+	@$(CHECK_SHELL) checks/reset_known.tcl $(CHECKS)/reset_known.log > $(CHECKS)/reset_known.rpt; \
+	  status=$$?; cat $(CHECKS)/reset_known.rpt; exit $$status
+
+reset-known-fails: $(RTL) checks/reset_known_tb.sv
+	@mkdir -p $(CHECKS)/bad
+	sed -f tests/cases/reset_known_bad.sed rtl/psync_host.sv > $(CHECKS)/bad/psync_host.sv
+	$(call reset_known_run,$(CHECKS)/bad,$(subst rtl/psync_host.sv,$(CHECKS)/bad/psync_host.sv,$(RTL)))
+	-@$(CHECK_SHELL) checks/reset_known.tcl $(CHECKS)/bad/reset_known.log > $(CHECKS)/bad/reset_known.rpt
+	$(call refused,psync-own-reset-known,$(CHECKS)/bad/reset_known.rpt)
+
+# Layout checks
+# $(1) script, $(2) DEF, $(3) corner, $(4) report and log name
+layout_check = CHECK_DEF=$(2) CHECK_CORNER=$(3) CHECK_REPORT=$(4).rpt $(call check_layout,$(1),$(4).log)
+# The same at every corner, printing each session's verdicts
+# $(1) script, $(2) DEF, $(3) report and log name
+define corner_checks
+	@mkdir -p $(dir $(3))
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  $(call layout_check,$(1),$(2),$$corner,$(3)_$$corner) || status=1; \
+	  grep -E '^(PASS|FAIL)' $(3)_$$corner.log || { echo "FAIL $(1) at $$corner gave no verdict"; status=1; }; \
+	done; \
+	exit $$status
+endef
+
+chain-lengths: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	@$(call layout_check,checks/chain_lengths.tcl,$(CHECK_DEF),slow,$(CHECKS)/chain_lengths); \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/chain_lengths.log; exit $$status
+
+chain-lengths-fails: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)/bad
+	sed -f tests/cases/chain_lengths_bad.sed $(CHECK_DEF) > $(CHECKS)/bad/chain_lengths.def
+	-$(call layout_check,checks/chain_lengths.tcl,$(CHECKS)/bad/chain_lengths.def,slow,$(CHECKS)/bad/chain_lengths)
+	$(call refused,scan chain 3: trace stops,$(CHECKS)/bad/chain_lengths.log)
+
+clock-trees: $(CHECK_DEF)
+	$(call corner_checks,checks/clock_trees.tcl,$(CHECK_DEF),$(CHECKS)/clock_trees)
+
+# Refused twice: a placed design without trees, and u_loop's clock pin
+# cut from its lead buffer
+clock-trees-fails: $(CHECK_DEF) $(UNTREED_DEF)
+	@mkdir -p $(CHECKS)/bad
+	-$(call layout_check,checks/clock_trees.tcl,$(UNTREED_DEF),slow,$(CHECKS)/bad/clock_trees_untreed)
+	$(call refused,psync-own-clock-skew: core slow: no clock tree,$(CHECKS)/bad/clock_trees_untreed.log)
+	sed -f tests/cases/clock_trees_bad.sed $(CHECK_DEF) > $(CHECKS)/bad/clock_trees.def
+	-$(call layout_check,checks/clock_trees.tcl,$(CHECKS)/bad/clock_trees.def,slow,$(CHECKS)/bad/clock_trees)
+	$(call refused,psync-own-clock-skew: slow: 1 clock pins on no functional clock,$(CHECKS)/bad/clock_trees.log)
+
+transmit-skew: $(CHECK_DEF)
+	$(call corner_checks,checks/transmit_skew.tcl,$(CHECK_DEF),$(CHECKS)/transmit_skew)
+
+transmit-skew-fails: $(CHECK_DEF) $(UNTREED_DEF)
+	@mkdir -p $(CHECKS)/bad
+	-$(call layout_check,checks/transmit_skew.tcl,$(UNTREED_DEF),slow,$(CHECKS)/bad/transmit_skew_untreed)
+	$(call refused,psync-own-transmit-skew: slow: no clock tree,$(CHECKS)/bad/transmit_skew_untreed.log)
+	sed -f tests/cases/transmit_skew_bad.sed $(CHECK_DEF) > $(CHECKS)/bad/transmit_skew.def
+	-$(call layout_check,checks/transmit_skew.tcl,$(CHECKS)/bad/transmit_skew.def,slow,$(CHECKS)/bad/transmit_skew)
+	$(call refused,psync-own-transmit-skew: slow,$(CHECKS)/bad/transmit_skew.log)
+
+hold-area: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	@$(call layout_check,checks/hold_area.tcl,$(CHECK_DEF),slow,$(CHECKS)/hold_area); \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/hold_area.log; cat $(CHECKS)/hold_area.rpt; exit $$status
+
+hold-area-fails: $(CHECK_DEF) $(UNTREED_DEF)
+	@mkdir -p $(CHECKS)/bad
+	-$(call layout_check,checks/hold_area.tcl,$(UNTREED_DEF),slow,$(CHECKS)/bad/hold_area_untreed)
+	$(call refused,psync-own-hold-area: .* no clock tree,$(CHECKS)/bad/hold_area_untreed.log)
+	sed -f tests/cases/hold_area_bad.sed $(CHECK_DEF) > $(CHECKS)/bad/hold_area.def
+	-$(call layout_check,checks/hold_area.tcl,$(CHECKS)/bad/hold_area.def,slow,$(CHECKS)/bad/hold_area)
+	$(call refused,psync-own-hold-area,$(CHECKS)/bad/hold_area.log)
