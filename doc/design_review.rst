@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it step by step, and a second reading of the plan during the
+RTL work found six more cases. Each row is a fault that a case showed, with
+the change made to the design, or the reason for none, and the test or run
+that covers it. Tests are the testbench's runs (``+test=NAME``) and the
+checks inside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - serious
+     - With all N elements dumped in N consecutive sample cycles, records
+       reached the core 1.2 core cycles apart while each needs 8 output
+       cycles, so the last record of an epoch left 183 (N = 24) to 238
+       (N = 32) cycles after its write, against 32.
+     - Dumps are staggered S sample cycles apart (S = 9, or 11 where N is a
+       multiple of 3) and the CORDICs take 14 iterations at 2 per stage, so
+       the first weight leaves 24 cycles after the record's write and the
+       eighth 31.
+     - ``workload``, latency check on every weight. The model's dump order
+   * - DR-02
+     - serious
+     - The loop-state read-modify-write overwrote a host write granted
+       between the datapath's read and its write-back, and a 64-bit word
+       written as two halves could tear.
+     - The write-back uses the bit mask (phase and frequency only), a host
+       commit to an element in flight waits for its write-back, and host
+       access goes through a 64-bit staging register.
+     - ``loop_update``, host commits in each cycle of the element's update
+   * - DR-03
+     - serious
+     - Two history SRAMs and ``u_loop`` in one row across the top arm left
+       a 142 um gap for 430 to 620 vertical signals, since Metal5 runs
+       horizontally over the macros.
+     - Each macro stands against a die edge or the notch's top edge with
+       its pins toward the logic. The record bus leaves its channel by the
+       west mouth.
+     - First placement and global route, congestion at the corridor and the
+       channel mouths, run record
+   * - DR-04
+     - serious
+     - A core reset alone during a pending host write made the write's
+       outcome depend on earlier transfers, and a ctl reset with a read in
+       flight shifted later responses by one.
+     - The ctl-to-core handshake registers are on a combined reset, window
+       accesses are accepted only once the core has taken them, and an
+       access caught by a core reset answers SLVERR.
+     - ``reset_host``, each reset in each cycle of a window transfer and an access in the first cycle after. ``resets``
+   * - DR-05
+     - serious
+     - Clearing a Gray pointer asynchronously let the peer capture a
+       mixture of bits, so the core read 27 stale records, or 412 from a
+       clean capture of 0.
+     - No crossing pointer, toggle or held word is cleared while its peer
+       samples it. Each crossing has a reset handshake and both sides
+       restart from one agreed state. The minimum reset lengths cover the
+       synchronizers.
+     - ``reset_record``, smp, core and all resets at their minimum length in each cycle of a record transfer
+   * - DR-06
+     - serious
+     - With ``wgt_ready`` low, host waits on ``u_wgt`` were unbounded, or a
+       write to the active set landed part-way through a record.
+     - One-entry posted write buffer answered at once and retired in an idle
+       cycle. A record's 8 weights always come from one state.
+     - ``stall``, writes to the active set during a stall and during a drain
+   * - DR-07
+     - serious
+     - The record FIFO overflowed part-way through an epoch, silently losing
+       elements 16 to 23 at N = 24.
+     - Epochs are admitted whole, each record carries its element and an
+       epoch gap, and dropped epochs are counted.
+     - ``overflow``, FIFO overflow and dropped epochs, then loop state and history alignment
+   * - DR-08
+     - minor
+     - After both panels reset, the first frame echoed sequence 0 and time
+       0, which the peer took as a measurement.
+     - Echo-valid bit, set only by a good frame received since the reset.
+     - ``link``, link resets alone and together, first exchange after them
+   * - DR-09
+     - minor
+     - An asynchronous core reset during a host weight write could move
+       WEN or ADDR at the clock edge and corrupt a stored word.
+     - SRAM pin registers take a synchronous clear (see also DR-16).
+     - ``reset_host``, core reset in each cycle of a weight write, then read back
+   * - DR-10
+     - serious
+     - The locked ceiling of 64,000 cells lets synthesis hold far more than
+       the plan.
+     - None. The planned 32,000 is what N is set against, and the ceiling is
+       twice that because synthesis settings alone move the count by half.
+     - Cell count at the first synthesis, run record
+   * - DR-11
+     - serious
+     - The stacked record pair, ``u_loop`` and ``u_wgt`` left too little
+       room for the estimator and rotation in the top arm's right half.
+     - ``u_loop`` on the top edge, ``u_wgt`` on the right edge, 20 um halos,
+       the host region as overflow.
+     - First placement, region densities, run record
+   * - DR-12
+     - minor
+     - The side length assumed 7.6 um² per logic cell once every flop is a
+       63.5 um² scan flop.
+     - The side is derived from the netlist with each flop counted as its
+       scan equivalent.
+     - Outline derivation in the floorplan script, at RTL freeze
+   * - DR-13
+     - minor
+     - SRAM clock-to-output reaches 6.7 ns and input hold 0.85 to 1.05 ns at
+       the slow corner, so a 0.3 ns clock lead leaves input hold to repair
+       there.
+     - Figures corrected. SRAM-pin hold is counted at the slow corner in
+       the hold report.
+     - Hold-repair report by cause
+   * - DR-14
+     - minor
+     - Setting N nearest 32,000 cells picks N = 32 on the plan's estimate
+       after the floorplan was sized for 24.
+     - None to the rule. N is set at the first synthesis and the outline
+       follows at RTL freeze.
+     - First synthesis counts, run record
+   * - DR-15
+     - serious
+     - At bring-up ``wgt_ready`` is low until the host enables the
+       consumer. The weight reads stopped part-way through a record, so
+       ``u_wgt`` was not idle, a posted weight write did not retire and the
+       next write got no response.
+     - A record is taken only when all 8 of its weight reads can be issued
+       as one burst and held whatever ``wgt_ready`` does
+       (``rot_can_accept`` and the 18-word line buffer). A stall stops the
+       core side between records and leaves ``u_wgt`` idle.
+     - ``stall``, ``wgt_ready`` low from the start while the weights are loaded
+   * - DR-16
+     - serious
+     - An asynchronous reset assertion could change SRAM pin register
+       inputs, or the ctl-to-core handshake, near a clock edge, corrupting
+       another element's stored word or upsetting the AXI side.
+     - Reset assertion is synchronous too. A domain's raw reset feeds only
+       its synchronizer chain, whose ``quiesce`` output blocks SRAM enables
+       and handshakes one cycle before the rest of the domain is cleared.
+     - ``reset_host`` and ``reset_record``, resets at their minimum length in each cycle of a transfer
+   * - DR-17
+     - serious
+     - During a long drain a weight-set change at an epoch boundary could
+       overtake a write that was answered but still posted, so an old weight
+       was streamed for up to nine epochs.
+     - The set changes only at an epoch boundary where the posted buffer
+       holds no write accepted before the request.
+     - ``stall``, set change right after an acknowledged write with many epochs queued
+   * - DR-18
+     - serious
+     - A 5-bit epoch tag taken modulo 32 gave a wrong gap after a stall of
+       more than 31 epochs, and the loop predicted across it.
+     - The gap counts epochs since the last admitted one and saturates at
+       31, and at 31 the estimator reloads the loop phase from the
+       measurement.
+     - ``overflow``, stalls longer than 31 epochs with large loop frequencies
+   * - DR-19
+     - serious
+     - After a one-way link failure a stale echo kept being sent, and 2,048
+       frames later it matched a reused 11-bit sequence number, giving a
+       false offset of 32,768 cycles.
+     - Each received frame is echoed in one transmitted frame only.
+     - ``link``, one-way failures longer than 2,048 frames each way
+   * - DR-20
+     - serious
+     - The plan's throughput figure divided by the cycles up to the first
+       cycle with ``wgt_valid`` low, so it read 1.0 for any design.
+     - The figure counts all cycles from the release until the last weight
+       of the records waiting at the release is accepted, cycles with
+       ``wgt_valid`` low included (plan, section Weight throughput).
+     - ``workload``, ``FIGURE weights_per_cycle``

@@ -1,0 +1,955 @@
+Genil-PSYNC panel phase synchronizer
+====================================
+
+A satcom gateway carries up to 16 antenna panels, each run by its own
+controller chip. The panels have to stay phase-coherent without an optical
+clock, so each panel measures a common reference tone on each of its
+elements and corrects its beam weights from that measurement. psync is the
+block of the controller chip that does this. It correlates each element's
+samples against an on-chip copy of the tone, turns each correlation into a
+phase, runs a second-order loop per element, and rotates the panel's nominal
+beam weights by the loop's residual phase before streaming them out, one
+weight per core cycle. A 48-bit sample counter and a two-way exchange with
+the neighbouring panel give the host the link delay and the time offset
+between the two panels. The host reaches configuration, loop state, weights
+and a per-element phase history over AXI4-Lite.
+
+psync is one flat block (top module ``psync``) in IHP SG13G2 with eight
+SRAM macros, four functional clocks and full scan. The number of elements N
+(parameter ``ELEMENTS``, 16 to 32) sets its size. Each element gets 100/N
+MS/s of the 100 MS/s sample stream, and the history ring holds
+floor(2048/N) epochs. N is fixed at the first synthesis, as the value that
+comes nearest the planned 32,000 cells, and the outline is sized after
+that. The first synthesis gave 28,823 cells at N = 16 and 30,144 at
+N = 32, about 88 cells per element, so N is 32, with 64 epochs of history.
+The dump-order example below uses N = 24, the value first planned, where S
+is 11.
+
+What the ports and registers do, and the order of events where requests
+meet, is specified in the interface document. The views and boundary rules
+that chip integration needs are in the integration notes.
+
+
+Units and data flow
+-------------------
+
+Samples arrive interleaved, one element per valid ``smp_clk`` cycle, with
+``tone_first`` marking element 0. They flow through five units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Unit
+     - Clock
+     - Contents
+   * - correlator
+     - smp
+     - 32-bit NCO, sine and cosine tables in logic, complex mixer, 2N
+       accumulators of 40 bits in a rotating register ring, dump scheduler,
+       record writer with epoch admission (``psync_correlator``)
+   * - record FIFO
+     - smp, core
+     - two 2-port 256x32 SRAMs (``u_rec_i``, ``u_rec_q``), Gray pointers
+       and a reset handshake between the two sides (``psync_record_fifo``)
+   * - estimator
+     - core
+     - normalisation, vectoring CORDIC, loop filter with a read-modify-write
+       of ``u_loop``, history writer into ``u_hist0`` to ``u_hist3``, host
+       windows on loop state and history (``psync_estimator``)
+   * - weight rotation
+     - core
+     - ``u_wgt`` burst reads, an 18-word line buffer, rotation CORDIC, gain
+       compensation, output port register, host weight window with its
+       posted write buffer, active weight set (``psync_weights``)
+   * - timestamp and link
+     - smp, lrx
+     - 48-bit sample counter, transmit framer, receive deframer, strobe
+       synchronizer for T4, delay and offset arithmetic (``psync_link``)
+   * - host interface
+     - ctl, core, smp
+     - AXI4-Lite slave, registers, interrupt, window bridge into the core,
+       configuration and status handshakes with smp (``psync_host``,
+       ``psync_smp_bridge``)
+
+The correlator integrates each element over an epoch of L samples (L a
+power of two from 16 to 65,536, set by ``CTRL.epoch_code``) and writes one
+record per element per epoch into the record FIFO. The core side takes a
+record at a time. The estimator measures the record's phase, advances that
+element's loop and writes one history word, and 10 cycles after the take it
+hands the residual angle to the weight rotation. Meanwhile the weight unit
+has already read the element's 8 nominal weights (one per beam) from
+``u_wgt``, so it rotates them as soon as the angle arrives and streams them
+on the weight port with ``wgt_last`` on beam 7.
+
+A record is taken only when the weight unit can read all 8 of its weights
+in one burst and hold them whatever ``wgt_ready`` does (``rot_can_accept``),
+and at least 8 cycles after the previous take. A stalled weight port
+therefore stops the core side between records, never inside one, and leaves
+``u_wgt`` idle for the host. Records wait in the FIFO meanwhile. When the
+FIFO cannot take a whole epoch, the correlator drops the epoch and counts
+it, and the records of the next admitted epoch carry the number of epochs
+since the previous one, so the loops catch up.
+
+
+Staggered dumps
+---------------
+
+If all elements were dumped at the same point of the epoch, N records
+would reach the core within N sample cycles while each needs 8 output
+cycles. We therefore stagger the dumps. A slot counter c runs over the N·L
+counted samples of an epoch (c = round·N + element), and at c = kS for
+k = 0 to N-1 the element being visited, kS mod N, is dumped. S is 9, or 11
+where N is a multiple of 3, so S and N share no factor and the N dumps visit
+each element once. All dumps fall in the first S rounds, and an element
+is dumped at the same slot in each epoch, so it integrates L samples.
+
+Consecutive dumps are S counted samples apart, at least 90 ns at S = 9, or
+10.58 core cycles. The last dump of an epoch, at (N-1)S, is followed by the
+first of the next at N·L, at least 16N - S(N-1) samples later (121 at
+N = 16, 131 at N = 24), which is more than S. Without backpressure, records
+therefore reach the core at least 10.5 core cycles apart, and the 8 weights
+of one record leave before the next record arrives.
+
+Example at N = 24 (S = 11). The dumps fall at c = 0, 11, 22 up to 253, in
+the first 11 rounds of the epoch (c = 253 is round 10, element 13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - element
+     - 0
+     - 11
+     - 22
+     - 9
+     - 20
+     - 7
+     - 18
+     - 5
+     - 16
+     - 3
+     - 14
+     - 1
+   * - k
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+     - 19
+     - 20
+     - 21
+     - 22
+     - 23
+   * - element
+     - 12
+     - 23
+     - 10
+     - 21
+     - 8
+     - 19
+     - 6
+     - 17
+     - 4
+     - 15
+     - 2
+     - 13
+
+The 24 elements appear once each. Records leave the correlator at least 11
+sample cycles (110 ns, 12.9 core cycles) apart within the epoch. With the
+shortest epoch (L = 16, 384 samples), 131 samples pass between element 13's
+dump and element 0's dump in the next epoch. At N = 16 the order ends on
+element 7 and at N = 32 on element 23.
+
+
+Record format
+-------------
+
+A record is two 32-bit words at the same address of ``u_rec_i`` and
+``u_rec_q``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Word
+     - Bits
+     - Field
+   * - I
+     - [31:27]
+     - element index
+   * -
+     - [26:0]
+     - I component, signed, rounded from the 40-bit accumulator
+   * - Q
+     - [31:27]
+     - gap, epochs since the previous admitted epoch (1 for the next
+       epoch), saturating at 31
+   * -
+     - [26:0]
+     - Q component, signed
+
+All records of one epoch carry the same gap. The first admitted epoch
+after ``run`` rises, after a realignment on ``tone_first``, after an smp
+reset, or after the core side was in reset carries 31, which makes the
+estimator reload the loop phase.
+
+
+Record to weight latency
+------------------------
+
+The loop's bandwidth assumes that a record's last weight leaves within 32
+core cycles of the record's write into the record SRAM, without
+backpressure. The units meet this with the first weight at cycle 24 and the
+eighth at 31. Cycle k below ends at the k-th core edge after the write
+edge, with the pointer caught by the first synchronizer stage at the first
+core edge. A late capture (metastability, or a pointer that arrives late
+within its 8.51 ns crossing bound) moves these figures one cycle later, which
+still leaves the eighth weight at 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - Record and estimator
+     - Weights
+   * - 1, 2
+     - write pointer through the two synchronizer stages, compared with
+       the read pointer
+     -
+   * - 3
+     - record SRAM read pins loaded
+     -
+   * - 4
+     - macro samples the read
+     -
+   * - 5
+     - output register at the SRAM pins holds the record. The estimator
+       takes it (``wburst_start``) and normalises it, and the ``u_loop``
+       read pins are loaded
+     - beam 0 read pins loaded
+   * - 6 to 12
+     - vectoring CORDIC stages 1 to 7. Loop state lands in cycle 7 and the
+       prediction is formed in cycles 8 and 9
+     - beam b on the ``u_wgt`` pins in cycle 6+b, in the output register in
+       cycle 8+b, then in the line buffer
+   * - 13, 14
+     - loop filter error, then the new phase, frequency, residual angle
+       and history word. Write-back pins loaded in cycle 14
+     -
+   * - 15
+     - ``est_valid`` with the residual angle
+     - beam 0 through the quarter turn and the first rotation stage
+   * - 16 to 22
+     -
+     - beam 0 in rotation stages 1 to 7 (two iterations each)
+   * - 23
+     -
+     - gain compensation and rounding
+   * - 24
+     -
+     - beam 0 on the port (``wgt_valid``)
+   * - 31
+     -
+     - beam 7 on the port with ``wgt_last``
+
+In general, weight b of a record taken in cycle T is on the port in cycle
+T+19+b when ``wgt_ready`` has been high since T. This also holds in a
+drain, because ``rot_can_accept`` admits a record when the words ahead of
+it have 10 cycles left.
+
+
+Weight throughput
+-----------------
+
+The port must deliver one weight per core cycle whenever records wait. The
+workload run of the testbench measures this as ``weights_per_cycle``. It
+holds ``wgt_ready`` low until at least 2N records wait, releases it, and
+notes the records waiting at the release. Their weights are divided by the
+core cycles from the release until the last of those weights is accepted,
+cycles with ``wgt_valid`` low included. The figure is the least over all the
+run's backlogs, and it must be 1.0.
+
+A backlog drains without a bubble because the estimator takes a new record
+every 8 cycles and the line buffer holds 18 words. When record n+2 is taken
+in cycle T, record n still holds beams 6 and 7 and record n+1 holds 8 words.
+Those 10 words leave in cycles T to T+9, and beam 0 of record n+2, whose
+angle arrives at T+10, follows with no gap. A backlog is at most the FIFO's
+256 records, so a drain lasts at most 2,048 cycles.
+
+
+Numerics
+--------
+
+Phases are 24-bit turns (2^24 is one turn) and wrap modulo 2^24. Shifts of
+signed values are arithmetic. The models in ``model/`` (``correlator.py``,
+``estimator.py``, ``rotation.py``) are the bit-exact reference, and the
+testbench checks its arithmetic against vectors written from them.
+
+Correlator
+~~~~~~~~~~
+
+The element counter advances on each valid sample and restarts at 0 on
+``tone_first``. The NCO phase is 32 bits. Each valid sample is mixed with
+the phase in force before the step, and the phase then advances by
+``NCO_STEP``. The phase is held at 0 while ``run`` is 0.
+
+Sine and cosine come from a quarter-wave table of 256 entries,
+T[j] = round(2047·sin(2π(j + 0.5)/1024)). With p = phase[31:22],
+q = p[9:8] and i = p[7:0]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - 0
+     - 1
+     - 2
+     - 3
+   * - sine
+     - T[i]
+     - T[255-i]
+     - -T[i]
+     - -T[255-i]
+   * - cosine
+     - T[255-i]
+     - -T[i]
+     - -T[255-i]
+     - T[i]
+
+The mixer forms (I + jQ)(cos - j sin) in 25 bits without rounding,
+mi = I·cos + Q·sin and mq = Q·cos - I·sin. Each element has a 40-bit signed
+accumulator per component. At its dump the record takes accumulator plus
+product and the accumulator restarts from 0. The record component is
+(acc + 4096) >>> 13, kept in 27 bits. The magnitude of mi stays below 2^23,
+so a sum of 65,536 products stays below 2^39 and the rounded value below
+2^26, and no saturation is needed.
+
+An epoch is admitted whole. At its first dump (element 0) the writer checks
+that the core side is up and that at least N FIFO slots are free, and then
+writes all records of that epoch. Otherwise it drops the epoch and counts
+it in ``DROP_COUNT``. The first epoch after ``run`` rises, and any epoch
+started by a ``tone_first`` out of place, only primes the accumulators and
+is not written. The epoch code is sampled at each epoch's first sample, so a
+new L starts with a whole epoch.
+
+Estimator
+~~~~~~~~~
+
+The 27-bit I and Q are shifted left by their common count of redundant sign
+bits, and bits [26:7] are kept as 20-bit x and y. A vector in the left
+half-plane is turned by a quarter, with the one's complement standing in for
+negation so that no carry chain is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - x0
+     - y0
+     - z0
+   * - x >= 0
+     - x
+     - y
+     - 0
+   * - x < 0, y >= 0
+     - y
+     - ~x
+     - +2^22
+   * - x < 0, y < 0
+     - ~y
+     - x
+     - -2^22
+
+The vectoring CORDIC runs 14 iterations (i = 0 to 13), two per stage. With
+y >= 0 an iteration does x += y >>> i, y -= x >> i, z += A[i], both from
+the values before the iteration, and the opposite otherwise. x is 21 bits
+unsigned and y 21 bits signed, and neither overflows. The table is
+A[i] = round(atan(2^-i)·2^24/2π), which runs from 2,097,152 at i = 0 to 326
+at i = 13. The measured phase is z after the last stage and lies within 400
+units (0.0086 degrees) of the true angle for any non-zero record. A zero
+record measures 4,654,557, the sum of the table.
+
+The loop state of each element is phase (24 bits), frequency (24 bits,
+phase per epoch) and a host-owned reference phase (16 bits). One record
+advances it as follows, with gap from the record and the gains from
+``LOOP_GAIN``:
+
+* predicted = phase + gap·freq
+* err = measured - predicted, wrapped to signed 24 bits
+* phase' = predicted + (err >>> kp_shift), freq' = freq + (err >>> ki_shift)
+* when gap is 31, phase' = measured and freq' = freq, which reloads the loop
+  after a long stall instead of predicting across it
+* angle = phase' - (ref_phase << 8), the residual that the weights are
+  rotated by
+
+With ``loop_enable`` at 0, predicted and phase' are the stored phase,
+nothing is written back, and the angle comes from the stored phase.
+``loop_enable`` is sampled at the take, the gains in the second filter cycle
+(take + 9). The history word is {err[23:8], phase'[23:8]}.
+
+Weight rotation
+~~~~~~~~~~~~~~~
+
+The corrected weight is (I + jQ)·exp(-j·angle)/K. The angle is first
+reduced by a quarter turn, turn = angle[23:22] + angle[21] (mod 4), leaving
+angle[21:0] as a signed remainder within a quarter turn centred on 0. A
+turn of 1 maps (x, y) to (y, ~x), 2 to (~x, ~y) and 3 to (~y, x).
+
+x and y are 20 bits signed with 3 guard bits (I << 3, Q << 3). The CORDIC
+runs 14 iterations with shifts 1 to 14, two per stage. With z >= 0 an
+iteration does x += y >>> i, y -= x >>> i, z -= ATAN[i], and the opposite
+otherwise, with ATAN[i] as in the estimator. The gain K = 1.164435 is
+compensated by (x·28141 + 2^17) >>> 18, which also drops the guard bits,
+and the result is saturated to 16 bits. ``wgt_data`` is {I[15:0], Q[15:0]}.
+Against floating-point rotation the error stays below 4 LSB.
+
+
+Timestamp and link
+------------------
+
+The sample counter is 48 bits and counts ``smp_clk`` cycles while ``run``
+is 1. Once in 64 cycles, while ``run`` and ``link_enable`` are set, the link
+unit sends a frame that carries its transmit time and sequence number,
+and echoes the sequence number and receive time of the last good frame heard
+from the peer. A panel that receives an echo of one of its last four frames
+has the four times T1 to T4 of one exchange.
+
+Frame
+~~~~~
+
+A frame is 128 bits sent as 32 nibbles on ``ltx_data``, bit 127 first, with
+``ltx_frame`` high for the 32 nibbles and ``ltx_data`` at 0 between frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Bits
+     - Nibbles
+     - Field
+   * - [127:80]
+     - 0 to 11
+     - transmit time (T1 for the sender, T3 for the peer)
+   * - [79:32]
+     - 12 to 23
+     - echo receive time (the sender's T4 of the echoed frame, T2 for the
+       peer)
+   * - [31:21]
+     - 24 to 26
+     - own sequence number, 0 after an smp reset, +1 per frame, wrapping
+       at 2,047
+   * - [20:10]
+     - 26 to 29
+     - echo sequence number
+   * - [9]
+     - 29
+     - echo valid
+   * - [8]
+     - 29
+     - spare, sent as 0
+   * - [7:0]
+     - 30, 31
+     - CRC-8
+
+The CRC has polynomial x^8 + x^2 + x + 1 over bits [127:8], MSB first,
+initial value 0xFF, no reflection and no final XOR. The initial value makes
+an all-zero frame fail. With echo valid at 0 both echo fields are 0. For
+example, the first frame after reset, with time 0, sequence 0 and no echo,
+is 0x0000...0090. A frame is good when ``lrx_frame`` was high for 32
+consecutive ``lrx_clk`` cycles, its CRC checks and the receive handshake
+was idle throughout. Anything else is dropped.
+
+Echo rule
+~~~~~~~~~
+
+A good frame's sequence number and receive time are echoed in one
+transmitted frame only. Frames sent after it carry echo valid 0 until
+another good frame arrives, and if two good frames arrive before a frame is
+sent, the later one is echoed. After an smp reset the first frames carry echo
+valid 0 until a good frame has arrived since the reset.
+
+A good frame with echo valid is a measurement when its echo sequence is one
+of the last four frames sent and at least four frames have been sent since
+the smp reset. The second condition rejects an echo of a frame sent before
+the reset. With T1 from a table of the last four transmit times:
+
+* ``LINK_RTT`` = (T4 - T1) - (T3 - T2)
+* ``LINK_OFFSET`` = (T2 - T1) - (T4 - T3)
+
+both over the low 32 bits. The link is specified for a one-way delay up to
+40 sample cycles (400 ns).
+
+Pins to timestamp
+~~~~~~~~~~~~~~~~~
+
+T1 is the counter value in the cycle in which the frame is loaded, and the
+first nibble is on the pins two cycles later, so T1 leads the frame's first
+nibble at the pins by 2 sample cycles (the bound is 4).
+
+On receive, ``lrx_frame`` is registered at its pin on ``lrx_clk`` (edge P)
+and goes through a two-stage synchronizer of its own into smp. T4 is the
+counter value in the first smp cycle in which the synchronized strobe is
+high. That
+is 1 to 2 smp cycles after P, plus 1 when the first stage resolves late. The
+strobe reaches the pin 5.5 to 8.5 ns before P, so T4 is taken at most 3
+sample cycles after the strobe arrives, or 4 with a late resolution (the
+bound is 6).
+
+For two panels with this logic, T2 - T1 = 4 + d + f + offset in each
+direction, where d is the pin-to-pin link delay in sample cycles, f (0 to 1)
+the receiving synchronizer's sampling phase, and 4 the sum of the T1 lead
+(2), the receive pin register (1) and the second synchronizer stage (1). So
+``LINK_RTT`` = 8 + 2d + fA + fB, 9 + 2d on average, and in ``LINK_OFFSET``
+the constants cancel, leaving twice the counter difference plus fB - fA and
+any asymmetry of the two directions. The calibration subtracts 8 (or 9 on
+average) from ``LINK_RTT``. For example, with d = 2.3 cycles each way and
+the peer's counter 7.45 cycles behind, the leading panel reads
+``LINK_RTT`` = 13 and ``LINK_OFFSET`` = -15.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 16 36
+
+   * - Instance
+     - Macro (um)
+     - Clock
+     - Contents
+   * - ``u_rec_i``, ``u_rec_q``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist, 702.8 x 137.0
+     - write smp, read core
+     - record FIFO, 256 records
+   * - ``u_loop``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist, 784.5 x 64.4
+     - core
+     - loop state at address element,
+       {ref_phase[15:0], freq[23:0], phase[23:0]}
+   * - ``u_wgt``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist, 416.6 x 191.3
+     - core
+     - nominal weights at {set, beam[2:0], element[4:0]}, {I[15:0], Q[15:0]}
+   * - ``u_hist0`` to ``u_hist3``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - core
+     - history ring of 2,048 words, ring address A in ``u_hist{A[10:9]}``
+       row A[8:0]
+
+The SRAMs sit behind wrappers that tie ``A_DLY`` and ``B_DLY`` to 1 and
+the BIST inputs to 0. Each input pin is driven straight from a register
+placed at the pins, and each output goes straight into a register with no
+logic between. A read whose pin registers are loaded at edge t is sampled
+by the macro at t+1 and held in the output register after t+2. The loop
+write-back uses the bit mask to write phase and frequency only, and a host
+commit writes all 64 bits.
+
+The history word of a record goes to address slot·N + element. The slot
+advances at each record of element 0 and wraps after floor(2048/N) slots,
+so one epoch fills one slot and ``HIST_PTR`` gives the start of the slot
+that the next epoch will use.
+
+SRAM timing
+~~~~~~~~~~~
+
+At the slow corner these macros take 5.2 to 6.7 ns from clock to output and
+need 0.85 to 1.05 ns of input hold. Their clock pins are clocked about
+0.3 ns ahead of their domain's registers. On a core read this leaves
+8.51 + 0.3 - 6.7 - 0.25 = 1.86 ns for the wire and the register's setup, and
+1.52 ns once the 5% late derate (0.34 ns) is taken on the macro. That is why
+the output register sits at the pins with nothing in between.
+
+The same lead costs hold on the inputs. Data launched by a pin register
+must reach the macro at least 1.05 - 0.3 + 0.05 = 0.8 ns (0.6 ns at the
+lowest hold figure) after the register's clock edge, which a flop alone does
+not give at the slow corner. Hold buffers on the SRAM inputs are therefore
+expected at the slow corner rather than the fast one, and the hold-repair
+report counts them under SRAM pins.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Notes
+   * - ``core_clk``
+     - chip clock generator
+     - 8.51
+     - main clock, 117.5 MHz
+   * - ``ctl_clk``
+     - chip clock generator
+     - 17.02
+     - ``core_clk``/2, rising edges aligned at the pins
+   * - ``smp_clk``
+     - converter clock
+     - 10.0
+     - asynchronous to the others
+   * - ``lrx_clk``
+     - neighbouring panel
+     - 10.0
+     - asynchronous, arrives with the link data
+   * - ``ltx_clk``
+     - output port, ``smp_clk`` forwarded
+     - 10.0
+     - goes out with the transmit data
+   * - ``scan_clk``
+     - tester
+     - 40.0
+     - shift mode only
+
+``core_clk`` and ``ctl_clk`` are timed as one synchronous pair. All paths
+between them are timed in one core period, with no exception. A ctl-to-core request is
+a toggle that the core detects by an edge, so a ctl value held for two core
+cycles counts once. smp, lrx and the core and ctl pair are asynchronous to
+each other, and the crossings between them go through ``psync_sync``
+two-flop synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Crossing
+     - Scheme
+     - Reset handshake
+   * - records, smp to core
+     - 9-bit Gray write and read pointers
+     - the writer's quiesce stops the reader, which then takes the writer's
+       pointer as its own. The reader's ready stops admission
+   * - configuration, ctl to smp
+     - toggle with a held 38-bit word
+     - all registers of the crossing are on the smp reset, and the word is
+       sent again after it
+   * - status, smp to ctl
+     - toggle with a held 147-bit word, refreshed about every 100 ns
+     - all registers of the crossing are on the ctl reset
+   * - link frames, lrx to smp
+     - toggle and valid flag with a held 104-bit word, acknowledge back
+     - a word whose valid flag has cleared is not used
+   * - link strobe, lrx to smp
+     - ``psync_sync`` for T4
+     - a strobe already high at the release gives no T4
+   * - host window, ctl to core
+     - request, taken and done toggles
+     - on a combined reset of both domains
+
+Each domain's raw reset (``core_rst_n``, ``ctl_rst_n``, ``smp_rst_n``,
+``lrx_rst_n``, active low) feeds only a four-flop synchronizer chain in
+``psync_reset_sync``, so both the assertion and the release of a reset are
+synchronous to the domain's clock. The chain has two outputs. ``quiesce``
+rises at the third edge that samples the raw reset low. It is a synchronous
+term that clears the SRAM enable pin registers and blocks new handshakes.
+The domain's ``rst_n`` falls one edge later, at the fourth, and clears the
+other registers through their asynchronous clear. On release ``rst_n`` rises
+at the fourth edge that samples the raw reset high and ``quiesce`` falls one
+edge after that, so ``quiesce`` is high for the raw reset's length plus two
+cycles. A write whose pins were loaded before quiesce rose therefore
+completes as a whole word, and no SRAM pin or toggle moves near a clock edge
+because of a reset. The contents of all eight SRAMs survive any reset. The effect of
+each reset alone and its minimum length are given in the interface document
+(section Resets).
+
+There are two modes. ``func`` has ``scan_mode`` and ``scan_en`` at 0, and
+``shift`` has both at 1. In shift mode a clock mux at the root of each
+functional domain selects ``scan_clk``, so the four trees carry one clock
+with four insertions, and the ``rst_n`` outputs are held high and the
+``quiesce`` outputs low. ``scan_mode`` may change only while all four
+domains are in reset.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L around the converter interface block, which fills a
+notch in the lower right quarter of a square bounding box. The top arm is
+the full width and the left arm is the lower left quarter. Data enters at
+the concave corner, flows up the left arm to the elbow and along the top
+arm to the weight pins.
+
+The side is derived from the synthesized netlist at 52% starting
+utilization over the L, counting standard cells and macros. Each flop is
+counted as its scan equivalent, because scan replacement comes after the
+floorplan. With A the cell area so counted and M the macro area, the side
+is sqrt((A + M)/0.52/0.75), rounded up to the 3.78 um row pitch, and the
+notch corner is at half the side, snapped to the site and row grid. At
+N = 32 the synthesized netlist gives A = 674,712 um² and M = 641,622 um²,
+so the side is 1,840.86 um, the notch runs from (920.64, 0) to
+(1840.86, 922.32), and the L covers 2.540 mm² at 51.8% starting
+utilization. The outline is frozen with the RTL.
+
+The die is the square bounding box. The L is made by cutting the rows at
+the notch's edges, with a hard placement blockage and obstructions on every
+routing and cut layer over the notch.
+
+Signals use Metal1 to Metal5, the power grid Metal5 and TopMetal1, and
+TopMetal2 belongs to the chip. The notch holds no row, cell, wire or grid,
+and all routing and cut layers are blocked over it.
+
+Macros
+~~~~~~
+
+The SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, so no signal
+can cross a macro vertically. Each macro therefore stands against a die
+edge or the notch's top edge with its pins facing the logic, and no row of
+macros spans an arm. Macros are placed in R0 (pins down) or MX (pins up)
+only, on the site and row grid, and are fixed. Rows are cut around them
+with a 20 um halo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 56 20
+
+   * - Instance
+     - Orientation
+     - Position
+     - Lower left at N = 32 (um)
+   * - ``u_hist3``
+     - R0
+     - left edge, top corner of the top arm
+     - 3.84, 1644.30
+   * - ``u_hist2``
+     - MX
+     - below ``u_hist3`` across an 80 um channel
+     - 3.84, 1372.14
+   * - ``u_hist1``
+     - R0
+     - below ``u_hist2`` with a 20 um gap
+     - 3.84, 1160.46
+   * - ``u_hist0``
+     - MX
+     - below ``u_hist1`` across an 80 um channel
+     - 3.84, 888.30
+   * - ``u_loop``
+     - R0
+     - top edge, right corner
+     - 1052.16, 1769.04
+   * - ``u_wgt``
+     - R0
+     - right edge, 80 um below ``u_loop``, so that rows between them carry
+       the buffers of ``u_loop``'s east output pins
+     - 1420.32, 1500.66
+   * - ``u_rec_i``
+     - MX
+     - on the notch's top edge, 180 um east of the concave corner (or
+       against the right edge if the arm is too short)
+     - 1100.64, 922.32
+   * - ``u_rec_q``
+     - R0
+     - above ``u_rec_i`` across an 80 um channel
+     - 1100.64, 1137.78
+
+The history column is 4 x 191.3 + 2 x 80 + 20 = 945.2 um tall, so unless
+the side passes 1.89 mm ``u_hist0`` reaches past the elbow into the top of
+the left arm, where the left edge continues (by 34 um at N = 32). Each history pair faces across
+its channel, and the channels open east toward the host region. The record
+pair faces across its channel, whose west mouth opens on a corridor at the
+elbow. Soft placement blockages 30 um deep keep the channel mouths free for
+the wires that leave them.
+
+Regions
+~~~~~~~
+
+* The correlator sits at the concave corner in the left arm, beside the
+  tone pins (within 40 um of the corner), with the link unit and sample counter at the left edge of the
+  left arm so that the ``lrx_clk`` tree stays short and the transmit flops
+  sit at their pins.
+* The record FIFO's write registers (smp) and read registers (core) line the
+  record channel. The correlator's bus enters through the mouth and the
+  record bus leaves through it and goes up the corridor to the estimator.
+* The estimator and the weight rotation fill the right half of the top arm,
+  under ``u_loop`` and beside ``u_wgt``. The weight port register sits under
+  the weight pins.
+* The host interface, ctl logic and the bridge's core registers sit east of
+  the history column under the host pins. This region also takes the
+  estimator's overflow if the core region passes about 70% local density.
+
+Pins
+~~~~
+
+Pins on the top edge are on Metal2 and pins on the side edges on Metal3,
+4 tracks apart (1.92 um along the top, 1.68 um along a side). Of the 222
+ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Ports
+     - Count
+     - Edge
+   * - ``core_clk``, ``ctl_clk``, ``core_rst_n``, ``ctl_rst_n``
+     - 4
+     - top, centre
+   * - ``host_*``
+     - 115
+     - top, ending 20 um left of centre
+   * - ``wgt_*``
+     - 43
+     - top, from 10 um right of centre toward ``u_loop``, packed closer
+       (down to 0.96 um) if the room there is short
+   * - ``tone_i*``, ``tone_valid``, ``smp_clk``
+     - 14
+     - notch's west edge, from 10 um below the concave corner downward
+   * - ``tone_q*``, ``tone_first``, ``smp_rst_n``
+     - 14
+     - notch's top edge, from 10 um east of the concave corner
+   * - ``lrx_*``, ``ltx_*``
+     - 13
+     - left edge of the left arm, from 40 um below the elbow downward
+   * - ``scan_*``
+     - 19
+     - left edge of the left arm, 40 um below the link pins
+
+Power grid
+~~~~~~~~~~
+
+The standard-cell rows have Metal1 follow-pin rails (0.44 um). Metal5
+carries horizontal VDD and VSS straps 2.2 um wide, each net every 37.8 um
+(ten rows), and TopMetal1 carries vertical straps 4.0 um wide, each net
+every 75.6 um. The TopMetal1 straps are the block's supply pins. Metal1 and
+Metal5 both run horizontally, so each connects to TopMetal1 on its own, and
+the rails climb straight to TopMetal1 where they cross it. Each Metal5 strap
+lies midway between two rails, because a strap over a rail of the other net
+would cut that rail's via stack. Over the SRAMs a macro grid of Metal5
+straps 2.2 um wide every 15.12 um crosses each macro's Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) and connects to TopMetal1 above. Straps
+stop at the notch.
+
+The static IR-drop limit is 3% per rail. The chip's TopMetal2 straps land
+on the block's TopMetal1 straps, and the analysis takes its supply sources
+at those landing points only, at the pitch given in the integration notes.
+
+Scan
+~~~~
+
+Scan flops replace the functional flops after the floorplan, and eight
+chains are stitched by location after global placement. The flops of each
+domain are ordered along 40 um strips, and the domains are taken in order of
+their distance from the scan pins (lrx, smp, ctl, core). The order is cut
+into eight equal chains, which differ by at most one flop against the 5%
+allowed, so a chain changes domain only where one domain's stretch ends.
+Each chain starts and ends on an smp flop near the scan pins, so the scan
+ports see one domain, and each port has an sg13g2_buf_2 beside it.
+
+Where a chain changes domain it goes through a lockup latch
+(sg13g2_dllrq_1) clocked by the launching flop's clock. A synchronizer's
+first stage must feed its second stage alone, so it never ends a chain or
+launches into a lockup latch. Such a flop trades places with the nearest
+flop before it in its domain. The chain order is written out for the scan
+shift simulation.
+
+Clock trees and gating
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each functional tree starts at its domain's clock mux (sg13g2_mux2_2) and is
+built with clusters of 8 sinks. In shift mode a ``scan_clk`` tree feeds the
+four muxes' scan inputs with different delays, so that the four trees agree
+with each other (their registers came within 0.45 ns of each other in the
+first routed run). Insertion must stay under 2.7 ns and skew within 0.6 ns
+per functional domain. Both are counted over every end sink of a domain
+(registers, latches and SRAM clock pins), so the SRAM lead takes its share
+of the 0.6 ns. A clock gate's clock pin is a node of the tree, not a sink,
+and is left out.
+
+The SRAM clock pins are taken off the trees before they are built. Each then
+gets a buffer of its own (sg13g2_buf_8), driven from the tree net whose
+arrival comes nearest the domain's mean register arrival less 0.3 ns, which
+gives the clock lead that the SRAM timing above assumes.
+
+Clock gates are sg13g2_slgcp_1 behind ``psync_clock_gate``, with their test
+enable on ``scan_en`` (48 in all). They gate the accumulator ring on the
+sample valid, the CORDIC and pipeline stages on their valid bits, the line
+buffer words and the posted write buffer on their loads.
+
+The forwarded clock ``ltx_clk`` leaves through a delay cell and
+sg13g2_buf_4, which match a transmit flop's clock-to-output followed by the
+sg13g2_buf_4 that drives each transmit pin. The five transmit flops and the
+forwarding cell hang on one leaf buffer, and the flops, pin buffers and
+forwarding cell are placed at the link pins before the tree is built. A
+transmit flop's scan output goes through a buffer of its own, since that
+wire slowed its clock-to-output. The delay cell is sg13g2_dlygate4sd3_1,
+since the shorter sg13g2_dlygate4sd2_1 left the window 0.04 ns short of
+setup at the slow corner once placed. After
+routing and extraction the window has these slacks (ns), each corner timed
+in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - slow
+     - 0.263
+     - 0.018
+   * - typical
+     - 0.206
+     - 0.141
+   * - fast
+     - 0.178
+     - 0.202
+
+The hold margin at the slow corner is thin, so the window is checked at
+every corner on each routed database.
+
+Region areas and densities
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan sets 52% starting utilization over the L and the side derivation
+above. The first placement at N = 32 (see the run record of the first
+placement) gave the following areas and densities. Free area is a region
+less its macros and their 20 um halos, and the density is the cell area
+placed in it over its free area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area (um2)
+     - Free (um2)
+     - Cells (um2)
+     - Density
+   * - left arm (link, correlator)
+     - 847,191
+     - 824,229
+     - 312,968
+     - 38.0%
+   * - top arm, left (history, host)
+     - 847,191
+     - 469,061
+     - 214,925
+     - 45.8%
+   * - top arm, right (estimator, rotation, records)
+     - 847,191
+     - 421,557
+     - 184,851
+     - 43.8%
+
+The estimator's region stays well below the 70% at which it would overflow
+into the host region.
