@@ -95,15 +95,26 @@
   "bench": {
     "top": "psync_tb",
     "files": [
+      "tb/psync_tb_pkg.sv",
+      "tb/psync_link_peer.sv",
       "tb/psync_tb.sv"
     ],
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=reset_host",
+      "+test=reset_record",
+      "+test=loop_update",
+      "+test=stall",
+      "+test=overflow",
+      "+test=link"
     ],
     "timescale": "1ns/1ps"
   },
