@@ -166,18 +166,14 @@ equivalence-final: $(FINAL_DIR)/$(TOP).v
 	$(call equivalence,$(FINAL_DIR)/$(TOP)_no_scan_out.v,$(SYNTH_DIR)/stages,$(BUILD)/equivalence_final,$(ELEMENTS))
 
 # Sign-off from a clean checkout: synthesis to GDS, the sign-off command,
-# then the project's own scripts, each a command in SIGNOFF_SCRIPTS. The
+# then the project's own checks. The
 # scripts run even when the command fails, and any failure fails the target.
-SIGNOFF_SCRIPTS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
 	@status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-	  echo "== $$script"; \
-	  $$script || status=1; \
-	done; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # Netlist of the last stage, and a copy without scan outputs for the
