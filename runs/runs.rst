@@ -18,7 +18,7 @@ with ideal clocks before the clock tree. Area is standard-cell area
      - Overflow
      - DRC
      - Area (um2)
-   * - :doc:`first-synthesis` (N = 16, 24, 32)
+   * - ``first-synthesis.rst`` (N = 16, 24, 32)
      - be8d801
      - synthesis
      - not timed
@@ -27,7 +27,7 @@ with ideal clocks before the clock tree. Area is standard-cell area
      - n/a
      - n/a
      - 508,071 / 540,384 / 571,308
-   * - :doc:`first-placement` (N = 32)
+   * - ``first-placement.rst`` (N = 32)
      - e3b400c
      - detailed placement, scan stitched
      - core +0.69, ctl +3.22, smp +1.81, lrx +4.32
@@ -36,3 +36,12 @@ with ideal clocks before the clock tree. Area is standard-cell area
      - 1 global-route cell over capacity (9 of 8)
      - not routed
      - 712,765 placed
+   * - ``first-signoff.rst`` (N = 32)
+     - e57447e
+     - routed, GDS, whole sign-off
+     - +0.179 (func, fast corner)
+     - 0
+     - +0.019 (func, slow corner)
+     - 0
+     - 0 router, 0 DRC
+     - 744,378
