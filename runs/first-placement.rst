@@ -14,12 +14,12 @@ the L after placement is 53.3% (712,765 um2 of cells and 641,622 um2 of
 SRAMs). Eight chains of 889 to 890 flops were stitched with 11 lockup
 latches.
 
-=================  ========  ========  ========  ========
-Stage              core_clk  ctl_clk   smp_clk   lrx_clk
-=================  ========  ========  ========  ========
-global placement   +1.074    +3.211    +1.893    +4.615
-detailed placement +0.688    +3.216    +1.810    +4.323
-=================  ========  ========  ========  ========
+===================  ========  ========  ========  ========
+Stage                core_clk  ctl_clk   smp_clk   lrx_clk
+===================  ========  ========  ========  ========
+global placement     +1.074    +3.211    +1.893    +4.615
+detailed placement   +0.688    +3.216    +1.810    +4.323
+===================  ========  ========  ========  ========
 
 Worst setup slack in ns, ideal clocks; TNS was 0 on every clock. The link
 transmit window is applied only once a clock tree exists and was not
