@@ -29,7 +29,7 @@ REPORTS := $(LAYOUT_DIR)/reports
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl tools/tools.mk $(FUNC_SDC)
 
 .PHONY: ci signoff-function regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
-  clock_tree global_route detail_route corner-reports final equivalence-final signoff \
+  clock_tree global_route detail_route corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -159,6 +159,10 @@ $(REPORTS)/routed.png: $(FINAL_DIR)/$(TOP).def
 	FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_RESOLUTION=2 FLOW_VIEW=layout \
 	  $(call picture,flow/picture.tcl,$(LAYOUT_DIR)/picture_routed.log)
 
+# Supply feed points for the IR-drop analysis, from the routed DEF
+sources: $(FINAL_DIR)/$(TOP).def
+	python3 flow/supply_sources.py $< signoff/$(TOP).sources.toml
+
 final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds $(REPORTS)/routed.png
 
 # Equivalence of the routed netlist with the RTL, as for the placed one
@@ -170,7 +174,7 @@ equivalence-final: $(FINAL_DIR)/$(TOP).v
 # scripts run even when the command fails, and any failure fails the target.
 signoff:
 	$(MAKE) clean
-	$(MAKE) final
+	$(MAKE) final sources
 	@status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) own-checks || status=1; \

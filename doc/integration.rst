@@ -203,9 +203,12 @@ land on them with vias where they cross, and those landing points are the
 block's only supply connections.
 
 The block assumes that the chip's TopMetal2 straps cross it at a pitch of
-100 um for each of VDD and VSS, and the chip must provide at least that, at
-a pitch of 100 um or less per net. The block's static IR-drop analysis takes
-its supply sources at those landing points only, not along the straps. Its
+100 um for each of VDD and VSS, with VDD straps at y = 25 um and VSS straps
+at y = 75 um plus multiples of 100 um in the block's coordinates, and the
+chip must provide at least that, at a pitch of 100 um or less per net. The
+block's static IR-drop analysis takes its supply sources at those landing
+points only, not along the straps (``signoff/psync.sources.toml``, written
+from the routed DEF by ``flow/supply_sources.py``). Its
 limit, 3% per rail, is the block's share of the drop. The chip's own drop
 down to the landing points adds to it and must fit in the chip's share.
 

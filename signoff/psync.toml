@@ -1,4 +1,4 @@
-include = "signoff/psync.limits.toml"
+include = ["signoff/psync.limits.toml", "signoff/psync.sources.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "ctl_clk"]]
 
