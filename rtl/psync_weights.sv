@@ -165,7 +165,7 @@ module psync_weights #(
   );
 
   burst_element_in_range: assert property (
-    @(posedge clk) quiesce || !wburst_start || (wburst_elem < 5'(ELEMENTS))
+    @(posedge clk) quiesce || !wburst_start || (int'(wburst_elem) < ELEMENTS)
   );
 
 endmodule
