@@ -30,7 +30,8 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl t
 
 .PHONY: ci signoff-function regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
   clock_tree global_route detail_route corner-reports sources final equivalence-final signoff \
-  netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE
+  netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
+  handoff check-handoff
 .DELETE_ON_ERROR:
 
 all: detail_place check-floorplan pictures
@@ -169,6 +170,73 @@ final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds $(R
 equivalence-final: $(FINAL_DIR)/$(TOP).v
 	$(call equivalence,$(FINAL_DIR)/$(TOP)_no_scan_out.v,$(SYNTH_DIR)/stages,$(BUILD)/equivalence_final,$(ELEMENTS))
 
+# Hand-off views
+# Abstract, parasitics at each corner and timing models in each mode at the
+# slow and fast corners, with the netlist, constraints and GDS beside them.
+# They are made from the routed files as they stand, whose content the
+# stamp follows, so that the layout is built again only where those files
+# are missing.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(LAYOUT_DIR)/handoff
+ROUTED_FILES := $(ROUTED) $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds
+MODES := func shift
+MODEL_CORNERS := slow fast
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
+HANDOFF_SPEFS := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(TOP).v \
+  $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) $(HANDOFF_DIR)/$(TOP).gds
+
+$(HANDOFF_WORK)/inputs.sha: FORCE
+	$(call stamp,$@,$(ROUTED_FILES) $(FUNC_SDC) $(SHIFT_SDC) flow/handoff.tcl flow/timing_model.tcl $(FLOW_COMMON),)
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SPEFS) &: $(HANDOFF_WORK)/inputs.sha
+	@mkdir -p $(HANDOFF_DIR)
+	FLOW_IN=$(ROUTED) FLOW_HANDOFF=$(HANDOFF_DIR) FLOW_WORK=$(HANDOFF_WORK) FLOW_REPORTS=$(REPORTS) \
+	  $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/handoff.log)
+
+# The models' constraints drop the driving cells, which the model would
+# count into every arc from an input.
+$(HANDOFF_WORK)/%_model.sdc: $(HANDOFF_WORK)/inputs.sha
+	sed '/^[[:space:]]*set_driving_cell/d' $(call mode_sdc,$*) > $@
+	@! grep -n set_driving_cell $@
+
+# $(1) mode, $(2) corner
+define timing_model
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_WORK)/$(1)_model.sdc $(HANDOFF_DIR)/$(TOP)_$(2).spef
+	FLOW_IN=$(ROUTED) FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_MODEL_SDC=$(HANDOFF_WORK)/$(1)_model.sdc \
+	  FLOW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef FLOW_OUT=$$@ FLOW_REPORTS=$(REPORTS) \
+	  $$(call layout,flow/timing_model.tcl,$(HANDOFF_WORK)/$(1)_$(2).log,1)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/%: $(HANDOFF_WORK)/inputs.sha
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/$* $@
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK)/inputs.sha
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(call mode_sdc,$*) $@
+
+# Every view present and not empty, then read back against the netlist
+check-handoff: $(HANDOFF_VIEWS)
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "FAIL $$view is missing or empty"; exit 1; }; \
+	  echo "pass $$view, $$(wc -c < $$view) bytes"; \
+	done
+	@status=0; \
+	FLOW_HANDOFF=$(HANDOFF_DIR) FLOW_TOP=$(TOP) FLOW_REPORTS=$(REPORTS) \
+	  FLOW_MODELS="$(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(mode)_$(corner)))" \
+	  $(call check_layout,flow/check_handoff.tcl,$(HANDOFF_WORK)/check_handoff.log) || status=1; \
+	cat $(REPORTS)/check_handoff.rpt; \
+	exit $$status
+
+handoff:
+	@for file in $(ROUTED_FILES); do \
+	  test -s $$file || { echo "$$file is missing, so the routed block is built first"; $(MAKE) final || exit 1; break; }; \
+	done
+	@$(MAKE) --no-print-directory -j $(THREADS) check-handoff
+
 # Sign-off from a clean checkout: synthesis to GDS, the sign-off command,
 # then the project's own checks. The
 # scripts run even when the command fails, and any failure fails the target.
@@ -247,7 +315,7 @@ signoff-function:
 ci: signoff-function ci-flow
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(BUILD)/equivalence $(BUILD)/counts
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts
 
 FORCE:
 

@@ -44,6 +44,40 @@ Hand-off views
 The SRAM macros have slow, typical and fast views in the kit, and the
 block's timing uses them at each corner.
 
+``make handoff`` writes every view to ``build/handoff`` from the routed
+database and the files of ``make final``, and builds the layout only where
+those are missing. The abstract (``psync.lef``) is written by the
+place-and-route tool, which blocks the whole bounding box on every layer
+in use. Its obstructions are then replaced by the L on Metal1 to TopMetal1,
+and the L is drawn on the OVERLAP layer, so the chip may route in the notch
+and on TopMetal2 and nowhere else over the block. The macro has no
+symmetry, because the supply straps line up with the chip's TopMetal2
+straps in one orientation only.
+
+The parasitics are extracted once with the platform's rules, which hold a
+nominal model only. ``psync_typ.spef`` is that extraction, and
+``psync_slow.spef`` and ``psync_fast.spef`` differ from it in their unit of
+capacitance alone (1.12 and 0.88 pF), the spread of the kit's maximum and
+minimum rules that sign-off also applies.
+
+Each Liberty model (``psync_func_slow.lib``, ``psync_func_fast.lib``,
+``psync_shift_slow.lib``, ``psync_shift_fast.lib``) is written in a session
+of its own, with that corner's cell views and parasitics loaded. With
+several corners loaded, the fast model would get the slow clock-to-output.
+The session reads a copy of the mode's SDC without its
+``set_driving_cell`` line, because the model would otherwise count the
+input driver into every arc from an input. Exceptions given with ``-to``
+or ``-through`` are not carried into a model, so the bounds on the raw
+resets and, in shift mode, on the functional outputs must be set again in
+the chip's constraints at the block pins.
+
+The netlist (``psync.v``), the GDS (``psync.gds``) and the two SDCs
+(``psync_func.sdc``, ``psync_shift.sdc``) are copies of the routed block's
+files. The target checks that every view exists and is not empty, that the
+abstract's pins and each model's ports are the netlist's ports, that the
+abstract's outline is the L with its supply pins on TopMetal1, and that the
+parasitics annotate every net that has a load.
+
 
 Clocks at the boundary
 ----------------------
