@@ -28,7 +28,7 @@ LAYOUT_DIR := $(BUILD)/layout
 REPORTS := $(LAYOUT_DIR)/reports
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl tools/tools.mk $(FUNC_SDC)
 
-.PHONY: ci signoff-function regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
+.PHONY: ci signoff-function vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
   clock_tree global_route detail_route corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
   handoff check-handoff
@@ -310,6 +310,10 @@ ci-flow:
 FUNCTION_CHECKS ?= lock,design,bench
 signoff-function:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+# Reference vectors of the testbench, from the models
+vectors:
+	python3 model/vectors.py
 
 # The README's test command
 ci: signoff-function ci-flow
