@@ -305,9 +305,9 @@ ci-flow:
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
 
-# Function checks on the sources: the lock, design.json and every run of
-# the testbench
-FUNCTION_CHECKS ?= lock,design,bench
+# Function checks on the sources: the lock, design.json, every run of
+# the testbench, its coverage and mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 

@@ -698,10 +698,35 @@ counted as its scan equivalent, because scan replacement comes after the
 floorplan. With A the cell area so counted and M the macro area, the side
 is sqrt((A + M)/0.52/0.75), rounded up to the 3.78 um row pitch, and the
 notch corner is at half the side, snapped to the site and row grid. At
-N = 32 the synthesized netlist gives A = 674,712 um² and M = 641,622 um²,
+N = 32 the synthesized netlist gives A = 675,095 um² and M = 641,622 um²,
 so the side is 1,840.86 um, the notch runs from (920.64, 0) to
 (1840.86, 922.32), and the L covers 2.540 mm² at 51.8% starting
-utilization. The outline is frozen with the RTL.
+utilization.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at N = 32, with the testbench's coverage at 99.9% of
+lines and 99.2% of branches and 27 of 30 and 16 of 20 mutants caught (the
+sign-off command's coverage and mutants checks). The outline is frozen
+with it, and the flow no longer sizes the die from the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen value
+   * - bounding box width and height
+     - 1,840.86 um by 1,840.86 um
+   * - notch width and height
+     - 920.22 um by 922.32 um, in the lower right corner
+   * - L area
+     - 2,540,028 um²
+   * - die area (die_area_um2)
+     - 3,388,766 um²
+
+From now on an RTL change needs a reason from a report, a review or a
+failing test, and coverage runs in CI with the other function checks.
 
 The die is the square bounding box. The L is made by cutting the rows at
 the notch's edges, with a hard placement blockage and obstructions on every

@@ -25,6 +25,9 @@ foreach inst [$block getInsts] {
 set site_width 0.48
 set l_area [expr {($cell_area + $macro_area) / $utilization}]
 set side [expr {ceil(sqrt($l_area / 0.75) / $row_height) * $row_height}]
+puts [format "floorplan: %.0f%% of this netlist gives a side of %.2f um, the frozen outline %.2f um" \
+  [expr {100 * $utilization}] $side $outline_side]
+set side $outline_side
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$side - $core_margin}]

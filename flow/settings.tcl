@@ -34,6 +34,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 
 # Floorplan
 set utilization 0.52
+# Outline frozen with the RTL: the side that 52% gave from the synthesized
+# netlist at N = 32, every flop counted as a scan flop
+set outline_side 1840.86
 set core_margin 3.78
 set macro_halo 20
 set sram_channel 80
