@@ -138,7 +138,7 @@ foreach iterm $leaf_loads {
 }
 [$leaf findITerm X] connect $leaf_net
 [$leaf findITerm A] connect [dict get $roots smp]
-foreach object [list $leaf $leaf_net $forward_delay] {
+foreach object [list $leaf $leaf_net [$block findInst u_ltx_clock_forward.u_delay]] {
   $object setDoNotTouch 1
 }
 
