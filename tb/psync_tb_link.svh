@@ -400,6 +400,12 @@
   int peer_measure_done = 0;
 
   always @(posedge smp_clk) begin
+    // psync's frames before the first resets come from its power-up state
+    if (!monitors_on) begin
+      dut_frames_done = peer.dut_frames.size();
+      peer.errors.delete();
+      peer.short_frames.delete();
+    end
     while (peer_rx.size() < peer.peer_frames.size()) begin
       peer_frame_timing(peer_rx.size());
     end
@@ -418,7 +424,9 @@
     while (peer.short_frames.size() > 0) begin
       longint end_ps;
       end_ps = peer.short_frames.pop_front();
-      if (!reset_overlaps(Smp, end_ps - 400000, end_ps) && !timebase_changed(end_ps - 400000, end_ps)) begin
+      // before the first smp reset the link pins hold whatever the flops powered up with
+      if (powered_up(Smp, end_ps - 400000) && !reset_overlaps(Smp, end_ps - 400000, end_ps)
+          && !timebase_changed(end_ps - 400000, end_ps)) begin
         fail($sformatf("psync frame cut short at %0d ps", end_ps));
       end
     end

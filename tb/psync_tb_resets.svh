@@ -24,6 +24,12 @@
     return 1'b0;
   endfunction
 
+  // the domain's first reset has ended before this time
+  function automatic bit powered_up(input int domain, input longint since_ps);
+    return reset_spans_stop[domain].size() > 0 && reset_spans_stop[domain][0] != Never
+        && reset_spans_stop[domain][0] < since_ps;
+  endfunction
+
   function automatic string domain_name(input int domain);
     case (domain)
       Core: return "core";
