@@ -160,12 +160,16 @@ module psync_weights #(
   );
 
   // Interface checks
+  // Before the first reset the registers behind these signals hold their
+  // power-up values, which a four-state simulator shows as unknown.
   burst_taken_when_accepted: assert property (
-    @(posedge clk) quiesce || !wburst_start || rot_can_accept
+    @(posedge clk) disable iff ($isunknown({quiesce, wburst_start, rot_can_accept}))
+    quiesce || !wburst_start || rot_can_accept
   );
 
   burst_element_in_range: assert property (
-    @(posedge clk) quiesce || !wburst_start || (int'(wburst_elem) < ELEMENTS)
+    @(posedge clk) disable iff ($isunknown({quiesce, wburst_start, wburst_elem}))
+    quiesce || !wburst_start || (int'(wburst_elem) < ELEMENTS)
   );
 
 endmodule
