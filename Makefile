@@ -28,7 +28,7 @@ LAYOUT_DIR := $(BUILD)/layout
 REPORTS := $(LAYOUT_DIR)/reports
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl tools/tools.mk $(FUNC_SDC)
 
-.PHONY: ci signoff-function vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
+.PHONY: ci signoff-function bench-sizes vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
   clock_tree global_route detail_route corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
   handoff check-handoff
@@ -315,8 +315,34 @@ signoff-function:
 vectors:
 	python3 model/vectors.py
 
+# The testbench at other sizes: the bench can't override ELEMENTS, so the
+# top is copied with another default. A run that fails and is listed in
+# signoff/pending as psync-bench-nN-TEST is reported as a miss, and one
+# that is listed and passes fails the target.
+BENCH_SIZES ?= 16 24
+BENCH_TESTS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+bench-sizes:
+	@status=0; \
+	for n in $(BENCH_SIZES); do \
+	  folder=$(BUILD)/bench/n$$n; mkdir -p $$folder; \
+	  sed 's/parameter int ELEMENTS = [0-9]*/parameter int ELEMENTS = '$$n'/' rtl/$(TOP).sv > $$folder/$(TOP).sv; \
+	  printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(filter-out rtl/$(TOP).sv,$(RTL)) $$folder/$(TOP).sv +incdir+tb $(BENCH_FILES) > $$folder/files.f; \
+	  for test in $(BENCH_TESTS); do \
+	    $(call simulate,$$folder/files.f,psync_tb,$$folder/$$test.log,+test=$$test); \
+	    key=psync-bench-n$$n-$$test; \
+	    listed=$$(grep -c "^$$key " signoff/pending); \
+	    if [ "$$(tail -n 1 $$folder/$$test.log)" = "BENCH PASS" ]; then \
+	      if [ $$listed -gt 0 ]; then echo "FAIL bench N=$$n test=$$test passes: remove $$key from signoff/pending"; status=1; \
+	      else echo "PASS bench N=$$n test=$$test"; fi; \
+	    elif [ $$listed -gt 0 ]; then echo "MISS bench N=$$n test=$$test, listed as $$key in signoff/pending"; \
+	    else echo "FAIL bench N=$$n test=$$test: $$(grep -m1 'BENCH FAIL\|ERROR' $$folder/$$test.log)"; status=1; fi; \
+	  done; \
+	done; \
+	exit $$status
+
 # The README's test command
-ci: signoff-function ci-flow
+ci: signoff-function bench-sizes ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts
