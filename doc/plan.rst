@@ -943,6 +943,22 @@ in a session of its own:
 The hold margin at the slow corner is thin, so the window is checked at
 every corner on each routed database.
 
+The window is written in the SDC as output delays of -0.4 and +0.4 ns
+against ``ltx_clk`` with a setup multicycle of 0 and a hold multicycle of
+-1 from ``smp_clk`` to ``ltx_clk``. These two exceptions lie inside one
+clock, since ``ltx_clk`` is ``smp_clk`` itself, and they relax nothing.
+Each transmit pin and the ``ltx_clk`` pin are launched by the same
+``smp_clk`` edge, and no register inside the block captures on
+``ltx_clk``: the neighbouring panel samples the data with that same clock
+edge, delayed by its own input budget. Without the exceptions the timer
+would compare the data with the next ``ltx_clk`` edge (setup) and the one
+before (hold), a full period away, and the check would pass whatever the
+skew. With them, setup requires the data to arrive no later than 0.4 ns
+after the clock edge of the same cycle, and hold no earlier than 0.4 ns
+before it, which is exactly the requirement that the pins switch within
+0.4 ns of each other. The project's own transmit-skew check measures the
+same figure at each corner from the routed database.
+
 Region areas and densities
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

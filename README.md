@@ -10,33 +10,50 @@ and the time offset between panels. It is one flat block in IHP SG13G2 at
 117.5 MHz with eight SRAMs, four functional clocks and full scan, built
 here from RTL to layout with N = 32 elements.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
 ## Targets and results
 
-Figures name the run that made them; runs/ has the records. Nothing here
-is signed off yet: sign-off has not been run on a routed layout.
+The layout figures come from the sign-off run on the layout that commit
+b0db975 builds (`make final`, then `signoff run signoff/psync.toml`,
+recorded in runs/signoff.csv); the function figures (testbench, gate-level
+runs, coverage, mutants) from the testbench of commit 5e21644. The own
+checks ran on the same layout (`make own-checks`). runs/ has the records.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Size | about 32,000 cells (ceiling 64,000) | 29,944 cells at N = 32 | first synthesis, be8d801 |
-| Setup, slow corner, 5% OCV | core 8.51, ctl 17.02, smp and lrx 10.0 ns | placed, ideal clocks: WNS +0.69 / +3.22 / +1.81 / +4.32 ns | first placement, e3b400c |
-| Hold, every corner, both modes | 0 ns with 50 ps uncertainty | not yet analysed | |
-| Hold-repair area | under 8% of cell area | not yet measured | |
-| Skew / insertion per domain | 0.6 ns / 2.7 ns | no clock tree yet | |
-| Scan chains | 8, lengths within 5% | 8 chains of 889 to 890 flops (0.11%) | first placement, e3b400c |
-| Link transmit data-to-clock skew | within 0.4 ns | no clock tree yet | |
-| Static IR drop per rail | under 3% | not yet analysed | |
-| Throughput | 1.0 weight per core cycle | testbench figure pending | |
-| Starting utilization over the L | 52% | 53.3% placed | first placement, e3b400c |
+| Target | Specification | Measured |
+|---|---|---|
+| Size | about 32,000 cells (ceiling 64,000) | 29,961 synthesized cells at N = 32, 37,234 placed with tree, hold and port cells |
+| Setup, slow corner, 5% OCV | core 8.51, ctl 17.02, smp and lrx 10.0 ns | worst slack +0.175 ns (func, fast), +0.247 ns at slow |
+| Hold, every corner, both modes | 0 ns with 50 ps uncertainty | worst +0.031 ns (func, slow); shift +0.046 ns |
+| Hold-repair area | under 8% of cell area | 6,283 um2 in 549 cells, 0.85% |
+| Skew / insertion per domain (own check) | 0.6 ns / 2.7 ns | worst skew 0.499 ns (smp, slow), worst insertion 1.18 ns |
+| Scan chains (own checks) | 8, lengths within 5% | 8 chains of 889 to 890 flops (0.11%), each shifted through in simulation |
+| Link transmit data-to-clock skew (own check) | within 0.4 ns | 0.12 to 0.27 ns, data ahead of ltx_clk |
+| Static IR drop per rail | under 3% | 0.04% (0.50 mV) at 42.3 mW of workload power |
+| Throughput | 1.0 weight per core cycle | 1.0 over every backlog of the workload run |
+| Record to weight latency | every weight within 32 core cycles | 32 at most, as the testbench measures it from the pins |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.2% of branches |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 (80%) |
+| Starting utilization over the L | 52% | 51.8% at the frozen outline |
+| DRC and LVS | no marker | 0 markers (main and extra rules), LVS clean |
 
 ## What is closed and open
 
-Closed: the RTL of every unit with bit-exact reference models, the
-constraints of both modes, and the flow from synthesis through scan
-stitching and detailed placement, which CI runs with the equivalence check
-of the placed netlist against the RTL and the early sign-off of the
-constraints. Open items and known misses are listed in signoff/pending.
+The RTL is frozen at N = 32 with the outline of the plan's section RTL
+freeze. The whole flow runs from a clean checkout to GDS (`make signoff`,
+about 4 minutes to GDS and 25 for the sign-off command), and every check of
+the sign-off command passed on the layout of b0db975 except the gate-level
+runs, which then failed on the testbench's own check of the link pins
+before the first reset; commit 5e21644 fixed the testbench, and the
+gate-level runs then passed on the same netlists. signoff/pending lists
+what is still open:
+
+- Seven mutants of the sign-off draw survive (the bars are met, but each
+  survivor still wants a better test).
+- Metal density is not checked (the kit's density rules are off in the
+  sign-off configuration), and no metal fill is inserted.
+- The link transmit window's hold margin at the slow corner is thin
+  (about 0.02 ns before extraction variation).
 
 ## Using it
 
@@ -44,11 +61,19 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design and testbench checks on the
-sources, then synthesis, floorplan, power grid, scan insertion, placement
+It runs the sign-off command's lock, design, testbench, coverage and
+mutant checks on the sources, then synthesis, floorplan, power grid, scan insertion, placement
 and scan stitching, the floorplan and scan check (and its refusal of a bad
 placement), the equivalence check of the placed netlist against the RTL,
 and the early sign-off of the constraints on the placed design.
+
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the
+whole sign-off command and then the project's own checks (`make
+own-checks`: scan shift through every chain, a four-state reset run, chain
+balance, clock skew and insertion, link transmit skew and hold-repair area
+by cause). `make handoff` writes the hand-off views (abstract LEF, Liberty
+for both modes at the slow and fast corners, SPEF, netlist, SDC and GDS)
+into build/handoff/.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only a run that ends in SIGNOFF PASS signs the block off. The synthesis,
