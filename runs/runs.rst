@@ -45,3 +45,12 @@ with ideal clocks before the clock tree. Area is standard-cell area
      - 0
      - 0 router, 0 DRC
      - 744,378
+   * - ``signoff-pass.rst`` (N = 32)
+     - b0db975
+     - routed, GDS, whole sign-off: SIGNOFF PASS
+     - +0.175 (func, fast corner)
+     - 0
+     - +0.031 (func, slow corner)
+     - 0
+     - 0 router, 0 DRC
+     - 743,178

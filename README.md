@@ -39,21 +39,25 @@ checks ran on the same layout (`make own-checks`). runs/ has the records.
 
 ## What is closed and open
 
-The RTL is frozen at N = 32 with the outline of the plan's section RTL
-freeze. The whole flow runs from a clean checkout to GDS (`make signoff`,
-about 4 minutes to GDS and 25 for the sign-off command), and every check of
-the sign-off command passed on the layout of b0db975 except the gate-level
-runs, which then failed on the testbench's own check of the link pins
-before the first reset; commit 5e21644 fixed the testbench, and the
-gate-level runs then passed on the same netlists. signoff/pending lists
-what is still open:
+The sign-off command gave SIGNOFF PASS on the whole run at N = 32 (layout of
+commit b0db975, testbench of commit 5e21644; runs/signoff-pass.rst), and
+the project's own checks passed on the same layout. The RTL is frozen at
+N = 32 with the outline of the plan's section RTL freeze. The whole flow runs
+from a clean checkout to GDS (`make signoff`: about 4 minutes to GDS and 25
+for the sign-off command).
 
-- Seven mutants of the sign-off draw survive (the bars are met, but each
+Still open, and listed in signoff/pending:
+
+- Two testbench runs fail at N = 24 (stall and overflow: weights a few LSB
+  off the testbench's model from the 21st epoch on, in both simulators);
+  the cause, in the RTL or in the testbench's model, is not found yet. N = 16
+  passes every run, and N = 32 is the design's size.
+- Seven mutants of the sign-off draw survive (both bars are met, but each
   survivor still wants a better test).
 - Metal density is not checked (the kit's density rules are off in the
   sign-off configuration), and no metal fill is inserted.
 - The link transmit window's hold margin at the slow corner is thin
-  (about 0.02 ns before extraction variation).
+  (+0.02 to +0.03 ns).
 
 ## Using it
 
