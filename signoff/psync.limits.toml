@@ -95,3 +95,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_weights_per_cycle"
 min = 1.0
+
+# Outline frozen with the RTL at N = 32: a square bounding box of
+# 1840.86 um a side (the L with its notch), from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3388700
+max = 3388800
