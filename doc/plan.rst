@@ -728,6 +728,20 @@ with it, and the flow no longer sizes the die from the netlist:
 From now on an RTL change needs a reason from a report, a review or a
 failing test, and coverage runs in CI with the other function checks.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - ``psync_clock_forward``: sg13g2_dlygate4sd2_1 and
+       sg13g2_dlygate4sd1_1 in place of sg13g2_dlygate4sd3_1
+     - The link transmit window had 0.03 ns of hold at the slow corner and
+       over 0.2 ns of setup. The new pair centres the data in the window
+       (section Clock trees and gating, runs/transmit-window.rst).
+
 The die is the square bounding box. The L is made by cutting the rows at
 the notch's edges, with a hard placement blockage and obstructions on every
 routing and cut layer over the notch.
@@ -912,17 +926,26 @@ enable on ``scan_en`` (48 in all). They gate the accumulator ring on the
 sample valid, the CORDIC and pipeline stages on their valid bits, the line
 buffer words and the posted write buffer on their loads.
 
-The forwarded clock ``ltx_clk`` leaves through a delay cell and
-sg13g2_buf_4, which match a transmit flop's clock-to-output followed by the
+The forwarded clock ``ltx_clk`` leaves through two delay cells
+(sg13g2_dlygate4sd2_1, then sg13g2_dlygate4sd1_1) and sg13g2_buf_4, which
+stand in for a transmit flop's clock-to-output followed by the
 sg13g2_buf_4 that drives each transmit pin. The five transmit flops and the
-forwarding cell hang on one leaf buffer, and the flops, pin buffers and
-forwarding cell are placed at the link pins before the tree is built. A
+first delay cell hang on one leaf buffer, and the flops, pin buffers and
+forwarding cells are placed at the link pins before the tree is built. A
 transmit flop's scan output goes through a buffer of its own, since that
-wire slowed its clock-to-output. The delay cell is sg13g2_dlygate4sd3_1,
-since the shorter sg13g2_dlygate4sd2_1 left the window 0.04 ns short of
-setup at the slow corner once placed. After
-routing and extraction the window has these slacks (ns), each corner timed
-in a session of its own:
+wire slowed its clock-to-output.
+
+The window allows the data from 0.35 ns before the clock edge to 0.1 ns
+after it, once the uncertainties are taken off, and the 5% derates take a
+little more from each side on the branches that data and clock do not
+share. The data's lead on the clock varies by about 0.15 ns between the
+slow and fast corners, so the delay is chosen to balance the slow corner's
+hold side against the fast corner's setup side. A single
+sg13g2_dlygate4sd3_1 left the data 0.12 to 0.27 ns ahead of the clock, with
+0.03 ns of hold at the slow corner, and a single sg13g2_dlygate4sd2_1 missed
+setup there. Three candidate chains were laid out and timed (runs/
+transmit-window.rst), and the pair above gave these slacks after routing
+and extraction (ns, worst pin, each corner timed in a session of its own):
 
 .. list-table::
    :header-rows: 1
@@ -931,17 +954,14 @@ in a session of its own:
      - Setup
      - Hold
    * - slow
-     - 0.263
-     - 0.018
+     - 0.154
+     - 0.149
    * - typical
-     - 0.206
-     - 0.141
+     - 0.136
+     - 0.225
    * - fast
-     - 0.178
-     - 0.202
-
-The hold margin at the slow corner is thin, so the window is checked at
-every corner on each routed database.
+     - 0.127
+     - 0.262
 
 The window is written in the SDC as output delays of -0.4 and +0.4 ns
 against ``ltx_clk`` with a setup multicycle of 0 and a hold multicycle of

@@ -110,9 +110,24 @@ foreach port {ltx_data[0] ltx_data[1] ltx_data[2] ltx_data[3] ltx_frame} flop $t
     place_at $scan_buffer [expr {$x + [[$flop getMaster] getWidth]}] $y
   }
 }
+# The forwarding cells stand in one row from the ltx_clk pin inward, in
+# their order along the clock.
 set y [pin_row_y ltx_clk]
-place_at $forward [$core xMin] $y
-place_at [$block findInst u_ltx_clock_forward.u_delay] [expr {[$core xMin] + [[$forward getMaster] getWidth]}] $y
+set x [$core xMin]
+set cell $forward
+set forward_cells {}
+while {1} {
+  place_at $cell $x $y
+  lappend forward_cells $cell
+  set x [expr {$x + [[$cell getMaster] getWidth]}]
+  if {[$cell getName] eq "u_ltx_clock_forward.u_delay"} {
+    break
+  }
+  set cell [[driver_of [[$cell findITerm A] getNet]] getInst]
+  if {![string match u_ltx_clock_forward.* [$cell getName]]} {
+    error "clock_tree: the forwarding chain from ltx_clk ends at [$cell getName], not at u_delay"
+  }
+}
 detailed_placement
 
 # Transmit leaf
@@ -138,7 +153,7 @@ foreach iterm $leaf_loads {
 }
 [$leaf findITerm X] connect $leaf_net
 [$leaf findITerm A] connect [dict get $roots smp]
-foreach object [list $leaf $leaf_net [$block findInst u_ltx_clock_forward.u_delay]] {
+foreach object [list $leaf $leaf_net {*}$forward_cells] {
   $object setDoNotTouch 1
 }
 
