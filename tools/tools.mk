@@ -26,6 +26,12 @@ layout = FLOW_HOME=$(FLOW_HOME) FLOW_TOP=$(TOP) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_
   FLOW_REPAIR_DESIGN_ARGS="$(PNR_REPAIR_DESIGN_ARGS)" FLOW_CTS_ARGS="$(PNR_CTS_ARGS)" FLOW_HOOKS=$(PNR_HOOKS) \
   $(PNR) -threads $(or $(3),$(THREADS)) -no_splash -exit -log $(2) $(1)
 
+# Hand-off extraction with OpenROAD, which sign-off uses: laypnr's own
+# extraction put the port paths' slack 20 to 60 ps away from sign-off's.
+EXTRACTOR := openroad
+# $(1) script, $(2) log
+extract = FLOW_HOME=$(FLOW_HOME) $(EXTRACTOR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
 # Pictures
 VIEWER := openroad
 picture = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit $(1) > $(2) 2>&1
