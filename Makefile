@@ -31,7 +31,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl t
 .PHONY: ci signoff-function bench-sizes vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
   clock_tree global_route detail_route corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
-  handoff check-handoff
+  handoff check-handoff check-sdc-fails
 .DELETE_ON_ERROR:
 
 all: detail_place check-floorplan pictures
@@ -184,16 +184,35 @@ MODEL_CORNERS := slow fast
 mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
 HANDOFF_SPEFS := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_SDCS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_REPORTS := $(foreach report,hold models integration,$(HANDOFF_DIR)/$(TOP)_$(report).rpt)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(TOP).v \
-  $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) $(HANDOFF_DIR)/$(TOP).gds
+  $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_REPORTS)
+HANDOFF_SESSION := flow/routed.tcl flow/settings.tcl
 
 $(HANDOFF_WORK)/inputs.sha: FORCE
-	$(call stamp,$@,$(ROUTED_FILES) $(FUNC_SDC) $(SHIFT_SDC) flow/handoff.tcl flow/timing_model.tcl $(FLOW_COMMON),)
+	$(call stamp,$@,$(ROUTED_FILES) $(FUNC_SDC) $(SHIFT_SDC) flow/handoff.tcl $(FLOW_COMMON),)
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SPEFS) &: $(HANDOFF_WORK)/inputs.sha
+# Parasitics are extracted from the routed DEF as sign-off extracts them.
+$(HANDOFF_WORK)/$(TOP)_nominal.spef: $(HANDOFF_WORK)/inputs.sha flow/handoff_parasitics.tcl
+	FLOW_DEF=$(FINAL_DIR)/$(TOP).def FLOW_OUT=$@ $(call extract,flow/handoff_parasitics.tcl,$(HANDOFF_WORK)/parasitics.log)
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SPEFS) &: $(HANDOFF_WORK)/inputs.sha $(HANDOFF_WORK)/$(TOP)_nominal.spef
 	@mkdir -p $(HANDOFF_DIR)
 	FLOW_IN=$(ROUTED) FLOW_HANDOFF=$(HANDOFF_DIR) FLOW_WORK=$(HANDOFF_WORK) FLOW_REPORTS=$(REPORTS) \
-	  $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/handoff.log)
+	  FLOW_SPEF=$(HANDOFF_WORK)/$(TOP)_nominal.spef $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/handoff.log)
+
+# Constraints with every value resolved, and the figures that the reports
+# quote, from the mode's SDC on the routed block at each corner
+# $(1) mode, $(2) corner
+define handoff_timing
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)_$(2).tsv &: $(HANDOFF_DIR)/$(TOP)_$(2).spef \
+  flow/handoff_timing.tcl checks/hold_causes.tcl $(HANDOFF_SESSION)
+	FLOW_IN=$(ROUTED) FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_MODE_SDC=$(call mode_sdc,$(1)) \
+	  FLOW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef FLOW_OUT=$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc \
+	  FLOW_FIGURES=$(HANDOFF_WORK)/$(1)_$(2).tsv $$(call layout,flow/handoff_timing.tcl,$(HANDOFF_WORK)/$(1)_$(2)_timing.log,1)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
 
 # The models' constraints drop the driving cells, which the model would
 # count into every arc from an input.
@@ -203,7 +222,8 @@ $(HANDOFF_WORK)/%_model.sdc: $(HANDOFF_WORK)/inputs.sha
 
 # $(1) mode, $(2) corner
 define timing_model
-$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_WORK)/$(1)_model.sdc $(HANDOFF_DIR)/$(TOP)_$(2).spef
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_WORK)/$(1)_model.sdc $(HANDOFF_DIR)/$(TOP)_$(2).spef \
+  flow/timing_model.tcl $(HANDOFF_SESSION)
 	FLOW_IN=$(ROUTED) FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_MODEL_SDC=$(HANDOFF_WORK)/$(1)_model.sdc \
 	  FLOW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef FLOW_OUT=$$@ FLOW_REPORTS=$(REPORTS) \
 	  $$(call layout,flow/timing_model.tcl,$(HANDOFF_WORK)/$(1)_$(2).log,1)
@@ -214,12 +234,59 @@ $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/%: $(HANDOFF_W
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/$* $@
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK)/inputs.sha
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(call mode_sdc,$*) $@
+# Models against the block
+# The same ports of the routed block and of its model, in the same mode
+# and corner, with the same parasitics and hand-off SDC, each side read by
+# a timer outside the flow
+READ_BACK := sta
+read_back = FLOW_HOME=$(FLOW_HOME) $(READ_BACK) -no_init -no_splash -threads 1 -exit $(1) > $(2) 2>&1
+# $(1) side, $(2) mode, $(3) corner
+define model_side
+$(HANDOFF_WORK)/compare_$(1)_$(2)_$(3).tsv: $(HANDOFF_DIR)/$(TOP)_$(2)_$(3).sdc $(HANDOFF_DIR)/$(TOP).v \
+  $(if $(filter model,$(1)),$(HANDOFF_DIR)/$(TOP)_$(2)_$(3).lib,$(HANDOFF_DIR)/$(TOP)_$(3).spef) flow/model_timing.tcl
+	COMPARE_SIDE=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_TOP=$(TOP) COMPARE_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+	  COMPARE_MODEL=$(HANDOFF_DIR)/$(TOP)_$(2)_$(3).lib COMPARE_SPEF=$(HANDOFF_DIR)/$(TOP)_$(3).spef \
+	  COMPARE_SDC=$(HANDOFF_DIR)/$(TOP)_$(2)_$(3).sdc COMPARE_OUT=$$@ \
+	  $$(call read_back,flow/model_timing.tcl,$(HANDOFF_WORK)/compare_$(1)_$(2)_$(3).log)
+endef
+$(foreach side,block model,$(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),\
+  $(eval $(call model_side,$(side),$(mode),$(corner))))))
+COMPARE_TABLES := $(foreach side,block model,$(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),\
+  $(HANDOFF_WORK)/compare_$(side)_$(mode)_$(corner).tsv)))
+HANDOFF_FIGURES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$(mode)_$(corner).tsv))
 
-# Every view present and not empty, then read back against the netlist
-check-handoff: $(HANDOFF_VIEWS)
+$(HANDOFF_DIR)/$(TOP)_models.rpt: $(COMPARE_TABLES) flow/handoff_report.py
+	python3 flow/handoff_report.py models $@ $(COMPARE_TABLES)
+
+$(HANDOFF_DIR)/$(TOP)_hold.rpt: $(HANDOFF_FIGURES) flow/handoff_report.py
+	python3 flow/handoff_report.py hold $@ $(HANDOFF_FIGURES)
+
+# Integration figures
+# Clock trees and the transmit skew come from the own checks' scripts at
+# each corner, on the routed DEF that the stamp follows.
+# $(1) check, $(2) corner
+define handoff_check
+$(HANDOFF_WORK)/$(1)_$(2).rpt: $(HANDOFF_WORK)/inputs.sha checks/$(1).tcl checks/layout.tcl
+	-$$(call layout_check,checks/$(1).tcl,$(FINAL_DIR)/$(TOP).def,$(2),$(HANDOFF_WORK)/$(1)_$(2))
+	@test -s $$@ || { echo "$$@ was not written, see $(HANDOFF_WORK)/$(1)_$(2).log"; exit 1; }
+endef
+$(foreach check,clock_trees transmit_skew,$(foreach corner,$(CORNERS),$(eval $(call handoff_check,$(check),$(corner)))))
+HANDOFF_CHECKS := $(foreach check,clock_trees transmit_skew,$(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$(check)_$(corner).rpt))
+
+$(HANDOFF_DIR)/$(TOP)_integration.rpt: $(HANDOFF_FIGURES) $(HANDOFF_CHECKS) $(HANDOFF_DIR)/$(TOP).lef \
+  flow/handoff_report.py flow/supply_sources.py
+	python3 flow/supply_sources.py $(FINAL_DIR)/$(TOP).def $(HANDOFF_WORK)/sources.toml
+	python3 flow/handoff_report.py integration $@ --def $(FINAL_DIR)/$(TOP).def --lef $(HANDOFF_DIR)/$(TOP).lef \
+	  --sources $(HANDOFF_WORK)/sources.toml --signoff-sources signoff/$(TOP).sources.toml \
+	  --checks $(HANDOFF_WORK) $(HANDOFF_FIGURES)
+
+# Every view present and not empty, then read back against the netlist,
+# and each hand-off SDC alone in a fresh timer
+# $(1) SDC, $(2) corner, $(3) figures of the implementation's session, $(4) report
+check_sdc = CHECK_SDC=$(1) CHECK_CORNER=$(2) CHECK_FIGURES=$(3) CHECK_REPORT=$(4) CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+  CHECK_TOP=$(TOP) $(call read_back,flow/check_sdc.tcl,$(4:.rpt=.log))
+
+check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_FIGURES)
 	@for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "FAIL $$view is missing or empty"; exit 1; }; \
 	  echo "pass $$view, $$(wc -c < $$view) bytes"; \
@@ -229,13 +296,30 @@ check-handoff: $(HANDOFF_VIEWS)
 	  FLOW_MODELS="$(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(mode)_$(corner)))" \
 	  $(call check_layout,flow/check_handoff.tcl,$(HANDOFF_WORK)/check_handoff.log) || status=1; \
 	cat $(REPORTS)/check_handoff.rpt; \
+	for mode in $(MODES); do \
+	  for corner in $(CORNERS); do \
+	    report=$(HANDOFF_WORK)/check_sdc_$${mode}_$$corner.rpt; \
+	    $(call check_sdc,$(HANDOFF_DIR)/$(TOP)_$${mode}_$$corner.sdc,$$corner,$(HANDOFF_WORK)/$${mode}_$$corner.tsv,$$report) \
+	      || status=1; \
+	    cat $$report; \
+	  done; \
+	done; \
 	exit $$status
+
+# The SDC check must refuse a hand-off SDC with a port that the netlist
+# lacks.
+check-sdc-fails: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_WORK)/func_slow.tsv
+	@if $(call check_sdc,tests/cases/handoff_sdc_bad.sdc,slow,$(HANDOFF_WORK)/func_slow.tsv,$(HANDOFF_WORK)/check_sdc_bad.rpt); then \
+	  echo "the SDC check passed a bad SDC"; exit 1; \
+	fi
+	$(call refused,handoff_sdc_bad.sdc: 1 queries match nothing,$(HANDOFF_WORK)/check_sdc_bad.rpt)
 
 handoff:
 	@for file in $(ROUTED_FILES); do \
 	  test -s $$file || { echo "$$file is missing, so the routed block is built first"; $(MAKE) final || exit 1; break; }; \
 	done
 	@$(MAKE) --no-print-directory -j $(THREADS) check-handoff
+	@cat $(HANDOFF_REPORTS)
 
 # Sign-off from a clean checkout: synthesis to GDS, the sign-off command,
 # then the project's own checks. The

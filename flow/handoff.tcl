@@ -7,14 +7,16 @@ set out $::env(FLOW_HANDOFF)
 file mkdir $out
 
 # Parasitics
-# The platform's rules hold one nominal model. The slow and fast files
-# take the spread of the kit's maximum and minimum rules on capacitance
-# through the unit in their header, as sign-off does, so that the three
-# differ in that line alone.
+# The nominal extraction comes from the routed DEF (FLOW_SPEF). The
+# platform's rules hold one nominal model, so the slow and fast files take
+# the spread of the kit's maximum and minimum rules on capacitance through
+# the unit in their header, as sign-off does, and the three differ in that
+# line alone.
 set capacitance_scales {slow 1.12 fast 0.88}
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 set nominal $out/${top}_typ.spef
-write_spef $nominal
+file copy -force $::env(FLOW_SPEF) $nominal
+# The copy keeps the extraction's date, which make would take as out of date.
+file mtime $nominal [clock seconds]
 
 foreach {corner scale} $capacitance_scales {
   set source [open $nominal]
