@@ -18,65 +18,188 @@ Hand-off views
 
    * - View
      - Contents and use
-   * - GDS
-     - full layout with the eight SRAM macros merged in
-   * - abstract LEF
+   * - GDS (``psync.gds``)
+     - full layout with the eight SRAM macros merged in, without metal fill
+   * - abstract LEF (``psync.lef``)
      - the square bounding box as the macro's size with the L given as its
        overlap outline, pins, routing obstructions on Metal1 to Metal5 and
        TopMetal1 over the L only, and the TopMetal1 supply straps as
        ``VDD`` and ``VSS`` pins
-   * - Liberty, slow and fast, ``func``
-     - timing models of the block at the slow corner (1.08 V, 125 C) and the
-       fast corner (1.32 V, -40 C, with the kit's fast SRAM view at -55 C),
-       with ``scan_mode`` and ``scan_en`` at 0
-   * - Liberty, slow and fast, ``shift``
+   * - Liberty (``psync_func_slow.lib``, ``psync_func_fast.lib``)
+     - timing models at the slow corner (1.08 V, 125 C) and the fast corner
+       (1.32 V, -40 C, with the kit's fast SRAM view at -55 C), with
+       ``scan_mode`` and ``scan_en`` at 0
+   * - Liberty (``psync_shift_slow.lib``, ``psync_shift_fast.lib``)
      - the same with ``scan_mode`` and ``scan_en`` at 1, timed on
        ``scan_clk``
-   * - netlist
+   * - netlist (``psync.v``)
      - Verilog of the routed block, with scan stitched
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - the block's constraints, ``constraints/psync_func.sdc`` and
-       ``constraints/psync_shift.sdc``, which name the clocks, budgets and
-       exceptions that the models were made with
-
-The SRAM macros have slow, typical and fast views in the kit, and the
-block's timing uses them at each corner.
+   * - SPEF (``psync_slow.spef``, ``psync_typ.spef``, ``psync_fast.spef``)
+     - parasitics of the routed block, the same extraction that sign-off
+       times
+   * - SDC (``psync_MODE_CORNER.sdc``)
+     - the block's constraints for each mode at each of the three corners,
+       plain SDC with every value resolved
+   * - reports (``psync_hold.rpt``, ``psync_models.rpt``,
+       ``psync_integration.rpt``)
+     - hold repair by cause, the models against the block, and every figure
+       that these notes quote
 
 ``make handoff`` writes every view to ``build/handoff`` from the routed
 database and the files of ``make final``, and builds the layout only where
-those are missing. The abstract (``psync.lef``) is written by the
-place-and-route tool, which blocks the whole bounding box on every layer
-in use. Its obstructions are then replaced by the L on Metal1 to TopMetal1,
-and the L is drawn on the OVERLAP layer, so the chip may route in the notch
-and on TopMetal2 and nowhere else over the block. The macro has no
-symmetry, because the supply straps line up with the chip's TopMetal2
-straps in one orientation only.
+those are missing. On the current layout it takes about a minute and a
+half from an empty ``build/handoff``.
 
-The parasitics are extracted once with the platform's rules, which hold a
-nominal model only. ``psync_typ.spef`` is that extraction, and
-``psync_slow.spef`` and ``psync_fast.spef`` differ from it in their unit of
-capacitance alone (1.12 and 0.88 pF), the spread of the kit's maximum and
-minimum rules that sign-off also applies.
+The abstract is written by the router, which blocks the whole bounding box
+on every layer in use. Its obstructions are then replaced by the L on
+Metal1 to TopMetal1, and the L is drawn on the OVERLAP layer, so the chip
+may place and route in the notch and use TopMetal2 over the whole block.
+The macro has no symmetry, because the supply straps line up with the
+chip's TopMetal2 straps in one orientation only.
 
-Each Liberty model (``psync_func_slow.lib``, ``psync_func_fast.lib``,
-``psync_shift_slow.lib``, ``psync_shift_fast.lib``) is written in a session
-of its own, with that corner's cell views and parasitics loaded. With
-several corners loaded, the fast model would get the slow clock-to-output.
-The session reads a copy of the mode's SDC without its
-``set_driving_cell`` line, because the model would otherwise count the
-input driver into every arc from an input. Exceptions given with ``-to``
-or ``-through`` are not carried into a model, so the bounds on the raw
-resets and, in shift mode, on the functional outputs must be set again in
-the chip's constraints at the block pins.
+The parasitics are extracted from the routed DEF with the kit's rules and
+the kit's resistance for each cut layer. This is how sign-off extracts, and
+``psync_typ.spef`` is sign-off's nominal SPEF to the byte.
+``psync_slow.spef`` and ``psync_fast.spef`` differ from it in their unit
+of capacitance alone (1.12 and 0.88 pF), the spread of the kit's maximum
+and minimum rules that sign-off also applies.
 
-The netlist (``psync.v``), the GDS (``psync.gds``) and the two SDCs
-(``psync_func.sdc``, ``psync_shift.sdc``) are copies of the routed block's
-files. The target checks that every view exists and is not empty, that the
-abstract's pins and each model's ports are the netlist's ports, that the
-abstract's outline is the L with its supply pins on TopMetal1, and that the
-parasitics annotate every net that has a load.
+Each Liberty model is written in a session of its own with that corner's
+views and parasitics only. With several corners loaded, the fast model
+would get the slow clock-to-output. We checked this in the logs, where each
+model's session reads one corner's Liberty files and SPEF, and in the
+models, whose clock-to-output from ``smp_clk`` to ``ltx_data`` at the
+first table point is 0.79 ns in the fast model and 1.92 ns in the slow one. The session
+reads the mode's SDC without its ``set_driving_cell`` line, because the
+model would otherwise count the input driver into every arc from an input.
+Exceptions given with ``-to`` or ``-through`` are not carried into a model,
+so the bounds on the raw resets and, in shift mode, on the functional
+outputs must be set again in the chip's constraints at the block pins.
+
+
+Constraints
+-----------
+
+The implementation SDCs in ``constraints/`` count the port budgets from
+each clock's mean arrival at its registers, through a helper of the
+sign-off installation. No other timer can read them. The hand-off SDCs are
+written from the routed database instead, one for each mode and corner,
+with the comments of the implementation SDC and these values resolved:
+
+* every object list as the query that the implementation SDC made
+  (``[get_ports {tone_*}]``),
+* each budget counted from a reference register as a plain delay. The
+  register's late clock arrival at that corner is added to an input's
+  maximum delay and taken off an output's minimum delay, and the early
+  arrival is used for the other two, which is how the timer applies a
+  reference pin. The header of each file lists the arrivals and the
+  registers,
+* the tree-built branches (propagated clocks and the transmit window).
+
+For example, ``tone_*`` has 4.0 ns after the mean ``smp_clk`` arrival in
+the implementation, and 5.5236 ns (max) and 1.8785 ns (min) after the
+``smp_clk`` edge in ``psync_func_slow.sdc``, where that arrival is
+1.5236 ns late and 1.3785 ns early.
+
+A plain delay loses the clock reconvergence credit between the reference
+register and the path's own register, which the timer gives a reference
+pin. The hand-off SDCs are therefore up to about 60 ps more pessimistic on
+port paths at the slow corner than the implementation's. Inside the block
+they are identical: the worst slacks of the sessions that write them equal
+sign-off's (func hold +0.030, +0.113 and +0.046 ns, setup +0.247, +0.199
+and +0.175 ns at slow, typical and fast).
+
+``make check-handoff`` reads each hand-off SDC back in OpenSTA with the
+hand-off netlist and the kit's Liberty alone. A file fails if it sources
+anything, reads the environment or names the sign-off installation, if it
+does not read, if any command warns or a query matches nothing, or if its
+number of clocks or exceptions differs from the implementation SDC's
+session (5 clocks and 17 exceptions in ``func``, 2 and 4 in ``shift``).
+``make check-sdc-fails`` feeds it ``tests/cases/handoff_sdc_bad.sdc``,
+which names ports that do not exist, and passes only when the check
+refuses it.
+
+
+Timing models against the block
+-------------------------------
+
+``psync_models.rpt`` compares each model with the routed block at the
+same corner. For a few ports of every interface it gives the worst slack
+in the model (in a wrapper that holds one instance of it) and in the
+block's netlist with its SPEF, with the same hand-off SDC. The table below
+is an excerpt from the run of ``make handoff`` on the signed-off layout
+(commit b0db975). Differences are model minus block, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Check
+     - Slow
+     - Fast
+   * - ``tone_i[0]``
+     - setup / hold
+     - -5.7 / +6.0
+     - -2.9 / +3.1
+   * - ``lrx_data[0]``
+     - setup / hold
+     - -0.9 / +1.4
+     - +0.3 / +0.1
+   * - ``ltx_data[0]``
+     - late / early
+     - -146.1 / -146.6
+     - -60.8 / +0.4
+   * - ``wgt_ready``
+     - setup / hold
+     - +3.5 / -4.0
+     - +2.7 / -2.1
+   * - ``wgt_valid``
+     - late / early
+     - -5.2 / +4.3
+     - -2.7 / +2.5
+   * - ``host_wdata[0]``
+     - setup / hold
+     - +4.8 / -11.6
+     - +3.1 / -4.6
+   * - ``host_irq``
+     - late / early
+     - -5.4 / +3.9
+     - -2.9 / +2.8
+   * - ``scan_in[0]`` (shift)
+     - setup / hold
+     - +21.4 / -22.6
+     - +14.2 / -14.9
+   * - ``scan_out[0]`` (shift)
+     - late / early
+     - -26.5 / +21.6
+     - -16.0 / +14.3
+
+The first comparison, with the parasitics that the router extracted
+itself, put the block's own port slacks 20 to 58 ps away from what it
+gives with sign-off's SPEF (``wgt_ready`` setup +0.773 against +0.832 ns at
+slow), and its worst hold at the typical corner at +0.093 ns against
+sign-off's +0.113 ns. The hand-off parasitics, and with them the models and
+SDCs, now come from sign-off's extraction (section Hand-off views). The
+models did not change otherwise: reading the parasitics before or after the
+constraints gives the same Liberty.
+
+Most of what remains is the SDC's ``sg13g2_buf_4`` driving cell, which
+sees the model's pin as one lumped capacitance and the block's net as a
+wire. It matters most on the clock pins, whose nets are long
+(``scan_clk`` is 75 fF). With the driving cell taken off the clock ports,
+the outputs of the slow ``func`` model agree within 1.2 ps and the inputs
+within 7 ps. A chip drives these pins from its own trees, so it does not
+see this difference.
+
+The transmit window is the exception. Its check compares two arcs of the
+model, ``smp_clk`` to ``ltx_data`` and ``smp_clk`` to ``ltx_clk``, and the
+5% derates then apply to the whole of each. In the block the two paths share
+the ``smp_clk`` tree down to one leaf buffer, and the timer takes the
+derate off that common part. A Liberty model can't carry that credit, so
+the window seen through the model is 146 ps narrower at the slow corner on
+each side and 61 ps at the fast corner on the late side. The chip should
+judge the window from the block's own figures (section Link transmit
+window) or time the block flat with its netlist and SPEF.
 
 
 Clocks at the boundary
@@ -95,10 +218,8 @@ Clocks at the boundary
    * - ``ctl_clk``
      - 17.02
      - ``core_clk`` divided by two at the chip clock generator, with its
-       rising edges aligned with those of ``core_clk`` at the pins. The
-       block times the paths between the two in one core period against
-       aligned edges, so a skew between the two pins comes straight off
-       those paths
+       rising edges aligned with those of ``core_clk`` at the pins, within
+       the skew in the table below
    * - ``smp_clk``
      - 10.0
      - from the converter clock, asynchronous to the others
@@ -115,41 +236,119 @@ Each functional domain has a clock mux at its root that selects
 ``scan_clk`` in shift mode. The block's targets are insertion under 2.7 ns
 and skew within 0.6 ns per domain, counted over every end sink of a domain
 (register, latch and SRAM clock pins). A clock gate's clock pin is a node of
-the tree whose output clocks such sinks, so it is not counted. The project's
-own check on the first routed block (N = 32, extracted parasitics, no
-derates) gave these at the slow corner, the worst one:
+the tree whose output clocks such sinks, so it is not counted. The own
+check's script gives these figures on the routed block (extracted, no
+derates, ``func`` mode):
 
 .. list-table::
    :header-rows: 1
 
    * - Domain
-     - Latest sink (ns)
-     - Skew (ns)
+     - Sinks
+     - Insertion slow / typical / fast (ns)
+     - Skew slow / typical / fast (ns)
    * - core
-     - 1.244
-     - 0.536
+     - 2,566
+     - 1.182 / 0.749 / 0.507
+     - 0.484 / 0.308 / 0.208
    * - ctl
-     - 0.658
-     - 0.012
+     - 365
+     - 0.662 / 0.421 / 0.283
+     - 0.012 / 0.009 / 0.005
    * - smp
-     - 1.134
-     - 0.543
+     - 4,073
+     - 1.131 / 0.720 / 0.485
+     - 0.499 / 0.323 / 0.218
    * - lrx
-     - 0.626
-     - 0.024
+     - 133
+     - 0.647 / 0.408 / 0.275
+     - 0.043 / 0.026 / 0.017
 
 In core and smp most of the skew is the SRAM clock lead of 0.3 to 0.5 ns,
 which is intended.
 
+The block times every path between ``core_clk`` and ``ctl_clk`` in one core
+period against edges aligned at the pins, so a skew between the two pins
+comes straight off those paths. If ``ctl_clk`` arrives later than
+``core_clk``, core-to-ctl hold and ctl-to-core setup lose the skew, and if
+it arrives earlier, the other two do. The worst slacks (ns, with the
+specification's uncertainty and derates) give the skew that the block
+tolerates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core to ctl setup / hold
+     - ctl to core setup / hold
+     - ``ctl_clk`` later by at most
+     - ``ctl_clk`` earlier by at most
+   * - slow
+     - 4.223 / 1.206
+     - 1.341 / 0.524
+     - 1.206
+     - 0.524
+   * - typical
+     - 5.671 / 0.738
+     - 3.972 / 0.297
+     - 0.738
+     - 0.297
+   * - fast
+     - 6.502 / 0.465
+     - 5.455 / 0.165
+     - 0.465
+     - 0.165
+
+Over all corners the chip must keep ``ctl_clk`` at the pins between
+0.165 ns before and 0.465 ns after ``core_clk``. The ctl-to-core hold at the
+fast corner sets the tighter side.
+
+
+Link transmit window
+--------------------
+
 The forwarded clock ``ltx_clk`` is ``smp_clk`` taken from the leaf that
 clocks the transmit flops, through a delay cell and a buffer
-(sg13g2_dlygate4sd3_1 and sg13g2_buf_4 as laid out) that match a transmit
-flop's clock-to-output and its pin buffer.
-At the block pins ``ltx_data`` and ``ltx_frame`` change within 0.4 ns of the
-rising edge of ``ltx_clk`` (at most 0.1 ns after it, at most 0.35 ns before
-it, uncertainty included). The chip must carry the five signals to the pads
-on matched paths, because the neighbouring panel samples the data on this
-clock. Both SDCs define ``ltx_clk`` as a clock generated on the output port.
+(sg13g2_dlygate4sd3_1 and sg13g2_buf_4) that match a transmit flop's
+clock-to-output and its pin buffer. The neighbouring panel samples the data
+on this clock, so ``ltx_data`` and ``ltx_frame`` must switch within 0.4 ns
+of ``ltx_clk`` at the pads. Both SDCs define ``ltx_clk`` as a clock
+generated on the output port, and the ``func`` SDC holds the window as
+output delays of -0.4 and +0.4 ns against it.
+
+The own check measures each data pin against the ``ltx_clk`` pin on the
+routed block (extracted, no derates). The data always leads the clock, so
+the chip's pad routing may delay the clock more than the data by at most
+the room left before the clock, and the data more than the clock by at
+most the room left after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Data minus clock at the pins (ns)
+     - Room before (ns)
+     - Room after (ns)
+   * - slow
+     - -0.272 to -0.250
+     - 0.128
+     - 0.650
+   * - typical
+     - -0.171 to -0.161
+     - 0.229
+     - 0.561
+   * - fast
+     - -0.122 to -0.114
+     - 0.278
+     - 0.514
+
+The chip must therefore route the five signals from the pins to the pads
+with the clock no more than 0.128 ns slower than any data signal and no more
+than 0.514 ns faster, at every corner. These room figures leave out the
+clock uncertainty (0.3 ns for setup, 0.05 ns for hold) and the derates that
+the block's own window check includes. With them the block's window slacks
+at the slow corner are +0.260 ns (late) and +0.036 ns (early), so the early
+side is thin.
 
 
 Resets and modes
@@ -232,21 +431,132 @@ Power connection
 
 The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and
 ``VSS`` alternately, 4.0 um wide, with each net repeating every 75.6 um
-across the whole L except the notch. The chip's horizontal TopMetal2 straps
-land on them with vias where they cross, and those landing points are the
-block's only supply connections.
+across the whole L except the notch (24 straps of each net, ``VDD`` from
+x = 79.44 to 1818.24 um and ``VSS`` from x = 41.64 to 1780.44 um). The
+chip's horizontal TopMetal2 straps land on them with vias where they cross,
+and those landing points are the block's only supply connections.
 
-The block assumes that the chip's TopMetal2 straps cross it at a pitch of
-100 um for each of VDD and VSS, with VDD straps at y = 25 um and VSS straps
-at y = 75 um plus multiples of 100 um in the block's coordinates, and the
-chip must provide at least that, at a pitch of 100 um or less per net. The
-block's static IR-drop analysis takes its supply sources at those landing
-points only, not along the straps (``signoff/psync.sources.toml``, written
-from the routed DEF by ``flow/supply_sources.py``). Its
-limit, 3% per rail, is the block's share of the drop. The chip's own drop
-down to the landing points adds to it and must fit in the chip's share.
+The block's static IR-drop analysis assumes TopMetal2 straps at a pitch of
+100 um for each net, ``VDD`` at y = 25, 125, ... 1825 um and ``VSS`` at
+y = 75, 175, ... 1775 um in the block's coordinates, which gives 348
+landing points on ``VDD`` and 324 on ``VSS``. It takes its supply sources
+at those points only (``signoff/psync.sources.toml``, written from the
+routed DEF by ``flow/supply_sources.py``; the hand-off report checks that it
+still matches the routed DEF). With those sources the sign-off run on this
+layout gave 0.04% (0.50 mV) of static drop at 42.3 mW of workload power
+(run record Whole sign-off at RTL freeze). The chip must provide at least
+these straps, at a pitch of 100 um or less for each net. The limit of 3% is
+the block's share, and the chip's own drop down to the landing points adds
+to it.
 
-No block wire, cell or strap lies in the notch, which is left to the
-converter interface block. TopMetal2 over the block is free for the chip's
-straps and for wiring that respects them. The block's IR-drop analysis runs
-on the routed database and has not been run yet.
+
+Outline, notch and fill
+-----------------------
+
+The bounding box is 1840.86 um square. The notch takes its lower right
+corner from (920.64, 0) to (1840.86, 922.32), so it is 920.22 um wide and
+922.32 um tall. It holds no cell, signal wire or supply shape of the block
+(the hand-off report counts them in the routed DEF), and the abstract
+blocks no layer over it. The chip may place the converter interface block
+there and route on every layer. The tone pins and ``smp_clk`` and
+``smp_rst_n`` sit on the notch's two inner edges and face it.
+
+The kit's density rules are global over a chip, and the chip inserts Activ,
+GatPoly and TopMetal2 fill over the whole die, this block included. The
+block is delivered without fill and was signed off without the density
+rules, as a block. Its metal density was not checked and is listed as
+pending in the sign-off configuration. Over the L, the chip's fill must
+cover Activ and GatPoly in the free areas between the block's cells and
+macros, and TopMetal2 around the chip's own straps. The abstract lets it:
+its obstructions are on Metal1 to Metal5 and TopMetal1 over the L only,
+and it has none on Activ, GatPoly or TopMetal2. A fill step that reads the
+abstract therefore puts no metal of Metal1 to TopMetal1 over the block, and
+any such fill must come from a step that works on the merged GDS.
+
+
+Pins
+----
+
+Pins on the top edge are on Metal2 and pins on the side edges on Metal3.
+Positions are in um along the edge, from the routed DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+     - From
+     - To
+     - Layer
+   * - ``host_*``
+     - top
+     - 115
+     - 679.68
+     - 898.56
+     - Metal2
+   * - ``core_clk``, ``ctl_clk``, ``core_rst_n``, ``ctl_rst_n``
+     - top
+     - 4
+     - 916.80
+     - 922.56
+     - Metal2
+   * - ``wgt_*``
+     - top
+     - 43
+     - 930.64
+     - 1011.28
+     - Metal2
+   * - ``scan_*``
+     - left
+     - 19
+     - 790.34
+     - 820.58
+     - Metal3
+   * - ``ltx_*``
+     - left
+     - 6
+     - 862.26
+     - 870.66
+     - Metal3
+   * - ``lrx_*``
+     - left
+     - 7
+     - 872.34
+     - 882.42
+     - Metal3
+   * - ``tone_i*``, ``tone_valid``
+     - notch west
+     - 13
+     - 890.40
+     - 910.56
+     - Metal3
+   * - ``smp_clk``
+     - notch west
+     - 1
+     - 912.24
+     - 912.24
+     - Metal3
+   * - ``smp_rst_n``
+     - notch top
+     - 1
+     - 930.72
+     - 930.72
+     - Metal2
+   * - ``tone_q*``, ``tone_first``
+     - notch top
+     - 13
+     - 932.64
+     - 955.68
+     - Metal2
+
+
+Where the figures come from
+---------------------------
+
+Every figure above is written by ``make handoff`` into
+``build/handoff/psync_integration.rpt``, ``psync_models.rpt`` and
+``psync_hold.rpt``, and the tables were filled from the run on the routed
+layout of the sign-off run (layout of commit b0db975) with the hand-off
+flow of commit 64f6670. When the layout is rebuilt, these tables must be
+taken again from those reports.

@@ -25,7 +25,7 @@ checks ran on the same layout (`make own-checks`). runs/ has the records.
 | Size | about 32,000 cells (ceiling 64,000) | 29,961 synthesized cells at N = 32, 37,234 placed with tree, hold and port cells |
 | Setup, slow corner, 5% OCV | core 8.51, ctl 17.02, smp and lrx 10.0 ns | worst slack +0.175 ns (func, fast), +0.247 ns at slow |
 | Hold, every corner, both modes | 0 ns with 50 ps uncertainty | worst +0.031 ns (func, slow); shift +0.046 ns |
-| Hold-repair area | under 8% of cell area | 6,283 um2 in 549 cells, 0.85% |
+| Hold-repair area | under 8% of cell area | 6,283 um2 in 549 cells, 0.85%: shift 552, crossing 2,551, SRAM pins 3,075, I/O 40, no cause 65 (runs/hold-repair.rst) |
 | Skew / insertion per domain (own check) | 0.6 ns / 2.7 ns | worst skew 0.499 ns (smp, slow), worst insertion 1.18 ns |
 | Scan chains (own checks) | 8, lengths within 5% | 8 chains of 889 to 890 flops (0.11%), each shifted through in simulation |
 | Link transmit data-to-clock skew (own check) | within 0.4 ns | 0.12 to 0.27 ns, data ahead of ltx_clk |
@@ -76,8 +76,10 @@ whole sign-off command and then the project's own checks (`make
 own-checks`: scan shift through every chain, a four-state reset run, chain
 balance, clock skew and insertion, link transmit skew and hold-repair area
 by cause). `make handoff` writes the hand-off views (abstract LEF, Liberty
-for both modes at the slow and fast corners, SPEF, netlist, SDC and GDS)
-into build/handoff/.
+for both modes at the slow and fast corners, SPEF, netlist, an SDC for each
+mode and corner with every value resolved, and GDS) into build/handoff/,
+with reports of the hold repair by cause, of the models against the block
+and of the figures in the integration notes, and reads the views back.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only a run that ends in SIGNOFF PASS signs the block off. The synthesis,
