@@ -308,9 +308,9 @@ Link transmit window
 --------------------
 
 The forwarded clock ``ltx_clk`` is ``smp_clk`` taken from the leaf that
-clocks the transmit flops, through a delay cell and a buffer
-(sg13g2_dlygate4sd3_1 and sg13g2_buf_4) that match a transmit flop's
-clock-to-output and its pin buffer. The neighbouring panel samples the data
+clocks the transmit flops, through two delay cells and a buffer
+(sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd1_1 and sg13g2_buf_4) that stand in
+for a transmit flop's clock-to-output and its pin buffer. The neighbouring panel samples the data
 on this clock, so ``ltx_data`` and ``ltx_frame`` must switch within 0.4 ns
 of ``ltx_clk`` at the pads. Both SDCs define ``ltx_clk`` as a clock
 generated on the output port, and the ``func`` SDC holds the window as
