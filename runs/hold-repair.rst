@@ -3,11 +3,11 @@ Hold repair by cause on the signed-off layout
 
 ``make handoff`` now writes ``build/handoff/psync_hold.rpt`` from the routed
 database. The hold cells are classified by the own check's code
-(``checks/hold_causes.tcl``), so the report and the hold-area check can't
-Cause, hold risk                            Cells  Area       Share   Slow     Typ      Fast
-name. The 17 cells of a later repair are traced through their loads and
-fan-in. The slacks under each cause are the plan's hold risks, timed with
-sign-off's parasitics at each corner.
+(``checks/hold_causes.tcl``), so the report and the hold-area check cannot
+disagree on a cell's cause. Each cell counts under the cause that its
+name gives, and the 17 cells of a later repair are traced through their
+loads and fan-in. The slacks under each cause are the plan's hold risks,
+timed with sign-off's parasitics at each corner.
 
 This run is ``make handoff`` of commit 64f6670 on the layout of the
 sign-off run (commit b0db975). Areas are in um2 and shares are of the
