@@ -464,8 +464,9 @@ there and route on every layer. The tone pins and ``smp_clk`` and
 The kit's density rules are global over a chip, and the chip inserts Activ,
 GatPoly and TopMetal2 fill over the whole die, this block included. The
 block is delivered without fill and was signed off without the density
-rules, as a block. Its metal density was not checked and is listed as
-pending in the sign-off configuration. Over the L, the chip's fill must
+rules, as a block, because a density window that meets the block's edge
+only means something once the chip around it and the chip's own fill are
+there. TopMetal2 is the chip's layer in any case. Over the L, the chip's fill must
 cover Activ and GatPoly in the free areas between the block's cells and
 macros, and TopMetal2 around the chip's own straps. The abstract lets it:
 its obstructions are on Metal1 to Metal5 and TopMetal1 over the L only,

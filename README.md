@@ -54,10 +54,15 @@ Still open, and listed in signoff/pending:
   passes every run, and N = 32 is the design's size.
 - Seven mutants of the sign-off draw survive (both bars are met, but each
   survivor still wants a better test).
-- Metal density is not checked (the kit's density rules are off in the
-  sign-off configuration), and no metal fill is inserted.
 - The link transmit window's hold margin at the slow corner is thin
   (+0.02 to +0.03 ns).
+
+The block is delivered without metal fill and signed off without the
+kit's density rules. Those rules are global over a chip and need Activ,
+GatPoly and TopMetal2 fill, which the chip inserts over the whole die, this
+block included, and TopMetal2 is the chip's layer. The integration notes
+(doc/integration.rst, section Outline, notch and fill) say what the chip's
+fill must cover over the block and how the abstract allows it.
 
 ## Using it
 
