@@ -181,6 +181,7 @@
     longint      write_ps;
     bit          optional;
     bit          exact;
+    bit          admission_unknown;
   } record_t;
 
   record_t pending [$];
@@ -266,6 +267,7 @@
         record.optional = written == Maybe || force_optional || now_ps() < optional_until_ps || ready != Yes
                           || reset_overlaps(Core, now_ps() - 40 * core_period_ps, now_ps());
         record.exact = corr_tracking;
+        record.admission_unknown = written == Maybe;
         pending.push_back(record);
         records_written++;
         occupancy_high++;
@@ -553,26 +555,40 @@
 
   // match an output to the FIFO order; optional records before it may be missing
   function automatic int match_record(input output_t out);
-    int chosen;
+    int candidates [$];
     longint slack;
-    chosen = -1;
     slack = 2 * smp_period_ps;
     for (int j = 0; j < pending.size(); j++) begin
       if (pending[j].write_ps > out.offer_ps + slack) begin
         break;
       end
       if (pending[j].elem == out.elem) begin
-        chosen = j;
+        candidates.push_back(j);
       end
       if (!pending[j].optional) begin
         break;
       end
     end
-    return chosen;
+    if (candidates.size() == 0) begin
+      return -1;
+    end
+
+    // Records leave in write order, so the oldest candidate whose weights fit exactly is the one. Every epoch
+    // starts with element 0, and an epoch whose admission the model could not decide offers one candidate each.
+    if (candidates.size() > 1 && content_checks) begin
+      foreach (candidates[k]) begin
+        if (check_record(pending[candidates[k]], out, 1'b0)) begin
+          return candidates[k];
+        end
+      end
+    end
+    return candidates[candidates.size() - 1];
   endfunction
 
   bit     previous_free = 1'b0;
   longint previous_last_ps = 0;
+  int     last_epoch_out = -1;
+  longint last_epoch_out_ps = 0;
 
   function automatic void record_out(input output_t out);
     int chosen;
@@ -593,10 +609,33 @@
     end
     for (int j = 0; j < chosen; j++) begin
       trace($sformatf("optional record %0d (element %0d) not delivered", pending[0].serial, pending[0].elem));
+      if (epoch_was_dropped(pending[0])) begin
+        trace($sformatf("epoch %0d was dropped", pending[0].epoch));
+        drops_low = drops_low < drops_high ? drops_low + 1 : drops_high;
+      end
       occupancy_high = occupancy_high > 0 ? occupancy_high - 1 : 0;
       void'(pending.pop_front());
     end
     record = pending.pop_front();
+
+    // Every epoch between two delivered ones was dropped, so the epoch last delivered fixes the gap of an
+    // element-0 record, and of the rest of its epoch, where the model could not decide the admissions.
+    if (record.elem == 0 && last_epoch_out >= 0 && !reset_since(last_epoch_out_ps)) begin
+      int gap;
+      gap = record.epoch - last_epoch_out;
+      gap = gap > GapReload ? GapReload : gap;
+      if (gap > 0 && record.gap_mask[gap] && record.gap_mask != 32'h1 << gap) begin
+        trace($sformatf("epoch %0d follows epoch %0d, gap %0d", record.epoch, last_epoch_out, gap));
+        record.gap_mask = 32'h1 << gap;
+        foreach (pending[j]) begin
+          if (pending[j].epoch == record.epoch) begin
+            pending[j].gap_mask = record.gap_mask;
+          end
+        end
+      end
+    end
+    last_epoch_out = record.epoch;
+    last_epoch_out_ps = now_ps();
 
     // write to last weight, for a record that no backpressure held: wgt_ready high from its write on,
     // and the record before it free as well or already out by then
@@ -620,8 +659,22 @@
       epochs_out++;
     end
     if (content_checks) begin
-      check_record(record, out);
+      void'(check_record(record, out, 1'b1));
     end
+  endfunction
+
+  // An epoch of undecided admission whose first record was passed over was dropped, unless a reset
+  // could have discarded its records instead.
+  function automatic bit epoch_was_dropped(input record_t record);
+    return record.elem == 0 && record.admission_unknown && !reset_since(record.write_ps);
+  endfunction
+
+  // a reset near or after this time, which may have discarded records or restarted the gap count
+  function automatic bit reset_since(input longint time_ps);
+    longint since;
+    since = time_ps - 2 * (40 * core_period_ps + 8 * smp_period_ps);
+    return reset_overlaps(Core, since, now_ps()) || reset_overlaps(Smp, since, now_ps())
+        || reset_overlaps(Ctl, since, now_ps());
   endfunction
 
   // Content of a record's weights
@@ -769,7 +822,8 @@
     loop_state_t override_state;
   } start_t;
 
-  function automatic void check_record(input record_t record, input output_t out);
+  // With commit at 0 it only tells whether the weights fit the record exactly, and changes nothing.
+  function automatic bit check_record(input record_t record, input output_t out, input bit commit);
     int          sets [$];
     start_t      starts [$];
     loop_state_t next_states [$];
@@ -821,14 +875,21 @@
       start.state = host_state;
       start.override = 1'b0;
       starts.push_back(start);
-      loop_host[elem].valid = 1'b0;
+      if (commit) begin
+        loop_host[elem].valid = 1'b0;
+      end
     end
 
     exact = record.exact && starts.size() > 0 && out.offer_ps > content_loose_until_ps;
-    trace($sformatf("record %0d element %0d written %0d ps offered %0d ps, %0d starting states", record.serial, elem,
-                    record.write_ps, out.offer_ps, starts.size()));
     matched = 1'b0;
-    address = history_tracking ? history_address(elem) : -1;
+    if (!commit && !exact) begin
+      return 1'b0;
+    end
+    if (commit) begin
+      trace($sformatf("record %0d element %0d written %0d ps offered %0d ps, %0d starting states", record.serial, elem,
+                      record.write_ps, out.offer_ps, starts.size()));
+    end
+    address = (history_tracking && commit) ? history_address(elem) : -1;
 
     if (exact) begin
       measured = measure(record.i_value, record.q_value);
@@ -868,6 +929,9 @@
           end
           end
         end
+      end
+      if (!commit) begin
+        return matched;
       end
       if (!matched) begin
         report_mismatch(record, out, starts, sets, measured);
@@ -930,6 +994,7 @@
         end
       end
     end
+    return matched;
   endfunction
 
   // a weight write accepted before the set request may still sit in the posted buffer
