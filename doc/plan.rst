@@ -727,6 +727,23 @@ with it, and the flow no longer sizes the die from the netlist:
 
 From now on an RTL change needs a reason from a report, a review or a
 failing test, and coverage runs in CI with the other function checks.
+Since the freeze only the weight unit's two interface assertions have
+changed, and no gate with them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - the assertions skip cycles whose signals are unknown
+     - before the first reset the four-state simulator failed them on
+       power-up values
+   * - the unknown test moved from ``disable iff`` into the property
+     - ``disable iff`` reads the values after the edge. At the edge where
+       ``quiesce`` first rises those are known while the sampled ones are
+       not, so ``burst_taken_when_accepted`` still failed there in every
+       four-state run, at N = 16, 24 and 32 alike
 
 The die is the square bounding box. The L is made by cutting the rows at
 the notch's edges, with a hard placement blockage and obstructions on every

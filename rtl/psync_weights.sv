@@ -161,15 +161,19 @@ module psync_weights #(
 
   // Interface checks
   // Before the first reset the registers behind these signals hold their
-  // power-up values, which a four-state simulator shows as unknown.
+  // power-up values, which a four-state simulator shows as unknown. The
+  // unknown test is part of the property, so it reads the sampled values:
+  // a disable iff reads the values after the edge, and at the edge where
+  // quiesce first rises those are already known while the sampled ones
+  // are not.
   burst_taken_when_accepted: assert property (
-    @(posedge clk) disable iff ($isunknown({quiesce, wburst_start, rot_can_accept}))
-    quiesce || !wburst_start || rot_can_accept
+    @(posedge clk)
+    $isunknown({quiesce, wburst_start, rot_can_accept}) || quiesce || !wburst_start || rot_can_accept
   );
 
   burst_element_in_range: assert property (
-    @(posedge clk) disable iff ($isunknown({quiesce, wburst_start, wburst_elem}))
-    quiesce || !wburst_start || (int'(wburst_elem) < ELEMENTS)
+    @(posedge clk)
+    $isunknown({quiesce, wburst_start, wburst_elem}) || quiesce || !wburst_start || (int'(wburst_elem) < ELEMENTS)
   );
 
 endmodule
