@@ -28,7 +28,7 @@ LAYOUT_DIR := $(BUILD)/layout
 REPORTS := $(LAYOUT_DIR)/reports
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl tools/tools.mk $(FUNC_SDC)
 
-.PHONY: ci signoff-function bench-sizes vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
+.PHONY: ci signoff-function bench-sizes bench-sizes-fails vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
   clock_tree global_route detail_route corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
   handoff check-handoff
@@ -316,9 +316,11 @@ vectors:
 	python3 model/vectors.py
 
 # The testbench at other sizes: the bench can't override ELEMENTS, so the
-# top is copied with another default. A run that fails and is listed in
-# signoff/pending as psync-bench-nN-TEST is reported as a miss, and one
-# that is listed and passes fails the target.
+# top is copied with another default. A run passes when its log ends in
+# BENCH PASS and the simulator exits with 0, which it does not after a
+# failed assertion. A run that fails and is listed in signoff/pending as
+# psync-bench-nN-TEST is reported as a miss, and one that is listed and
+# passes fails the target.
 BENCH_SIZES ?= 16 24
 BENCH_TESTS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
@@ -329,10 +331,12 @@ bench-sizes:
 	  sed 's/parameter int ELEMENTS = [0-9]*/parameter int ELEMENTS = '$$n'/' rtl/$(TOP).sv > $$folder/$(TOP).sv; \
 	  printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(filter-out rtl/$(TOP).sv,$(RTL)) $$folder/$(TOP).sv +incdir+tb $(BENCH_FILES) > $$folder/files.f; \
 	  for test in $(BENCH_TESTS); do \
-	    $(call simulate,$$folder/files.f,psync_tb,$$folder/$$test.log,+test=$$test); \
+	    passed=0; \
+	    if $(call simulate,$$folder/files.f,psync_tb,$$folder/$$test.log,+test=$$test) \
+	      && [ "$$(tail -n 1 $$folder/$$test.log)" = "BENCH PASS" ]; then passed=1; fi; \
 	    key=psync-bench-n$$n-$$test; \
 	    listed=$$(grep -c "^$$key " signoff/pending); \
-	    if [ "$$(tail -n 1 $$folder/$$test.log)" = "BENCH PASS" ]; then \
+	    if [ $$passed -eq 1 ]; then \
 	      if [ $$listed -gt 0 ]; then echo "FAIL bench N=$$n test=$$test passes: remove $$key from signoff/pending"; status=1; \
 	      else echo "PASS bench N=$$n test=$$test"; fi; \
 	    elif [ $$listed -gt 0 ]; then echo "MISS bench N=$$n test=$$test, listed as $$key in signoff/pending"; \
@@ -341,8 +345,29 @@ bench-sizes:
 	done; \
 	exit $$status
 
+# The target must refuse two bad inputs at N = 24: a record writer that
+# leaves dropped epochs out of the gap, which the testbench's model must
+# catch after a stall, and a weight unit whose assertion fails at every
+# burst while its weights stay right, which only the simulator's exit
+# status shows.
+BAD_BENCH := $(BUILD)/bench_bad
+bench-sizes-fails:
+	@mkdir -p $(BAD_BENCH)/gap $(BAD_BENCH)/assertion
+	sed -f tests/cases/bench_gap_bad.sed rtl/psync_record_writer.sv > $(BAD_BENCH)/gap/psync_record_writer.sv
+	sed -f tests/cases/bench_assertion_bad.sed rtl/psync_weights.sv > $(BAD_BENCH)/assertion/psync_weights.sv
+	@! cmp -s rtl/psync_record_writer.sv $(BAD_BENCH)/gap/psync_record_writer.sv
+	@! cmp -s rtl/psync_weights.sv $(BAD_BENCH)/assertion/psync_weights.sv
+	@! $(MAKE) --no-print-directory bench-sizes BUILD=$(BAD_BENCH)/gap BENCH_SIZES=24 BENCH_TESTS=stall \
+	  RTL="$(subst rtl/psync_record_writer.sv,$(BAD_BENCH)/gap/psync_record_writer.sv,$(RTL))" > $(BAD_BENCH)/gap.txt 2>&1
+	grep "^FAIL bench N=24 test=stall: .*weights differ from the model" $(BAD_BENCH)/gap.txt
+	@! $(MAKE) --no-print-directory bench-sizes BUILD=$(BAD_BENCH)/assertion BENCH_SIZES=24 BENCH_TESTS=stall \
+	  RTL="$(subst rtl/psync_weights.sv,$(BAD_BENCH)/assertion/psync_weights.sv,$(RTL))" > $(BAD_BENCH)/assertion.txt 2>&1
+	grep "^FAIL bench N=24 test=stall: .*psync_weights.sv" $(BAD_BENCH)/assertion.txt
+	@test "$$(tail -n 1 $(BAD_BENCH)/assertion/bench/n24/stall.log)" = "BENCH PASS"
+	@echo "bench-sizes refused both bad inputs, as it must"
+
 # The README's test command
-ci: signoff-function bench-sizes ci-flow
+ci: signoff-function bench-sizes bench-sizes-fails ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts
