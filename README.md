@@ -46,12 +46,13 @@ N = 32 with the outline of the plan's section RTL freeze. The whole flow runs
 from a clean checkout to GDS (`make signoff`: about 4 minutes to GDS and 25
 for the sign-off command).
 
+The testbench also passes every run at N = 16 and 24. At N = 24 the stall
+and overflow runs used to fail because the testbench's model matched the
+wrong record after a stall, not because of the RTL (see the run record of
+the N = 24 mismatch).
+
 Still open, and listed in signoff/pending:
 
-- Two testbench runs fail at N = 24 (stall and overflow: weights a few LSB
-  off the testbench's model from the 21st epoch on, in both simulators);
-  the cause, in the RTL or in the testbench's model, is not found yet. N = 16
-  passes every run, and N = 32 is the design's size.
 - Seven mutants of the sign-off draw survive (both bars are met, but each
   survivor still wants a better test).
 - Metal density is not checked (the kit's density rules are off in the
@@ -66,7 +67,8 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's lock, design, testbench, coverage and
-mutant checks on the sources, then synthesis, floorplan, power grid, scan insertion, placement
+mutant checks on the sources, the testbench at N = 16 and 24 in the
+simulator (and its refusal of two bad inputs), then synthesis, floorplan, power grid, scan insertion, placement
 and scan stitching, the floorplan and scan check (and its refusal of a bad
 placement), the equivalence check of the placed netlist against the RTL,
 and the early sign-off of the constraints on the placed design.
