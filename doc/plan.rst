@@ -727,20 +727,29 @@ with it, and the flow no longer sizes the die from the netlist:
 
 From now on an RTL change needs a reason from a report, a review or a
 failing test, and coverage runs in CI with the other function checks.
-
-Changes after the freeze:
+Changes since the freeze:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 60
 
    * - Change
      - Reason
+   * - weight unit: the interface assertions skip cycles whose signals
+       are unknown (no gate changes)
+     - before the first reset the four-state simulator failed them on
+       power-up values
+   * - weight unit: the unknown test moved from ``disable iff`` into the
+       property (no gate changes)
+     - ``disable iff`` reads the values after the edge. At the edge where
+       ``quiesce`` first rises those are known while the sampled ones are
+       not, so ``burst_taken_when_accepted`` still failed there in every
+       four-state run, at N = 16, 24 and 32 alike
    * - ``psync_clock_forward``: sg13g2_dlygate4sd2_1 and
        sg13g2_dlygate4sd1_1 in place of sg13g2_dlygate4sd3_1
      - The link transmit window had 0.03 ns of hold at the slow corner and
        over 0.2 ns of setup. The new pair centres the data in the window
-       (section Clock trees and gating, runs/transmit-window.rst).
+       (section Clock trees and gating, runs/transmit-window.rst)
 
 The die is the square bounding box. The L is made by cutting the rows at
 the notch's edges, with a hard placement blockage and obstructions on every
