@@ -478,6 +478,33 @@ register and are answered in the next core cycle. The datapath writes back
 phase and frequency only (bit mask), so the reference phase changes only by
 a host commit. With ``loop_enable`` at 0 nothing is written back.
 
+``LOOP_GAIN`` and ``CTRL.loop_enable`` sit in the ctl domain and are read
+by the core directly, since the two clocks are synchronous. A write changes
+the register at the ``ctl_clk`` edge that starts the transfer, before its
+response, and a core register that samples it at that same edge still sees
+the old value. A record uses ``loop_enable`` as it stands at its take and
+the gains as they stand at its second filter cycle (take + 9), so the
+records in flight when a write lands are updated with the old or the new
+values by that rule alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - gain write at the edge of a record's second filter cycle
+     - the record uses the old gains. The first record whose second filter
+       cycle comes at a later core edge uses the new ones
+   * - gain write between a record's take and its second filter cycle
+     - the record is filtered with the new gains
+   * - ``loop_enable`` write between a record's take and its write-back
+     - the record follows the value at its take, and so writes back (or
+       not) as that value says
+   * - gain or ``loop_enable`` write while an element's commit is held
+     - no interaction. The commit writes the host's 64 bits, whatever the
+       gains
+
 Weights, the posted write buffer and the active set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
