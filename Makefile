@@ -322,13 +322,14 @@ handoff:
 	@cat $(HANDOFF_REPORTS)
 
 # Sign-off from a clean checkout: synthesis to GDS, the sign-off command,
-# then the project's own checks. The
-# scripts run even when the command fails, and any failure fails the target.
+# then the project's own checks. The run writes its figures to
+# runs/signoff.csv, which later runs are compared with. The scripts run
+# even when the command fails, and any failure fails the target.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final sources
 	@status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
