@@ -31,7 +31,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl t
 .PHONY: ci signoff-function bench-sizes vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
   clock_tree global_route detail_route corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
-  handoff check-handoff
+  handoff check-handoff bench-latency-fails
 .DELETE_ON_ERROR:
 
 all: detail_place check-floorplan pictures
@@ -341,8 +341,22 @@ bench-sizes:
 	done; \
 	exit $$status
 
+# The testbench's transmit timestamp check must refuse frames whose T1 is
+# three sample cycles older than their load, in the workload run.
+LATENCY_BAD := tests/cases/transmit_latency_bad.sed
+bench-latency-fails:
+	@folder=$(BUILD)/bench/latency_bad; mkdir -p $$folder; \
+	sed -f $(LATENCY_BAD) rtl/psync_link_transmit.sv > $$folder/psync_link_transmit.sv; \
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(filter-out rtl/psync_link_transmit.sv,$(RTL)) $$folder/psync_link_transmit.sv \
+	  +incdir+tb $(BENCH_FILES) > $$folder/files.f; \
+	$(call simulate,$$folder/files.f,psync_tb,$$folder/workload.log,+test=workload); \
+	if ! grep -q "ERROR.*strobe at the pins [0-9]* sample cycles after its T1" $$folder/workload.log; then \
+	  echo "FAIL the transmit timestamp check passed frames with an old T1 ($$folder/workload.log)"; exit 1; \
+	fi; \
+	echo "refused, as it must: $$(grep -m1 'strobe at the pins' $$folder/workload.log)"
+
 # The README's test command
-ci: signoff-function bench-sizes ci-flow
+ci: signoff-function bench-sizes bench-latency-fails ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts

@@ -196,16 +196,62 @@
     return peer_status(index) != No;
   endfunction
 
-  // receive timestamp against the pin, in sample cycles
+  // Pins to timestamp, in sample cycles. The counter leaves psync only in T1 and T4 (TIME is up to
+  // 13 cycles old), so each direction is timed against the counter as the other one places it: receive
+  // against T1 with the transmit lead, transmit against T4 with the receive pipeline of the plan.
+  longint tx_latency_worst = -1;
+  longint rx_latency_worst = -1;
+  int     tx_latency_checked = 0;
+  int     rx_latency_checked = 0;
+  bit     rx_anchor_known = 1'b0;
+  longint rx_anchor_offset = 0;
+  longint rx_anchor_ps = 0;
+
   function automatic void check_receive_latency(input int index, input longint t4);
     longint pin_edge;
     longint latency;
     pin_edge = smp_edge_after(peer_rx[index].pin_ps - 1);
     latency = t4 - counter_at_edge(pin_edge - 1);
+    rx_latency_checked++;
+    if (latency > rx_latency_worst) begin
+      rx_latency_worst = latency;
+    end
     if (latency > RxLatencyLimit || latency < 0) begin
       fail($sformatf("peer frame %0d: receive timestamp %0d sample cycles after the pin, limit %0d",
                      index, latency, RxLatencyLimit));
     end
+  endfunction
+
+  // counter of the smp cycle that starts at an edge, from a T4 whose strobe was clear of smp edges
+  function automatic void take_rx_anchor(input int index, input longint t4);
+    rx_anchor_known = 1'b1;
+    rx_anchor_offset = t4 - peer_rx[index].strobe_edge;
+    rx_anchor_ps = peer_rx[index].pin_ps;
+  endfunction
+
+  // the cycle in which psync's strobe is at its ltx pins, against the T1 that the frame carries
+  function automatic void check_transmit_latency(input int index, input longint launch_edge);
+    longint latency;
+    if (!rx_anchor_known
+        || timebase_changed(rx_anchor_ps - 300000, peer.dut_frames[index].launch_ps + smp_period_ps)) begin
+      return;
+    end
+    latency = launch_edge + rx_anchor_offset - peer.dut_frames[index].tx_time;
+    tx_latency_checked++;
+    if (latency > tx_latency_worst) begin
+      tx_latency_worst = latency;
+    end
+    if (latency > TxLatencyLimit || latency < 0) begin
+      fail($sformatf("psync frame %0d: strobe at the pins %0d sample cycles after its T1 %0d, limit %0d",
+                     peer.dut_frames[index].number, latency, peer.dut_frames[index].tx_time, TxLatencyLimit));
+      $display("  strobe at the pins from %0d ps (edge %0d), counter placed by the T4 of the peer frame at %0d ps",
+               peer.dut_frames[index].launch_ps, launch_edge, rx_anchor_ps);
+    end
+  endfunction
+
+  function automatic void print_link_latencies();
+    $display("FIGURE transmit_latency_cycles %0d", tx_latency_worst);
+    $display("FIGURE receive_latency_cycles %0d", rx_latency_worst);
   endfunction
 
   // a frame from psync, as the peer decoded it
@@ -316,6 +362,9 @@
         end
         if (!peer_timebase_uncertain(found)) begin
           check_receive_latency(found, peer.dut_frames[index].echo_time);
+          if (!peer_rx[found].ambiguous) begin
+            take_rx_anchor(found, peer.dut_frames[index].echo_time);
+          end
         end
         peer_rx[found].t4 = peer.dut_frames[index].echo_time;
         peer_rx[found].t4_seen = 1'b1;
@@ -335,6 +384,7 @@
       $display("  this frame loaded at edge %0d (%0d ps), previous load %0d", load_edge, smp_edge_time(load_edge),
                link_last_load);
     end
+    check_transmit_latency(index, launch_edge);
     link_last_load = load_edge;
   endfunction
 

@@ -707,15 +707,17 @@
     for (int e = 0; e < elements; e += 5) begin
       check_loop_word(e, "loop state after the workload");
     end
-    if (latency_checked < 8 * elements || records_checked_exact < 8 * elements || link_echo_checked < 10) begin
-      fail($sformatf("too little checked: %0d latencies, %0d exact records, %0d echoes", latency_checked,
-                     records_checked_exact, link_echo_checked));
+    if (latency_checked < 8 * elements || records_checked_exact < 8 * elements || link_echo_checked < 10
+        || tx_latency_checked < 10 || rx_latency_checked < 10) begin
+      fail($sformatf("too little checked: %0d latencies, %0d exact records, %0d echoes, %0d transmit and %0d receive timestamps",
+                     latency_checked, records_checked_exact, link_echo_checked, tx_latency_checked, rx_latency_checked));
     end
     $display("workload: %0d records out, %0d checked exactly, %0d loosely, %0d latencies (worst %0.2f cycles), %0d host accesses, %0d echoes",
              records_out, records_checked_exact, records_checked_loose, latency_checked,
              real'(latency_worst_ps) / real'(core_period_ps), traffic_accesses, link_echo_checked);
     $display("FIGURE weights_per_cycle %0.4f", throughput_least);
     $display("FIGURE record_to_weight_cycles %0.2f", real'(latency_worst_ps) / real'(core_period_ps));
+    print_link_latencies();
   endtask
 
 
@@ -1377,10 +1379,12 @@
       end
       peer.enabled = 1'b1;
     end
-    if (link_echo_checked < 1000 || measurements.size() < 20) begin
-      fail($sformatf("too few echoes (%0d) or measurements (%0d) checked", link_echo_checked, measurements.size()));
+    if (link_echo_checked < 1000 || measurements.size() < 20 || tx_latency_checked < 1000 || rx_latency_checked < 1000) begin
+      fail($sformatf("too few echoes (%0d), measurements (%0d), transmit (%0d) or receive (%0d) timestamps checked",
+                     link_echo_checked, measurements.size(), tx_latency_checked, rx_latency_checked));
     end
     finish_flow();
+    print_link_latencies();
   endtask
 
   // run selection
