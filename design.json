@@ -114,7 +114,9 @@
       "+test=loop_update",
       "+test=stall",
       "+test=overflow",
-      "+test=link"
+      "+test=link",
+      "+test=sample_gaps",
+      "+test=history_reads"
     ],
     "timescale": "1ns/1ps"
   },

@@ -836,6 +836,8 @@
   task automatic run_resets();
     host_result_t result;
     bit [31:0] data;
+    int drops_before;
+    bit drops_quiet;
     bring_up(0, 32'h0700_0000 + (random32() & 32'h00FF_FF00), 32'h0000_8000);
     start_traffic();
     wait_epochs(3);
@@ -857,16 +859,22 @@
     check_drop_count("after a core reset");
 
     // smp: samples go on through the reset and in the first cycle after it
+    drops_before = drops_high;
     start_traffic();
     wait_epochs(1);
     pause_traffic();
+    reg_write(RegIrqStatus, 32'h1);
     wait_ns(real'(random_range(0, 3000)));
+    drops_quiet = drops_high == drops_before;
     reset_pulse(Smp, random_range(SmpResetCycles, 3 * SmpResetCycles), longint'(random_range(1, 9000)));
     smp_wait(3);
     stream_stop();
     wait_smp_config();
     smp_wait(60);
     reg_expect(RegDropCount, 32'h0, 32'hFFFF, "DROP_COUNT after an smp reset");
+    if (drops_quiet) begin
+      reg_expect(RegIrqStatus, 32'h0, 32'h1, "epoch-dropped interrupt after an smp reset, with no epoch dropped");
+    end
     check_time_restart();
     reg_expect(RegCtrl, ctrl_shadow, 32'hFFFF_FFFF, "CTRL after an smp reset");
     start_tracking();
@@ -1055,6 +1063,20 @@
         end
         wait_epochs(2);
       end
+    end
+
+    // the reader restarts while the writer is still down, or just after it is up again
+    for (int length = SmpResetCycles; length < SmpResetCycles + 10; length++) begin
+      longint write_ps;
+      next_record_write(write_ps);
+      fork
+        minimum_reset_pulse(Core);
+        reset_pulse(Smp, length, longint'(random_range(1, int'(smp_period_ps) - 1)));
+      join
+      wait_reset_clear(Core);
+      wait_reset_clear(Smp);
+      recover_stream(1'b0);
+      wait_epochs(2);
     end
     wait_epochs(1);
     check_quiet_state("after the record transfer sweep");
@@ -1387,6 +1409,108 @@
     print_link_latencies();
   endtask
 
+  // Samples with tone_valid low between them, some of those idle cycles with tone_first high
+  bit first_on_idle = 1'b0;
+
+  always @(posedge smp_clk) begin
+    if (first_on_idle) begin
+      #((drive_ps + 1) * 1ps);
+      if (!tone_valid) begin
+        tone_first = random32() % 3 == 0;
+      end
+    end
+  end
+
+  task automatic run_sample_gaps();
+    longint exact_before;
+    first_on_idle = 1'b1;
+    stream_idle_percent = 30;
+    bring_up(1, 32'h0A00_0000 + (random32() & 32'h00FF_FF00), 32'h0000_9000);
+    start_traffic();
+    wait_epochs(3);
+
+    // long gaps
+    stream_idle_percent = 75;
+    exact_before = records_checked_exact;
+    wait_epochs(2);
+    stop_traffic();
+    check_quiet_state("after sample gaps");
+    finish_flow();
+    if (records_checked_exact - exact_before < elements) begin
+      fail($sformatf("only %0d records checked exactly with long gaps", records_checked_exact - exact_before));
+    end
+  endtask
+
+  // HIST is answered 3 core cycles after issue and LOOP_HI in the next core cycle, so with no history
+  // write near, a HIST read takes exactly one ctl cycle longer at the port. Core resets in between
+  // restart the history window at either phase of ctl_clk.
+  // ctl cycles from the edge that sees arvalid to the one that sees rvalid, with no host delays
+  task automatic timed_read(input bit [15:0] address, output bit [31:0] data, output int cycles);
+    host_result_t result;
+    host_read_access(address, 1'b0, result);
+    data = result.data;
+    cycles = int'((result.done_ps - result.issue_ps + drive_ps) / ctl_period_ps) - 1;
+    if (!result.completed || result.response != Okay) begin
+      fail($sformatf("read of 0x%04h: completed %0d response %0d", address, result.completed, result.response));
+    end
+  endtask
+
+  task automatic run_history_reads();
+    bit [31:0] saved_model [2048];
+    bit        saved_known [2048];
+    int        known [$];
+    int        reads;
+    bring_up(0, 32'h0400_0000, 32'h0);
+    wait_epochs(3);
+    stream_stop();
+    wait_drained(6000);
+    core_wait(40);
+    saved_model = history_model;
+    saved_known = history_known;
+    foreach (history_known[a]) begin
+      if (history_known[a]) begin
+        known.push_back(a);
+      end
+    end
+    if (known.size() < 2 * elements) begin
+      fail($sformatf("only %0d history words known before the reads", known.size()));
+    end
+    host_jitter = 1'b0;
+    reads = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      bit [31:0] data;
+      int loop_cycles;
+      int history_cycles;
+      if (trial > 0) begin
+        reset_pulse(Core, random_range(CoreResetCycles, 2 * CoreResetCycles),
+                    longint'(random_range(1, int'(core_period_ps) - 1)));
+        wait_reset_clear(Core);
+        history_model = saved_model;
+        history_known = saved_known;
+        core_wait(random_range(1, 9));
+      end
+      timed_read(LoopBase + 16'(8 * random_range(0, elements - 1) + 4), data, loop_cycles);
+      for (int k = 0; k < 4; k++) begin
+        int address;
+        address = known[random_range(0, known.size() - 1)];
+        timed_read(HistoryBase + 16'(4 * address), data, history_cycles);
+        if (data != history_model[address]) begin
+          fail($sformatf("history word %0d reads %08h, model %08h", address, data, history_model[address]));
+        end
+        if (history_cycles != loop_cycles + 1) begin
+          fail($sformatf("history read answered in %0d ctl cycles, LOOP_HI in %0d (after core reset %0d)",
+                         history_cycles, loop_cycles, trial));
+        end
+        reads++;
+        ctl_wait(random_range(0, 3));
+      end
+    end
+    host_jitter = 1'b1;
+    check_quiet_state("after the history reads");
+    finish_flow();
+    $display("%0d history reads timed against LOOP_HI", reads);
+  endtask
+
   // run selection
   initial begin
     int limit_us;
@@ -1431,6 +1555,8 @@
       "stall": run_stall();
       "overflow": run_overflow();
       "link": run_link();
+      "sample_gaps": run_sample_gaps();
+      "history_reads": run_history_reads();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
