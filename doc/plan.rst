@@ -680,6 +680,134 @@ with four insertions, and the ``rst_n`` outputs are held high and the
 domains are in reset.
 
 
+Testbench
+---------
+
+The top-level testbench (``tb/``) works through psync's ports alone. It plays
+a tone into every element, runs a neighbouring panel on the link and a host
+on AXI, and checks every output against bit-exact copies of the models: each
+weight, the loop state and history that the host reads back, the registers,
+and every link frame with its echo and timestamps. A run is chosen with
+``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. Each run
+starts from the power-up state, drives random inputs for a while and then
+applies all four resets together at their minimum length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - steady stream with host traffic, backlogs of 2N records released at
+       once for ``weights_per_cycle``, a weight-set change
+   * - ``resets``
+     - each reset alone in mid-traffic, the first access after it, and no
+       epoch-dropped interrupt after an smp reset
+   * - ``reset_host``
+     - each reset, and all four, at the minimum length in each ctl cycle of a
+       window transfer
+   * - ``reset_record``
+     - smp, core and all resets in each cycle of a record transfer
+   * - ``loop_update``
+     - host commits in each cycle of an element's update
+   * - ``stall``
+     - ``wgt_ready`` low from the start, writes during stalls and drains,
+       set changes with many epochs queued
+   * - ``overflow``
+     - FIFO overflow and dropped epochs, stalls longer than 31 epochs
+   * - ``link``
+     - measurements, corrupted frames, one-way failures longer than 2,048
+       frames, link resets
+   * - ``sample_gaps``
+     - ``tone_valid`` low in 30% and then 75% of the cycles, with
+       ``tone_first`` high on some of the idle ones
+   * - ``history_reads``
+     - ``HIST`` reads with the core idle, timed against ``LOOP_HI`` reads,
+       after core resets released at either phase of ``ctl_clk``
+
+The ``history_reads`` run relies on the two answer times of the windows. A
+``HIST`` read is answered 3 core cycles after its issue and a ``LOOP_HI``
+read in the next core cycle, both counted from the take, so with no history
+write near it a ``HIST`` read takes exactly one ctl cycle more at the port.
+
+Timestamps
+~~~~~~~~~~
+
+The sample counter leaves psync only as T1 in its frames, as T4 in its
+echoes, and through ``TIME_LO``, which may be 13 cycles old. The testbench
+therefore times each direction against the counter as the other direction
+places it. The receive figure is T4 less the counter in the smp cycle in
+which the peer's strobe reaches ``lrx_frame``, with the counter placed by T1
+and the 2-cycle lead. The transmit figure is the counter in the cycle in
+which psync's strobe is at ``ltx_frame``, less the T1 that the frame
+carries, with the counter placed by the last T4 whose strobe came clear of
+an smp edge and the receive pipeline of section Pins to timestamp. Only the
+sum of the two is measured outright, so a slow path on either side raises
+both figures. The workload and link runs print the worst of each
+(``FIGURE transmit_latency_cycles`` and ``FIGURE receive_latency_cycles``)
+and fail above 4 and 6 cycles.
+
+Mutants that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four mutants of the sign-off draw pass every run, and none of them can change
+a port. We also ran each one beside the original design through every run
+at N = 32 from an all-ones start, comparing all outputs 0.2 ns after every
+clock edge. In each of them the mutated register held another value than
+the original's at some edges, and no output ever differed. The reader's
+take was also run through a sweep of smp resets that meet the reader's
+restart after a core reset, which the runs themselves do not reach. The
+reasons, cycle by cycle:
+
+* ``u_smp_bridge.status_seen`` without reset (``psync_smp_bridge.sv``) and
+  ``u_correlator.mixed_dump`` without reset (``psync_correlator.sv``). The
+  mutant loses only the asynchronous clear, so in a reset the register still
+  loads its input at every edge. Both inputs are registers that the same
+  reset clears (the second stage of ``u_status_toggle_sync``, and
+  ``product_dump``). Say ``rst_n`` falls at edge e0. Until the next edge e1
+  the register may keep its old value, and everything that reads it is held
+  in reset meanwhile: the ctl status registers and ``u_status_ack_sync``,
+  which the ctl reset clears too, or ``record_valid`` and the accumulator
+  ring. ``rst_n`` stays low for as many edges as the raw reset is sampled
+  low, so at e1 it is still low and the register loads 0, as the original
+  holds it. From e1 on the two designs have the same state. The clock runs
+  through every reset (interface, section Resets), so e1 always comes.
+* ``!writer_down`` stuck at 1 in ``u_record_fifo.u_read.take``
+  (``psync_record_fifo_read.sv``). The reader's phase restarts at 0 whenever
+  ``writer_down`` is high, so phase 2 meets a high ``writer_down`` only in the
+  cycle c in which it has just risen, two cycles after the phase started
+  from 0. In c the mutant copies the writer's pointer into ``read_count``
+  and ``read_pointer``. From c+1 the phase stays at 0 while ``writer_down``
+  is high, so nothing is read (reading needs a phase above 2) and
+  ``reader_ready`` stays low. The writer is in reset or just leaving it, and
+  without ``fifo_ready`` it neither writes nor uses its free count. When
+  ``writer_down`` falls, phases 0, 1 and 2 follow, and the take at phase 2
+  sets both pointers in the original and the mutant alike. ``reader_ready``
+  rises 5 cycles after that take and ``fifo_ready`` two smp edges later, when
+  the writer's copy of the read pointer has settled. What remains is the
+  read address pin of ``u_rec_i`` and ``u_rec_q`` while their enable is low.
+* ``~ack_q`` stuck at 1 in ``u_estimator.u_history_writer.host_start``
+  (``psync_history_writer.sv``). A host history read issued in cycle t is
+  answered by ``ack_q`` in t+3, and ``hist_req`` is still high in t+3,
+  because the window clears it at the edge that ends that cycle. The mutant
+  starts a second read of the same word in t+3 (none if a history write
+  takes that cycle), which is answered in t+6 and registered at the edge
+  ending it. The ctl side takes its answer at the first ctl edge after the
+  edge that ends t+3, which is the end of t+4 or of t+5, from the read data
+  registered at the end of t+3, so the second answer comes too late to change
+  it. The next window request needs a ctl cycle with ``rvalid`` high and one
+  in IDLE, so it is taken in t+10 at the earliest, and the second answer
+  finds ``done_toggle`` already equal to ``taken_toggle`` and ``hist_req``
+  low. A history write is refused in t+1, and the mutant refuses it once
+  more in t+2 with the same SLVERR. A ctl reset brings no request nearer,
+  since the ctl logic stays in reset for at least 8 core cycles after the
+  take and the old request is answered twice within 8 cycles of it. A core
+  reset blocks the second read with ``quiesce``.
+
+These mutants stay listed in ``signoff/pending``.
+
+
 Floorplan
 ---------
 

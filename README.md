@@ -33,7 +33,8 @@ checks ran on the same layout (`make own-checks`). runs/ has the records.
 | Throughput | 1.0 weight per core cycle | 1.0 over every backlog of the workload run |
 | Record to weight latency | every weight within 32 core cycles | 32 at most, as the testbench measures it from the pins |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.2% of branches |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 (80%) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (97%), 17 of 20 (85%), testbench of commit a889bc5 |
+| Pins to timestamp | 4 sample cycles on transmit, 6 on receive | 2 and 3 in the workload and link runs at N = 16, 24 and 32 |
 | Starting utilization over the L | 52% | 51.8% at the frozen outline |
 | DRC and LVS | no marker | 0 markers (main and extra rules), LVS clean |
 
@@ -52,8 +53,8 @@ Still open, and listed in signoff/pending:
   off the testbench's model from the 21st epoch on, in both simulators);
   the cause, in the RTL or in the testbench's model, is not found yet. N = 16
   passes every run, and N = 32 is the design's size.
-- Seven mutants of the sign-off draw survive (both bars are met, but each
-  survivor still wants a better test).
+- Four mutants of the sign-off draw survive, and none of them can change a
+  port (the plan, section Mutants that no port shows, gives the reasons).
 - Metal density is not checked (the kit's density rules are off in the
   sign-off configuration), and no metal fill is inserted.
 - The link transmit window's hold margin at the slow corner is thin
@@ -66,7 +67,9 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's lock, design, testbench, coverage and
-mutant checks on the sources, then synthesis, floorplan, power grid, scan insertion, placement
+mutant checks on the sources, the testbench at N = 16 and 24 in the
+simulator, the refusal by the transmit timestamp check of frames with an old
+T1, then synthesis, floorplan, power grid, scan insertion, placement
 and scan stitching, the floorplan and scan check (and its refusal of a bad
 placement), the equivalence check of the placed netlist against the RTL,
 and the early sign-off of the constraints on the placed design.
