@@ -33,7 +33,8 @@ checks ran on the same layout (`make own-checks`). runs/ has the records.
 | Throughput | 1.0 weight per core cycle | 1.0 over every backlog of the workload run |
 | Record to weight latency | every weight within 32 core cycles | 32 at most, as the testbench measures it from the pins |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.2% of branches |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 (80%) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (97%), 17 of 20 (85%), testbench of commit a889bc5 |
+| Pins to timestamp | 4 sample cycles on transmit, 6 on receive | 2 and 3 in the workload and link runs at N = 16, 24 and 32 |
 | Starting utilization over the L | 52% | 51.8% at the frozen outline |
 | DRC and LVS | no marker | 0 markers (main and extra rules), LVS clean |
 
@@ -53,10 +54,8 @@ the N = 24 mismatch).
 
 Still open, and listed in signoff/pending:
 
-- Seven mutants of the sign-off draw survive (both bars are met, but each
-  survivor still wants a better test).
-- The link transmit window's hold margin at the slow corner is thin
-  (+0.02 to +0.03 ns).
+- Four mutants of the sign-off draw survive, and none of them can change a
+  port (the plan, section Mutants that no port shows, gives the reasons).
 
 The block is delivered without metal fill and signed off without the
 kit's density rules. Those rules are global over a chip and need Activ,
@@ -73,7 +72,8 @@ The test command, which CI runs:
 
 It runs the sign-off command's lock, design, testbench, coverage and
 mutant checks on the sources, the testbench at N = 16 and 24 in the
-simulator (and its refusal of two bad inputs), then synthesis, floorplan, power grid, scan insertion, placement
+simulator (and its refusal of two bad inputs), the refusal by the transmit
+timestamp check of frames with an old T1, then synthesis, floorplan, power grid, scan insertion, placement
 and scan stitching, the floorplan and scan check (and its refusal of a bad
 placement), the equivalence check of the placed netlist against the RTL,
 and the early sign-off of the constraints on the placed design.
