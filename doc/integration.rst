@@ -249,20 +249,20 @@ derates, ``func`` mode):
      - Skew slow / typical / fast (ns)
    * - core
      - 2,566
-     - 1.182 / 0.749 / 0.507
-     - 0.484 / 0.308 / 0.208
+     - 1.218 / 0.771 / 0.524
+     - 0.519 / 0.329 / 0.224
    * - ctl
      - 365
-     - 0.662 / 0.421 / 0.283
-     - 0.012 / 0.009 / 0.005
+     - 0.739 / 0.468 / 0.316
+     - 0.033 / 0.021 / 0.013
    * - smp
      - 4,073
-     - 1.131 / 0.720 / 0.485
-     - 0.499 / 0.323 / 0.218
+     - 1.136 / 0.724 / 0.488
+     - 0.558 / 0.360 / 0.242
    * - lrx
      - 133
-     - 0.647 / 0.408 / 0.275
-     - 0.043 / 0.026 / 0.017
+     - 0.626 / 0.397 / 0.268
+     - 0.019 / 0.013 / 0.009
 
 In core and smp most of the skew is the SRAM clock lead of 0.3 to 0.5 ns,
 which is intended.
@@ -284,23 +284,23 @@ tolerates:
      - ``ctl_clk`` later by at most
      - ``ctl_clk`` earlier by at most
    * - slow
-     - 4.223 / 1.206
-     - 1.341 / 0.524
-     - 1.206
-     - 0.524
+     - 3.203 / 1.229
+     - 1.734 / 0.594
+     - 1.229
+     - 0.594
    * - typical
-     - 5.671 / 0.738
-     - 3.972 / 0.297
-     - 0.738
-     - 0.297
+     - 5.049 / 0.753
+     - 4.223 / 0.335
+     - 0.753
+     - 0.335
    * - fast
-     - 6.502 / 0.465
-     - 5.455 / 0.165
-     - 0.465
-     - 0.165
+     - 6.112 / 0.472
+     - 5.622 / 0.204
+     - 0.472
+     - 0.204
 
 Over all corners the chip must keep ``ctl_clk`` at the pins between
-0.165 ns before and 0.465 ns after ``core_clk``. The ctl-to-core hold at the
+0.204 ns before and 0.472 ns after ``core_clk``. The ctl-to-core hold at the
 fast corner sets the tighter side.
 
 
@@ -330,25 +330,26 @@ most the room left after it:
      - Room before (ns)
      - Room after (ns)
    * - slow
-     - -0.272 to -0.250
-     - 0.128
-     - 0.650
+     - -0.167 to -0.146
+     - 0.233
+     - 0.546
    * - typical
-     - -0.171 to -0.161
-     - 0.229
-     - 0.561
+     - -0.103 to -0.093
+     - 0.297
+     - 0.493
    * - fast
-     - -0.122 to -0.114
-     - 0.278
-     - 0.514
+     - -0.072 to -0.064
+     - 0.328
+     - 0.464
 
 The chip must therefore route the five signals from the pins to the pads
-with the clock no more than 0.128 ns slower than any data signal and no more
-than 0.514 ns faster, at every corner. These room figures leave out the
+with the clock no more than 0.233 ns slower than any data signal and no more
+than 0.464 ns faster, at every corner. These room figures leave out the
 clock uncertainty (0.3 ns for setup, 0.05 ns for hold) and the derates that
 the block's own window check includes. With them the block's window slacks
-at the slow corner are +0.260 ns (late) and +0.036 ns (early), so the early
-side is thin.
+are at least 0.127 ns on either side at every corner (runs/transmit-window.rst),
+so the chip keeps the window if its pad routing matches the clock to the data
+within about 0.1 ns.
 
 
 Resets and modes

@@ -1082,7 +1082,8 @@ sg13g2_dlygate4sd3_1 left the data 0.12 to 0.27 ns ahead of the clock, with
 0.03 ns of hold at the slow corner, and a single sg13g2_dlygate4sd2_1 missed
 setup there. Three candidate chains were laid out and timed (runs/
 transmit-window.rst), and the pair above gave these slacks after routing
-and extraction (ns, worst pin, each corner timed in a session of its own):
+and extraction in the whole sign-off run (ns, worst pin, each corner timed
+on its own):
 
 .. list-table::
    :header-rows: 1
@@ -1091,13 +1092,13 @@ and extraction (ns, worst pin, each corner timed in a session of its own):
      - Setup
      - Hold
    * - slow
-     - 0.154
-     - 0.149
+     - 0.152
+     - 0.151
    * - typical
-     - 0.136
+     - 0.138
      - 0.225
    * - fast
-     - 0.127
+     - 0.130
      - 0.262
 
 The window is written in the SDC as output delays of -0.4 and +0.4 ns

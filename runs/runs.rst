@@ -54,3 +54,21 @@ with ideal clocks before the clock tree. Area is standard-cell area
      - 0
      - 0 router, 0 DRC
      - 743,178
+   * - ``transmit-window.rst`` (N = 32, three forwarding chains)
+     - a509803
+     - routed and extracted, each chain in its own build
+     - +0.127 (window, fast) for the chain kept; +0.065 and +0.093 for the others
+     - 0
+     - +0.149 (window, slow) for the chain kept
+     - 0
+     - 0 router
+     - 742,512 (chain kept)
+   * - ``signoff-closure.rst`` (N = 32)
+     - d0ab5e4
+     - clean clone to GDS, whole sign-off: SIGNOFF PASS
+     - +0.130 (func, fast corner, transmit window)
+     - 0
+     - +0.035 (func and shift, fast corner)
+     - 0
+     - 0 router, 0 DRC
+     - 742,512

@@ -1,17 +1,19 @@
 name,figure,value
+psync,bench_receive_latency_cycles,3
 psync,bench_record_to_weight_cycles,32
+psync,bench_transmit_latency_cycles,2
 psync,bench_weights_per_cycle,1
-psync,cell_area_um2,743178
+psync,cell_area_um2,742512
 psync,core_area_um2,3.36066e+06
 psync,die_area_um2,3.38877e+06
-psync,excepted_endpoints,1806
+psync,excepted_endpoints,1820
 psync,exceptions,25
-psync,hold_slack_ns,0.030565
+psync,hold_slack_ns,0.034936
 psync,max_delays_ns,35.53
 psync,multicycles,-1
 psync,period_ns,8.51
-psync,power_mw,42.2933
-psync,setup_slack_ns,0.175274
-psync,synth_cells,29961
-psync,timed_endpoints,36459
-psync,wire_length_um,2.0337e+06
+psync,power_mw,42.2498
+psync,setup_slack_ns,0.129473
+psync,synth_cells,29927
+psync,timed_endpoints,36466
+psync,wire_length_um,2.01888e+06
