@@ -444,8 +444,9 @@ landing points on ``VDD`` and 324 on ``VSS``. It takes its supply sources
 at those points only (``signoff/psync.sources.toml``, written from the
 routed DEF by ``flow/supply_sources.py``; the hand-off report checks that it
 still matches the routed DEF). With those sources the sign-off run on this
-layout gave 0.04% (0.50 mV) of static drop at 42.3 mW of workload power
-(run record Whole sign-off at RTL freeze). The chip must provide at least
+layout gave 0.054% (0.65 mV) of static drop on ``VDD`` and 0.047%
+(0.56 mV) on ``VSS`` at 42.25 mW of workload power (run record Whole
+sign-off after closure). The chip must provide at least
 these straps, at a pitch of 100 um or less for each net. The limit of 3% is
 the block's share, and the chip's own drop down to the landing points adds
 to it.
