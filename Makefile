@@ -220,13 +220,29 @@ $(HANDOFF_WORK)/%_model.sdc: $(HANDOFF_WORK)/inputs.sha
 	sed '/^[[:space:]]*set_driving_cell/d' $(call mode_sdc,$*) > $@
 	@! grep -n set_driving_cell $@
 
+# The router writes each model's tables. The input pins' capacitances are
+# then fitted so that the hand-off SDC's driving cell, which sees a pin as
+# one lumped load, gives the same arrival behind the pin as on the routed
+# net (flow/model_pins.py).
+# $(1) side, $(2) mode, $(3) corner, $(4) SDC, $(5) model
+fit_pins = FIT_SIDE=$(1) FIT_CORNER=$(3) FIT_TOP=$(TOP) FIT_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+  FIT_SPEF=$(HANDOFF_DIR)/$(TOP)_$(3).spef FIT_SDC=$(4) FIT_MODEL=$(5) FIT_OUT=$(HANDOFF_WORK)/pins_$(1)_$(2)_$(3).tsv \
+  $(call read_back,flow/model_pins.tcl,$(HANDOFF_WORK)/pins_$(1)_$(2)_$(3).log)
 # $(1) mode, $(2) corner
 define timing_model
 $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_WORK)/$(1)_model.sdc $(HANDOFF_DIR)/$(TOP)_$(2).spef \
-  flow/timing_model.tcl $(HANDOFF_SESSION)
+  $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc $(HANDOFF_DIR)/$(TOP).v flow/timing_model.tcl flow/model_pins.tcl flow/model_pins.py \
+  $(HANDOFF_SESSION)
 	FLOW_IN=$(ROUTED) FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_MODEL_SDC=$(HANDOFF_WORK)/$(1)_model.sdc \
-	  FLOW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef FLOW_OUT=$$@ FLOW_REPORTS=$(REPORTS) \
+	  FLOW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef FLOW_OUT=$(HANDOFF_WORK)/$(1)_$(2)_tables.lib FLOW_REPORTS=$(REPORTS) \
 	  $$(call layout,flow/timing_model.tcl,$(HANDOFF_WORK)/$(1)_$(2).log,1)
+	python3 flow/model_pins.py zero $(HANDOFF_WORK)/$(1)_$(2)_tables.lib $(HANDOFF_WORK)/$(1)_$(2)_unloaded.lib
+	sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc > $(HANDOFF_WORK)/$(1)_$(2)_ramp.sdc
+	$$(call fit_pins,drive,$(1),$(2),$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc)
+	$$(call fit_pins,ramp,$(1),$(2),$(HANDOFF_WORK)/$(1)_$(2)_ramp.sdc)
+	$$(call fit_pins,lumped,$(1),$(2),$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc,$(HANDOFF_WORK)/$(1)_$(2)_unloaded.lib)
+	python3 flow/model_pins.py fit $(HANDOFF_WORK)/$(1)_$(2)_tables.lib $$@ --report $(HANDOFF_WORK)/pins_$(1)_$(2).tsv \
+	  $$(foreach side,drive ramp lumped,--$$(side) $(HANDOFF_WORK)/pins_$$(side)_$(1)_$(2).tsv)
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
 
