@@ -232,7 +232,7 @@ fit_pins = FIT_SIDE=$(1) FIT_CORNER=$(3) FIT_TOP=$(TOP) FIT_NETLIST=$(HANDOFF_DI
 define timing_model
 $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_WORK)/$(1)_model.sdc $(HANDOFF_DIR)/$(TOP)_$(2).spef \
   $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc $(HANDOFF_DIR)/$(TOP).v flow/timing_model.tcl flow/model_pins.tcl flow/model_pins.py \
-  $(HANDOFF_SESSION)
+  flow/steps.tcl $(PNR_HOOKS) $(HANDOFF_SESSION)
 	FLOW_IN=$(ROUTED) FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_MODEL_SDC=$(HANDOFF_WORK)/$(1)_model.sdc \
 	  FLOW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef FLOW_OUT=$(HANDOFF_WORK)/$(1)_$(2)_tables.lib FLOW_REPORTS=$(REPORTS) \
 	  $$(call layout,flow/timing_model.tcl,$(HANDOFF_WORK)/$(1)_$(2).log,1)

@@ -58,6 +58,25 @@ proc arrival {pin edge} {
 }
 
 set inputs [lsort [lmap port [all_inputs] {get_name $port}]]
+# Whether case analysis may hold the cell's output off this input, in which
+# case the output's arrival comes from another pin. A clock mux passes
+# the input that its select chooses.
+proc held {pin cell} {
+  set own [lindex [split [get_full_name $pin] /] end]
+  set mux [regexp {^sg13g2_mux2} [get_name [get_property $cell liberty_cell]]]
+  foreach other [get_pins -of_objects $cell] {
+    set name [lindex [split [get_full_name $other] /] end]
+    if {[get_property $other direction] ne "input" || $name eq $own} {
+      continue
+    }
+    set value [sta::pin_sim_logic_value $other]
+    if {$value in {0 1}} {
+      return [expr {!($mux && $name eq "S" && $own eq "A$value")}]
+    }
+  }
+  return 0
+}
+
 set storage {^(sg13g2_s?df|sg13g2_dl|sg13g2_s?lgcp|sg13g2_sighold|RM_)}
 set loads_of {}
 foreach name $inputs {
@@ -69,7 +88,7 @@ foreach name $inputs {
     # On the block, the outputs of the cells behind the port, so that the
     # transition reaching them counts too
     set cell [get_cells -of_objects $pin]
-    if {$side eq "lumped" || [regexp $storage [get_name [get_property $cell liberty_cell]]]} {
+    if {$side eq "lumped" || [regexp $storage [get_name [get_property $cell liberty_cell]]] || [held $pin $cell]} {
       lappend pins $pin
     } else {
       foreach output [get_pins -of_objects $cell] {

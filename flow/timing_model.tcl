@@ -3,9 +3,14 @@
 # fast model takes the slow clock-to-output.
 
 source [file dirname [info script]]/routed.tcl
+source [file dirname [info script]]/steps.tcl
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
 
 # The mode's constraints without their driving cells, which the model
 # would otherwise count into every arc from an input
 read_sdc $::env(FLOW_MODEL_SDC)
+time_inputs_apart
 
 write_timing_model -library_name $::env(FLOW_TOP)_$::env(FLOW_MODE)_$corner -cell_name $::env(FLOW_TOP) $::env(FLOW_OUT)
