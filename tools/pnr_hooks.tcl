@@ -21,10 +21,3 @@ proc wiring_faults {} {
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
-
-# Its timer takes the inputs of a gate that one signal reaches by several
-# paths as switching together (set_joint_inputs 1), which sign-off does
-# not: host_awvalid's hold through an sg13g2_a22oi_1 read 37 ps short.
-proc time_inputs_apart {} {
-  set_joint_inputs 0
-}
