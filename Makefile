@@ -224,6 +224,9 @@ $(HANDOFF_WORK)/%_model.sdc: $(HANDOFF_WORK)/inputs.sha
 # then fitted so that the hand-off SDC's driving cell, which sees a pin as
 # one lumped load, gives the same arrival behind the pin as on the routed
 # net (flow/model_pins.py).
+# The tool layer's hooks for the model session. They are named here, not
+# in the make include, because every layout stage's stamp holds that file.
+MODEL_HOOKS ?= tools/model_hooks.tcl
 # $(1) side, $(2) mode, $(3) corner, $(4) SDC, $(5) model
 fit_pins = FIT_SIDE=$(1) FIT_CORNER=$(3) FIT_TOP=$(TOP) FIT_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
   FIT_SPEF=$(HANDOFF_DIR)/$(TOP)_$(3).spef FIT_SDC=$(4) FIT_MODEL=$(5) FIT_OUT=$(HANDOFF_WORK)/pins_$(1)_$(2)_$(3).tsv \
@@ -232,8 +235,8 @@ fit_pins = FIT_SIDE=$(1) FIT_CORNER=$(3) FIT_TOP=$(TOP) FIT_NETLIST=$(HANDOFF_DI
 define timing_model
 $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_WORK)/$(1)_model.sdc $(HANDOFF_DIR)/$(TOP)_$(2).spef \
   $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc $(HANDOFF_DIR)/$(TOP).v flow/timing_model.tcl flow/model_pins.tcl flow/model_pins.py \
-  flow/steps.tcl $(PNR_HOOKS) $(HANDOFF_SESSION)
-	FLOW_IN=$(ROUTED) FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_MODEL_SDC=$(HANDOFF_WORK)/$(1)_model.sdc \
+  $(MODEL_HOOKS) $(HANDOFF_SESSION)
+	FLOW_IN=$(ROUTED) FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_MODEL_SDC=$(HANDOFF_WORK)/$(1)_model.sdc FLOW_MODEL_HOOKS=$(MODEL_HOOKS) \
 	  FLOW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef FLOW_OUT=$(HANDOFF_WORK)/$(1)_$(2)_tables.lib FLOW_REPORTS=$(REPORTS) \
 	  $$(call layout,flow/timing_model.tcl,$(HANDOFF_WORK)/$(1)_$(2).log,1)
 	python3 flow/model_pins.py zero $(HANDOFF_WORK)/$(1)_$(2)_tables.lib $(HANDOFF_WORK)/$(1)_$(2)_unloaded.lib

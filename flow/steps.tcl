@@ -40,8 +40,3 @@ proc extract_for_timing {rules} {
   write_spef $reports/extracted.spef
   read_spef $reports/extracted.spef
 }
-
-# Each input of a gate timed on its own, as sign-off times them, for the
-# hand-off models. OpenROAD's timer does so already.
-proc time_inputs_apart {} {
-}

@@ -3,9 +3,13 @@
 # fast model takes the slow clock-to-output.
 
 source [file dirname [info script]]/routed.tcl
-source [file dirname [info script]]/steps.tcl
-if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
-  source $::env(FLOW_HOOKS)
+
+# Each input of a gate timed on its own, as sign-off times them. OpenROAD's
+# timer does so already, and the tool layer may replace this.
+proc time_inputs_apart {} {
+}
+if {[info exists ::env(FLOW_MODEL_HOOKS)] && $::env(FLOW_MODEL_HOOKS) ne ""} {
+  source $::env(FLOW_MODEL_HOOKS)
 }
 
 # The mode's constraints without their driving cells, which the model
