@@ -47,8 +47,9 @@ Hand-off views
 
 ``make handoff`` writes every view to ``build/handoff`` from the routed
 database and the files of ``make final``, and builds the layout only where
-those are missing. On the current layout it takes about a minute and a
-half from an empty ``build/handoff``.
+those are missing. On the current layout it takes about two minutes from
+an empty ``build/handoff`` (1 min 51 s at commit c5bdcbd, with the
+extraction in ``build/layout/handoff`` kept).
 
 The abstract is written by the router, which blocks the whole bounding box
 on every layer in use. Its obstructions are then replaced by the L on
@@ -72,6 +73,24 @@ models, whose clock-to-output from ``smp_clk`` to ``ltx_data`` at the
 first table point is 0.79 ns in the fast model and 1.92 ns in the slow one. The session
 reads the mode's SDC without its ``set_driving_cell`` line, because the
 model would otherwise count the input driver into every arc from an input.
+It also times each input of a gate on its own, as sign-off's timer does.
+The router's timer otherwise takes the inputs of a gate that one signal
+reaches by several paths as switching together, which put the modelled
+hold of ``host_awvalid`` 37 ps short of sign-off's reading at the slow
+corner.
+
+The capacitance of each input pin of a model is not the capacitance of
+the port's net. It is the lumped load on which the hand-off driving cell
+(sg13g2_buf_4) gives the same latest arrival at the outputs of the cells
+behind the port as it gives on the routed net, at that corner. We fit it
+because the driving cell sees a model pin as one lumped load, while on the
+block it drives the wire, and the model's own arcs then count that wire a
+second time. The fitted loads are 0.88 to 1.01 times the nets' capacitance
+at the slow corner and 0.76 to 1.04 times at the fast one. The largest
+changes are on the long nets (``scan_clk`` 70.1 fF on the net, 63.2 fF in
+``psync_shift_slow.lib``, ``tone_i[1]`` 69.8 fF and 57.3 fF at the fast
+corner). A chip that drives these pins with another cell will see the
+wire handled less exactly, and we have not measured by how much.
 Exceptions given with ``-to`` or ``-through`` are not carried into a model,
 so the bounds on the raw resets and, in shift mode, on the functional
 outputs must be set again in the chip's constraints at the block pins.
@@ -126,9 +145,11 @@ Timing models against the block
 ``psync_models.rpt`` compares each model with the routed block at the
 same corner. For a few ports of every interface it gives the worst slack
 in the model (in a wrapper that holds one instance of it) and in the
-block's netlist with its SPEF, with the same hand-off SDC. The table below
-is an excerpt from the run of ``make handoff`` on the signed-off layout
-(commit b0db975). Differences are model minus block, in ps.
+block's netlist with its SPEF, with the same hand-off SDC, driving cells
+and loads included. The table below is from the run of ``make handoff`` at
+commit c5bdcbd on the routed layout of the sources of commit a509803.
+Differences are model minus block, in ps, and a negative one means that
+the model is pessimistic.
 
 .. list-table::
    :header-rows: 1
@@ -139,64 +160,75 @@ is an excerpt from the run of ``make handoff`` on the signed-off layout
      - Fast
    * - ``tone_i[0]``
      - setup / hold
-     - -5.7 / +6.0
-     - -2.9 / +3.1
+     - +0.9 / -0.1
+     - +0.8 / 0.0
+   * - ``tone_valid``
+     - setup / hold
+     - +0.1 / +0.1
+     - +0.8 / -0.1
    * - ``lrx_data[0]``
      - setup / hold
-     - -0.9 / +1.4
-     - +0.3 / +0.1
+     - 0.0 / +0.1
+     - +0.6 / 0.0
    * - ``ltx_data[0]``
      - late / early
-     - -146.1 / -146.6
-     - -60.8 / +0.4
+     - -146.6 / -146.8
+     - -61.2 / +0.4
    * - ``wgt_ready``
      - setup / hold
-     - +3.5 / -4.0
-     - +2.7 / -2.1
+     - -0.5 / +0.2
+     - +0.9 / -0.2
+   * - ``wgt_data[0]``
+     - late / early
+     - -0.3 / -0.3
+     - -0.5 / +0.7
    * - ``wgt_valid``
      - late / early
-     - -5.2 / +4.3
-     - -2.7 / +2.5
+     - -0.5 / +0.1
+     - -0.9 / +1.0
+   * - ``host_awvalid``
+     - setup / hold
+     - -4.7 / +0.3
+     - -2.7 / +0.1
    * - ``host_wdata[0]``
      - setup / hold
-     - +4.8 / -11.6
-     - +3.1 / -4.6
+     - +0.3 / +0.3
+     - +0.7 / 0.0
+   * - ``host_rdata[0]``
+     - late / early
+     - -0.1 / -0.8
+     - -0.1 / -0.1
    * - ``host_irq``
      - late / early
-     - -5.4 / +3.9
-     - -2.9 / +2.8
+     - -0.4 / -0.7
+     - -0.2 / +0.1
    * - ``scan_in[0]`` (shift)
      - setup / hold
-     - +21.4 / -22.6
-     - +14.2 / -14.9
+     - -0.4 / +0.7
+     - +1.0 / -0.3
    * - ``scan_out[0]`` (shift)
      - late / early
-     - -26.5 / +21.6
-     - -16.0 / +14.3
+     - -3.6 / -0.1
+     - -1.8 / 0.0
 
-The first comparison, with the parasitics that the router extracted
-itself, put the block's own port slacks 20 to 58 ps away from what it
-gives with sign-off's SPEF (``wgt_ready`` setup +0.773 against +0.832 ns at
-slow), and its worst hold at the typical corner at +0.093 ns against
-sign-off's +0.113 ns. The hand-off parasitics, and with them the models and
-SDCs, now come from sign-off's extraction (section Hand-off views). The
-models did not change otherwise: reading the parasitics before or after the
-constraints gives the same Liberty.
-
-Most of what remains is the SDC's ``sg13g2_buf_4`` driving cell, which
-sees the model's pin as one lumped capacitance and the block's net as a
-wire. It matters most on the clock pins, whose nets are long
-(``scan_clk`` is 75 fF). With the driving cell taken off the clock ports,
-the outputs of the slow ``func`` model agree within 1.2 ps and the inputs
-within 7 ps. A chip drives these pins from its own trees, so it does not
-see this difference.
+Apart from the transmit window, every check agrees within 4.7 ps. The two
+largest remainders, ``host_awvalid`` setup and ``scan_out`` late, are on
+the pessimistic side and come from the model writer itself. Without
+driving cells at the slow corner, the router's timer and sign-off's give
+the block the same slack on these paths within 0.6 ps (``host_awvalid``
+setup +3.947 and +3.948 ns, ``scan_out[0]`` late +28.173 ns in both), and
+the model gives 4.2 and 4.0 ps less. Before the two fixes above,
+29 of the 68 checks were more than 5 ps off, by up to 41 ps
+(``host_awvalid`` hold at slow), and ``scan_in`` and ``scan_out`` by 9 to
+17 ps at both corners. The run record Hand-off models against the block
+gives the causes and the figures before and after.
 
 The transmit window is the exception. Its check compares two arcs of the
 model, ``smp_clk`` to ``ltx_data`` and ``smp_clk`` to ``ltx_clk``, and the
 5% derates then apply to the whole of each. In the block the two paths share
 the ``smp_clk`` tree down to one leaf buffer, and the timer takes the
 derate off that common part. A Liberty model can't carry that credit, so
-the window seen through the model is 146 ps narrower at the slow corner on
+the window seen through the model is 147 ps narrower at the slow corner on
 each side and 61 ps at the fast corner on the late side. The chip should
 judge the window from the block's own figures (section Link transmit
 window) or time the block flat with its netlist and SPEF.
@@ -557,7 +589,9 @@ Where the figures come from
 
 Every figure above is written by ``make handoff`` into
 ``build/handoff/psync_integration.rpt``, ``psync_models.rpt`` and
-``psync_hold.rpt``, and the tables were filled from the run on the routed
+``psync_hold.rpt``. The tables were filled from the run on the routed
 layout of the sign-off run (layout of commit b0db975) with the hand-off
-flow of commit 64f6670. When the layout is rebuilt, these tables must be
-taken again from those reports.
+flow of commit 64f6670, except the models table and the fitted pin loads,
+which come from the run at commit c5bdcbd on the layout of commit a509803.
+When the layout is rebuilt, these tables must be taken again from those
+reports.
