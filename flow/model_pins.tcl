@@ -57,7 +57,6 @@ proc arrival {pin edge} {
   return $value
 }
 
-set inputs [lsort [lmap port [all_inputs] {get_name $port}]]
 # Whether case analysis may hold the cell's output off this input, in which
 # case the output's arrival comes from another pin. A clock mux passes
 # the input that its select chooses.
@@ -77,7 +76,9 @@ proc held {pin cell} {
   return 0
 }
 
+# Registers, latches, clock gates and SRAMs are timed at their input pin
 set storage {^(sg13g2_s?df|sg13g2_dl|sg13g2_s?lgcp|sg13g2_sighold|RM_)}
+set inputs [lsort [lmap port [all_inputs] {get_name $port}]]
 set loads_of {}
 foreach name $inputs {
   set pins {}
