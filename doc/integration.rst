@@ -591,9 +591,10 @@ Where the figures come from
 
 Every figure above is written by ``make handoff`` into
 ``build/handoff/psync_integration.rpt``, ``psync_models.rpt`` and
-``psync_hold.rpt``. The tables were filled from the run on the routed
-layout of the sign-off run (layout of commit b0db975) with the hand-off
-flow of commit 64f6670, except the models table and the fitted pin loads,
-which come from the run at commit c5bdcbd on the layout of commit a509803.
-When the layout is rebuilt, these tables must be taken again from those
-reports.
+``psync_hold.rpt``. The tables were filled from ``make handoff`` in the
+release build: a clean clone of commit d0ab5e4 whose layout the closure
+run signed off (runs/signoff-closure.rst), with the hand-off scripts of
+commit 906eeed. Its models table equals that of the run at commit c5bdcbd
+on the same layout. The IR-drop and power figures come from the closure
+run itself. When the layout is rebuilt, these tables must be taken again
+from those reports.
