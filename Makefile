@@ -494,3 +494,4 @@ FORCE:
 
 # Own checks
 include checks/checks.mk
+include eco/eco.mk
