@@ -11,7 +11,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard eco/design.patch)
 ECO_DESIGN := $(ECO_DIR)/design.json
 
-.PHONY: eco-src eco-synth eco eco-final eco-signoff-function eco-bench-sizes
+.PHONY: eco-src eco-synth eco-layout eco eco-final
 
 # Patched copy of the sources, and a design file that names it
 $(ECO_DIR)/src.sha: FORCE
@@ -41,3 +41,53 @@ $(ECO_SYNTH)/$(TOP).v: $(ECO_SYNTH)/inputs.sha
 	@cat $(ECO_SYNTH)/counts.txt
 
 eco-synth: $(ECO_SYNTH)/$(TOP).v
+
+# The change on the routed database of release 1.0
+# It reads release 1.0's register record for the polarity of each register
+# that it finds by name.
+ECO_LAYOUT := $(ECO_DIR)/layout
+RELEASE_ROUTED := $(BUILD)/layout/10_detail_route.odb
+RELEASE_SYNTH := $(BUILD)/synth
+ECO_REPORTS := $(ECO_LAYOUT)/reports
+ECO_FINAL := $(ECO_DIR)/final
+
+$(ECO_LAYOUT)/11_eco.sha: $(RELEASE_ROUTED) $(RELEASE_SYNTH)/$(TOP).v FORCE
+	$(call stamp,$@,$(RELEASE_ROUTED) $(RELEASE_SYNTH)/registers.tsv flow/eco.tcl $(FLOW_COMMON) $(LATE_COMMON),THREADS=$(LATE_THREADS))
+
+$(ECO_LAYOUT)/11_eco.odb: $(ECO_LAYOUT)/11_eco.sha
+	FLOW_IN=$(RELEASE_ROUTED) FLOW_OUT=$@ FLOW_REPORTS=$(ECO_REPORTS) FLOW_REGISTERS=$(RELEASE_SYNTH)/registers.tsv \
+	  $(call layout,flow/eco.tcl,$(ECO_LAYOUT)/11_eco.log,$(LATE_THREADS))
+
+eco-layout: $(ECO_LAYOUT)/11_eco.odb
+
+# Routed views of the change, as the main flow writes them
+$(ECO_FINAL)/$(TOP).def: $(ECO_LAYOUT)/11_eco.odb
+	@mkdir -p $(ECO_FINAL)
+	cp $(ECO_LAYOUT)/11_eco.def $@
+
+$(ECO_FINAL)/$(TOP).v: $(ECO_LAYOUT)/11_eco.odb flow/netlist.tcl
+	@mkdir -p $(ECO_FINAL)
+	FLOW_IN=$< FLOW_OUT=$@ FLOW_REPORTS=$(ECO_REPORTS) $(call layout,flow/netlist.tcl,$(ECO_FINAL)/netlist.log)
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).def flow/merge_gds.py
+	$(call merge_gds,flow/merge_gds.py,$(ECO_FINAL)/gds.log,-rd layout_def=$< -rd out=$@ \
+	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	  -rd gds="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd allow_empty="$(EMPTY_CELLS)")
+	@tail -1 $(ECO_FINAL)/gds.log
+
+$(ECO_REPORTS)/routed.png: $(ECO_FINAL)/$(TOP).def
+	FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_RESOLUTION=2 FLOW_VIEW=layout \
+	  $(call picture,flow/picture.tcl,$(ECO_LAYOUT)/picture_routed.log)
+
+eco-final: $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).gds $(ECO_REPORTS)/routed.png
+
+# The frozen check's exceptions: the start cells that the change removed,
+# which the layout stage lists. The file is committed, as the supply
+# sources are, and sign-off compares it with the one just built.
+ECO_FROZEN := signoff/$(TOP)_eco.frozen.toml
+$(ECO_LAYOUT)/frozen.toml: $(ECO_LAYOUT)/11_eco.odb eco/frozen.py
+	python3 eco/frozen.py $(ECO_LAYOUT)/11_eco_removed.txt $(ECO_LAYOUT)/11_eco.def $@
+
+eco-frozen: $(ECO_LAYOUT)/frozen.toml
+	cp $< $(ECO_FROZEN)
