@@ -137,4 +137,4 @@ hold-area-fails: $(CHECK_DEF) $(UNTREED_DEF)
 	$(call refused,psync-own-hold-area: .* no clock tree,$(CHECKS)/bad/hold_area_untreed.log)
 	sed -f tests/cases/hold_area_bad.sed $(CHECK_DEF) > $(CHECKS)/bad/hold_area.def
 	-$(call layout_check,checks/hold_area.tcl,$(CHECKS)/bad/hold_area.def,slow,$(CHECKS)/bad/hold_area)
-	$(call refused,psync-own-hold-area,$(CHECKS)/bad/hold_area.log)
+	$(call refused,psync-own-hold-area: .* of standard cells (limit 8%),$(CHECKS)/bad/hold_area.log)

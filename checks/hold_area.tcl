@@ -4,7 +4,6 @@ source [file dirname [info script]]/layout.tcl
 source [file dirname [info script]]/hold_causes.tcl
 
 set area_limit 0.08
-set causes $hold_causes
 
 set hold_cells [hold_cells]
 if {[llength $hold_cells] == 0} {
@@ -20,41 +19,73 @@ if {[llength $hold_cells] == 0} {
   }
 }
 
-load_timing
-if {[catch {classify_hold_cells $hold_cells} classes]} {
-  check_error "psync-own-hold-area: $classes"
-}
+# Total against the limit
 set cell_total [standard_cell_area]
+set hold_total [hold_cell_area $hold_cells]
+set share [expr {$hold_total / $cell_total}]
+set line [format "psync-own-hold-area: %.1f um2 in %d cells, %.2f%% of %.0f um2 of standard cells (limit %.0f%%)" \
+  $hold_total [llength $hold_cells] [expr {100 * $share}] $cell_total [expr {100 * $area_limit}]]
 
 set report [open $::env(CHECK_REPORT) w]
-puts $report [format "%-11s %6s %10s %9s" cause cells area_um2 share_pct]
-set hold_total 0.0
-foreach cause $causes {
-  set area [dict get $classes area $cause]
-  puts $report [format "%-11s %6d %10.1f %9.3f" $cause [dict get $classes count $cause] $area [expr {100 * $area / $cell_total}]]
-  set hold_total [expr {$hold_total + $area}]
+proc show {text} {
+  puts $::report $text
 }
-set share [expr {$hold_total / $cell_total}]
-puts $report [format "%-11s %6d %10.1f %9.3f" total [llength $hold_cells] $hold_total [expr {100 * $share}]]
-puts $report [format "standard cells without fill %.0f um2" $cell_total]
-puts $report "cells traced for want of a name: [dict get $classes traced]"
-if {[dict get $classes cross_check]} {
-  puts $report "cells named by the flow whose traced cause differs: [dict get $classes disagree]"
-} else {
-  puts $report "names not cross-checked, [llength $hold_cells] cells are too many to trace"
+
+# An area over the limit fails whatever the causes, so the cells are not
+# traced then.
+if {$share > $area_limit} {
+  show [format "%-11s %6d %10.1f %9.3f" total [llength $hold_cells] $hold_total [expr {100 * $share}]]
+  show [format "standard cells without fill %.0f um2" $cell_total]
+  show "cells not traced, the area is over the limit"
+  close $report
+  puts "FAIL $line"
+  exit 1
 }
-dict for {difference cells} [dict get $classes differences] {
-  puts $report "  $difference: $cells"
+
+# Split by traced cause and by name
+load_timing
+if {[catch {classify_hold_cells $hold_cells} classes]} {
+  close $report
+  check_error "psync-own-hold-area: $classes"
+}
+show [format "%-11s %6s %10s %9s %6s %10s" cause cells area_um2 share_pct named named_um2]
+foreach cause [concat $hold_causes none] {
+  set named [format "%6d %10.1f" [dict get $classes named_count $cause] [dict get $classes named_area $cause]]
+  if {$cause eq "none"} {
+    show [format "%-11s %6s %10s %9s %s" $cause "" "" "" $named]
+  } else {
+    set area [dict get $classes area $cause]
+    show [format "%-11s %6d %10.1f %9.3f %s" $cause [dict get $classes count $cause] $area [expr {100 * $area / $cell_total}] $named]
+  }
+}
+show [format "%-11s %6d %10.1f %9.3f %6d %10.1f" total [llength $hold_cells] $hold_total [expr {100 * $share}] \
+  [llength $hold_cells] $hold_total]
+show [format "standard cells without fill %.0f um2" $cell_total]
+show "cause is traced from each cell's loads and fan-in, named is the repair's name"
+show "cells without a cause in their name: [dict get $classes traced]"
+show "named cells whose traced cause differs: [dict get $classes disagree]"
+
+show "\npaths served, by traced cause"
+set groups {}
+dict for {key entry} [dict get $classes paths] {
+  lassign $key cause paths
+  lappend groups [list [lsearch $hold_causes $cause] $cause $paths {*}$entry]
+}
+foreach group [lsort -integer -index 0 [lsort -integer -decreasing -index 3 $groups]] {
+  lassign $group order cause paths cells area
+  show [format "  %-11s %6d %10.1f  %s" $cause $cells $area $paths]
+}
+show "\nname and traced cause differ"
+dict for {key entry} [dict get $classes differences] {
+  lassign $key named cause paths
+  show [format "  %-11s %-11s %6d %10.1f  %s" $named $cause {*}$entry $paths]
+}
+if {[dict size [dict get $classes differences]] == 0} {
+  show "  none"
 }
 close $report
 set file [open $::env(CHECK_REPORT)]
 puts -nonewline [read $file]
 close $file
 
-set line [format "psync-own-hold-area: %.1f um2 in %d cells, %.2f%% of %.0f um2 of standard cells (limit %.0f%%)" \
-  $hold_total [llength $hold_cells] [expr {100 * $share}] $cell_total [expr {100 * $area_limit}]]
-if {$share > $area_limit} {
-  puts "FAIL $line"
-  exit 1
-}
 puts "PASS $line"

@@ -3,8 +3,10 @@
 set hold_causes {shift crossing sram io functional}
 
 # Hold cells are the repair's delay buffers. The flow names those of its
-# hold repair hold_CAUSE_N. Any other (holdN, from a later repair) is
-# given a cause by tracing its loads and its fan-in.
+# hold repair hold_CAUSE_N after the worst path through each cell when it
+# was inserted. Any other (holdN, from a later repair) has no cause in its
+# name. Every cell is given its cause by tracing its loads and fan-in, and
+# the name is kept as a second classification.
 proc hold_cells {} {
   global block
   set cells {}
@@ -16,21 +18,55 @@ proc hold_cells {} {
   return $cells
 }
 
-proc passes_through {master} {
-  return [regexp {^sg13g2_(buf|dlygate)} $master]
+proc named_cause {inst} {
+  global hold_causes
+  if {[regexp {^hold_([a-z]+)_[0-9]+$} [$inst getName] -> named] && $named in $hold_causes} {
+    return $named
+  }
+  return none
 }
 
-# Loads reached through buffers: ports, SRAM pins, scan inputs and other
-# register inputs
+# Buffers, delay cells and inverters, which the walks pass straight through
+proc passes_through {master} {
+  return [regexp {^sg13g2_(buf_|dlygate|inv_)} $master]
+}
+
+proc single_output {inst} {
+  foreach name {X Y} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Nets held at 0 or 1 by the mode's case analysis carry no path. The walks
+# stop at them, because scan_mode reaches the data logic through each reset
+# synchronizer's output and would otherwise pass for an input port.
+proc constant_net {net} {
+  global constant_nets
+  if {![dict exists $constant_nets $net]} {
+    set constant 0
+    foreach iterm [$net getITerms] {
+      set constant [expr {[sta::pin_sim_logic_value [pin_of $iterm]] in {0 1}}]
+      break
+    }
+    dict set constant_nets $net $constant
+  }
+  return [dict get $constant_nets $net]
+}
+
+# Loads reached through buffers and inverters: ports, SRAM pins, scan
+# inputs and other register inputs
 proc hold_loads {inst} {
   global lockup_cell
   set loads {}
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend nets [$iterm getNet]
-    }
-  }
+  set nets [list [[single_output $inst] getNet]]
   set seen {}
   while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -54,7 +90,7 @@ proc hold_loads {inst} {
       } elseif {$pin eq "SCD" || ([$master getName] eq $lockup_cell && $pin eq "D")} {
         lappend loads [list scan [$load getName]/$pin]
       } elseif {[passes_through [$master getName]]} {
-        lappend nets [[$load findITerm X] getNet]
+        lappend nets [[single_output $load] getNet]
       } else {
         lappend loads [list logic [$load getName]/$pin]
       }
@@ -64,23 +100,24 @@ proc hold_loads {inst} {
 }
 
 # Clocks of the registers and SRAMs met by walking the logic from a net,
-# back to its drivers or on to its loads. A port met on the way back
-# comes as "port".
+# back to its drivers or on to its loads, each with the clock pins met. An
+# input port met on the way back comes as "port:NAME".
 proc sequential {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE_N] ne "NULL"}]
 }
 
 proc register_clocks {inst} {
-  set names {}
+  set clocks {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [regexp {CLK$|^GATE_N$} [[$iterm getMTerm] getName]]} {
-      foreach clock [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] clocks] {
-        lappend names [get_name $clock]
+      set pin [pin_of $iterm]
+      foreach clock [get_property $pin clocks] {
+        dict lappend clocks [get_name $clock] $pin
       }
     }
   }
-  return $names
+  return $clocks
 }
 
 proc walk_clocks {net direction} {
@@ -94,10 +131,13 @@ proc walk_clocks {net direction} {
       continue
     }
     dict set seen $net 1
+    if {[constant_net $net]} {
+      continue
+    }
     if {$direction eq "back"} {
       foreach bterm [$net getBTerms] {
         if {[$bterm getName] ni $::clock_ports} {
-          lappend clocks port
+          dict lappend clocks port:[$bterm getName] [get_ports [$bterm getName]]
         }
       }
     }
@@ -107,7 +147,9 @@ proc walk_clocks {net direction} {
         continue
       }
       if {[sequential $inst]} {
-        lappend clocks {*}[register_clocks $inst]
+        dict for {clock pins} [register_clocks $inst] {
+          dict lappend clocks $clock {*}$pins
+        }
         continue
       }
       foreach other [$inst getITerms] {
@@ -117,68 +159,148 @@ proc walk_clocks {net direction} {
       }
     }
   }
-  return [lsort -unique $clocks]
+  return $clocks
 }
 
+# Whether the constraints time a hold path through the cell, from and to
+# the objects given
+proc hold_timed {through args} {
+  return [expr {[llength [find_timing_paths -path_delay min -through $through {*}$args]] > 0}]
+}
+
+# Bus ports by their name without the bit
+proc port_group {name} {
+  return [regsub {\[[0-9]+\]$} $name {}]
+}
+
+# Cause of one cell, with the paths that give it
 proc traced_cause {inst} {
-  set kinds [lsort -unique [lmap load [hold_loads $inst] {lindex $load 0}]]
+  set loads [hold_loads $inst]
+  set kinds [lsort -unique [lmap load $loads {lindex $load 0}]]
+  set through [pin_of [single_output $inst]]
   if {"port" in $kinds} {
-    return io
+    set ports [lsort -unique [lmap load $loads {
+      if {[lindex $load 0] ne "port"} continue
+      port_group [lindex $load 1]
+    }]]
+    return [list io "to [join $ports {, }]"]
   }
   if {"sram" in $kinds} {
-    return sram
+    set macros [lsort -unique [lmap load $loads {
+      if {[lindex $load 0] ne "sram"} continue
+      file dirname [lindex $load 1]
+    }]]
+    return [list sram "to [join $macros {, }]"]
   }
   if {"scan" in $kinds} {
-    return shift
+    return [list shift "to a scan input"]
   }
-  set start_clocks [walk_clocks [[$inst findITerm A] getNet] back]
-  if {"port" in $start_clocks} {
-    return io
+
+  set start [walk_clocks [[$inst findITerm A] getNet] back]
+  set end [lsort [dict keys [walk_clocks [[single_output $inst] getNet] forward]]]
+
+  # A cell that no hold check of func mode passes through pads shift paths
+  # alone, where every register runs on scan_clk, if a register drives it.
+  if {![hold_timed $through]} {
+    set from [lsort [lsearch -all -inline -not -glob [dict keys $start] port:*]]
+    if {[llength $from] == 0} {
+      return [list functional "no hold path in func mode and no register behind it"]
+    }
+    return [list shift "in shift mode only, from [join $from {, }] to [join $end {, }] registers"]
   }
-  set end_clocks [walk_clocks [[$inst findITerm X] getNet] forward]
-  if {[llength $start_clocks] && [llength $end_clocks] && $start_clocks ne $end_clocks} {
-    return crossing
+
+  set ports {}
+  dict for {item objects} $start {
+    if {[regexp {^port:(.*)$} $item -> port] && [hold_timed $through -from $objects]} {
+      lappend ports [port_group $port]
+    }
   }
-  return functional
+  if {[llength $ports]} {
+    return [list io "from [join [lsort -unique $ports] {, }]"]
+  }
+
+  # A pair of clocks counts as a crossing only where its hold is timed,
+  # because the smp and lrx pairs are false paths for hold.
+  set pairs {}
+  set clocks {}
+  dict for {from pins} $start {
+    if {[string match port:* $from]} {
+      continue
+    }
+    lappend clocks $from
+    foreach to $end {
+      if {$from ne $to && [hold_timed $through -from [lsort -unique $pins] -to [get_clocks $to]]} {
+        lappend pairs "$from to $to"
+      }
+    }
+  }
+  if {[llength $pairs]} {
+    return [list crossing [join [lsort $pairs] {, }]]
+  }
+  return [list functional "within [join [lsort -unique [concat $clocks $end]] {, }]"]
 }
 
-# Count and area of the hold cells by cause, once the constraints are
-# read. Named cells are traced too, as a cross-check of the flow's naming,
-# while their number stays small enough for the walk.
+# Count and area of the hold cells by traced cause and by name, once the
+# constraints of func mode are read, with the paths of every cell whose
+# name says another cause or none
 proc classify_hold_cells {cells} {
-  global block dbu hold_causes clock_ports
+  global dbu hold_causes clock_ports constant_nets
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       lappend clock_ports [get_full_name $source]
     }
   }
-  set result [dict create traced 0 disagree 0 differences {} cross_check [expr {[llength $cells] <= 2000}]]
+  set constant_nets {}
+  set result [dict create traced 0 disagree 0 differences {} paths {}]
   foreach cause $hold_causes {
     dict set result count $cause 0
     dict set result area $cause 0.0
   }
+  foreach cause [concat $hold_causes none] {
+    dict set result named_count $cause 0
+    dict set result named_area $cause 0.0
+  }
   foreach inst $cells {
+    if {[$inst findITerm A] eq "NULL" || [single_output $inst] eq "NULL"} {
+      error "[$inst getName] is no buffer, so its loads and fan-in cannot be traced"
+    }
     set master [$inst getMaster]
     set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[regexp {^hold_([a-z]+)_[0-9]+$} [$inst getName] -> named] && $named in $hold_causes} {
-      set cause $named
-      if {[dict get $result cross_check] && $named ne [set traced_as [traced_cause $inst]]} {
-        dict incr result disagree
-        dict set result differences "$named traced as $traced_as" \
-          [expr {[dict exists $result differences "$named traced as $traced_as"]
-                 ? [dict get $result differences "$named traced as $traced_as"] + 1 : 1}]
-      }
-    } elseif {[$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL"} {
-      set cause [traced_cause $inst]
-      dict incr result traced
-    } else {
-      error "[$inst getName] is no buffer and has no cause in its name"
-    }
+    lassign [traced_cause $inst] cause paths
+    set named [named_cause $inst]
     dict set result count $cause [expr {[dict get $result count $cause] + 1}]
     dict set result area $cause [expr {[dict get $result area $cause] + $cell_area}]
+    dict set result named_count $named [expr {[dict get $result named_count $named] + 1}]
+    dict set result named_area $named [expr {[dict get $result named_area $named] + $cell_area}]
+    if {$named eq "none"} {
+      dict incr result traced
+    } elseif {$named ne $cause} {
+      dict incr result disagree
+    }
+    foreach {table key} [list paths [list $cause $paths] differences [list $named $cause $paths]] {
+      if {$table eq "differences" && $named eq $cause} {
+        continue
+      }
+      lassign {0 0.0} group_cells group_area
+      if {[dict exists $result $table $key]} {
+        lassign [dict get $result $table $key] group_cells group_area
+      }
+      dict set result $table $key [list [incr group_cells] [expr {$group_area + $cell_area}]]
+    }
   }
   return $result
+}
+
+# Area of the hold cells alone, which needs no tracing
+proc hold_cell_area {cells} {
+  global dbu
+  set total 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set total [expr {$total + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  return $total
 }
 
 # Standard-cell area, without fill and decap cells
