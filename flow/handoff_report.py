@@ -38,17 +38,43 @@ def slack_cells(figures, mode, name):
     return " ".join(cells)
 
 
+def hold_groups(figures, name, fields):
+    groups = []
+    for (mode, corner, figure), value in figures.items():
+        if (mode, corner) == ("func", "slow") and re.fullmatch(rf"{name}_\d+", figure):
+            parts = value.split("|")
+            if len(parts) != fields + 2:
+                sys.exit(f"hold report: {figure} has {len(parts)} fields, not {fields + 2}: {value}")
+            groups.append((*parts[:fields], int(parts[fields]), float(parts[fields + 1])))
+    return groups
+
+
 def hold(out, paths):
     figures = read_figures(paths)
-    area = {cause: float(figures[("func", "slow", f"hold_area_{cause}")]) for cause, _ in CAUSES}
-    count = {cause: int(figures[("func", "slow", f"hold_count_{cause}")]) for cause, _ in CAUSES}
-    area["functional"] = float(figures[("func", "slow", "hold_area_functional")])
-    count["functional"] = int(figures[("func", "slow", "hold_count_functional")])
-    cells = int(figures[("func", "slow", "hold_cells")])
-    cell_area = float(figures[("func", "slow", "standard_cell_area")])
+
+    def figure(name):
+        key = ("func", "slow", name)
+        if key not in figures:
+            sys.exit(f"hold report: no figure {name} from the func session at slow")
+        return figures[key]
+
+    causes = [cause for cause, _ in CAUSES] + ["functional"]
+    area = {cause: float(figure(f"hold_area_{cause}")) for cause in causes}
+    count = {cause: int(figure(f"hold_count_{cause}")) for cause in causes}
+    named_area = {cause: float(figure(f"hold_named_area_{cause}")) for cause in causes + ["none"]}
+    named_count = {cause: int(figure(f"hold_named_count_{cause}")) for cause in causes + ["none"]}
+    cells = int(figure("hold_cells"))
+    cell_area = float(figure("standard_cell_area"))
     total = sum(area.values())
-    if sum(count.values()) != cells:
-        sys.exit(f"hold report: causes hold {sum(count.values())} cells of {cells}")
+    for label, counts in (("traced causes", count), ("names", named_count)):
+        if sum(counts.values()) != cells:
+            sys.exit(f"hold report: the {label} hold {sum(counts.values())} cells of {cells}")
+    if abs(sum(named_area.values()) - total) > 0.01:
+        sys.exit(f"hold report: {sum(named_area.values()):.4f} um2 by name against {total:.4f} um2 by traced cause")
+    served = hold_groups(figures, "hold_paths", 2)
+    differing = hold_groups(figures, "hold_differs", 3)
+    if sum(group[2] for group in served) != cells:
+        sys.exit(f"hold report: the path groups hold {sum(group[2] for group in served)} cells of {cells}")
 
     risks = {
         "shift": [("shift", "hold_lockup", "between the four trees, launched by the lockup latches"),
@@ -59,32 +85,61 @@ def hold(out, paths):
                  ("shift", "hold_sram", "SRAM input pins, shift")],
         "io": [("func", "hold_link_inputs", "link inputs lrx_data and lrx_frame")],
     }
+    labels = dict(CAUSES, functional="no cause (paths within one clock)", none="no cause in the name")
+    short = dict(CAUSES, functional="no cause", none="none")
     width = 64
+
+    def row(label, cells_traced, area_traced, cells_named, area_named):
+        traced = (f"{cells_traced:>6} {area_traced:>11.4f} {100 * area_traced / cell_area:>9.3f}"
+                  if cells_traced is not None else f"{'':>6} {'':>11} {'':>9}")
+        return f"{label:<{width}} {traced} {cells_named:>6} {area_named:>11.4f}"
+
     lines = [
         "Hold repair of the routed block by cause",
         "",
-        "Areas are in um2, shares of the standard-cell area without fill. Under each",
-        "cause stand the hold risks of the plan with their worst hold slack (ns) at",
-        "each corner, uncertainty and derates included.",
+        "The main columns count each hold cell under its traced cause, the paths that",
+        "its loads and fan-in reach, which is what the cell serves. The last two",
+        "columns count the same cells by the cause in their name, which the repair",
+        "took from the worst path through the cell when it was inserted. Areas are in",
+        "um2, shares of the standard-cell area without fill. Under each cause stand",
+        "the hold risks of the plan with their worst hold slack (ns) at each corner,",
+        "uncertainty and derates included.",
         "",
-        f"{'cause':<{width}} {'cells':>6} {'area_um2':>11} {'share_pct':>9}",
+        f"{'cause (traced)':<{width}} {'cells':>6} {'area_um2':>11} {'share_pct':>9} {'named':>6} {'named_um2':>11}",
         f"{'  hold risk':<{width}} {'slow':>8} {'typ':>8} {'fast':>8}",
     ]
     for cause, label in CAUSES:
-        lines.append(f"{label:<{width}} {count[cause]:>6} {area[cause]:>11.4f} {100 * area[cause] / cell_area:>9.3f}")
+        lines.append(row(label, count[cause], area[cause], named_count[cause], named_area[cause]))
         for mode, name, text in risks[cause]:
             lines.append(f"{'  ' + text:<{width}} {slack_cells(figures, mode, name)}")
-    lines.append(f"{'no cause (paths within one clock)':<{width}} {count['functional']:>6} "
-                 f"{area['functional']:>11.4f} {100 * area['functional'] / cell_area:>9.3f}")
-    lines.append(f"{'total':<{width}} {cells:>6} {total:>11.4f} {100 * total / cell_area:>9.3f}")
+    lines.append(row(labels["functional"], count["functional"], area["functional"],
+                     named_count["functional"], named_area["functional"]))
+    lines.append(row(labels["none"], None, None, named_count["none"], named_area["none"]))
+    lines.append(row("total", cells, total, sum(named_count.values()), sum(named_area.values())))
     lines.append(f"{'budget':<{width}} {'':>6} {AREA_BUDGET * cell_area:>11.4f} {100 * AREA_BUDGET:>9.3f}")
+
+    lines += ["", "Paths that the hold cells serve, by traced cause", "",
+              f"{'cause (traced)':<14} {'cells':>6} {'area_um2':>11}  paths"]
+    order = {cause: number for number, cause in enumerate(causes)}
+    for cause, text, cells_served, area_served in sorted(served, key=lambda group: (order[group[0]], -group[2], group[1])):
+        lines.append(f"{short[cause]:<14} {cells_served:>6} {area_served:>11.4f}  {text}")
+
+    lines += ["", "Cells whose name gives another cause than the trace, or none", ""]
+    if differing:
+        lines.append(f"{'name':<10} {'cause (traced)':<14} {'cells':>6} {'area_um2':>11}  paths")
+        for named, cause, text, cells_differing, area_differing in sorted(
+                differing, key=lambda group: (group[0], order[group[1]], -group[3])):
+            lines.append(f"{short[named]:<10} {short[cause]:<14} {cells_differing:>6} {area_differing:>11.4f}  {text}")
+    else:
+        lines.append("none")
+
     lines += [
         "",
         f"standard cells without fill {cell_area:.4f} um2",
         f"worst hold slack, func (ns): {slack_cells(figures, 'func', 'hold_all')}",
         f"worst hold slack, shift (ns): {slack_cells(figures, 'shift', 'hold_all')}",
-        f"hold cells without a cause in their name, traced: {figures[('func', 'slow', 'hold_traced')]}",
-        f"named cells whose traced cause differs (the name counts): {figures[('func', 'slow', 'hold_disagree')]}",
+        f"hold cells without a cause in their name, traced: {figure('hold_traced')}",
+        f"named cells whose traced cause differs (the traced cause counts): {figure('hold_disagree')}",
         "verdict: " + ("PASS" if total <= AREA_BUDGET * cell_area else "FAIL")
         + f" {100 * total / cell_area:.2f}% of the standard-cell area against the budget of {100 * AREA_BUDGET:.0f}%",
     ]

@@ -238,7 +238,7 @@ if {$mode eq "func"} {
   figure hold_lockup [worst min -from [get_cells scan_lockup_*]]
 }
 
-# Hold cells by cause, once
+# Hold cells by traced cause and by name, once
 if {$mode eq "func" && $corner eq "slow"} {
   set cells [hold_cells]
   set classes [classify_hold_cells $cells]
@@ -248,7 +248,19 @@ if {$mode eq "func" && $corner eq "slow"} {
     figure hold_count_$cause [dict get $classes count $cause]
     figure hold_area_$cause [format %.4f [dict get $classes area $cause]]
   }
+  foreach cause [concat $hold_causes none] {
+    figure hold_named_count_$cause [dict get $classes named_count $cause]
+    figure hold_named_area_$cause [format %.4f [dict get $classes named_area $cause]]
+  }
   figure hold_traced [dict get $classes traced]
   figure hold_disagree [dict get $classes disagree]
+  set number 0
+  dict for {key entry} [dict get $classes paths] {
+    figure hold_paths_[incr number] [join [list {*}$key [lindex $entry 0] [format %.4f [lindex $entry 1]]] |]
+  }
+  set number 0
+  dict for {key entry} [dict get $classes differences] {
+    figure hold_differs_[incr number] [join [list {*}$key [lindex $entry 0] [format %.4f [lindex $entry 1]]] |]
+  }
 }
 close $figures
