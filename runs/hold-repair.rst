@@ -1,56 +1,142 @@
 Hold repair by cause on the signed-off layout
 =============================================
 
-``make handoff`` now writes ``build/handoff/psync_hold.rpt`` from the routed
-database. The hold cells are classified by the own check's code
-(``checks/hold_causes.tcl``), so the report and the hold-area check cannot
-disagree on a cell's cause. Each cell counts under the cause that its
-name gives, and the cells of a later repair, whose names give none, are traced through their
-loads and fan-in. The slacks under each cause are the plan's hold risks,
-timed with sign-off's parasitics at each corner.
+``make handoff`` writes ``build/handoff/psync_hold.rpt`` from the routed
+database, and the own hold-area check (``make hold-area``) gives the same
+split from the routed DEF, because both classify the hold cells with
+``checks/hold_causes.tcl``. Each cell is counted under its traced cause,
+which is what its loads and fan-in reach. The cause in its name, which the
+repair took from the worst path through the cell when it was inserted,
+stands beside it as a second split.
 
-The figures below are ``make handoff`` in the release build (clean clone
-of commit d0ab5e4, hand-off scripts of commit 906eeed), on the layout that
-the closure run signed off (runs/signoff-closure.rst). Areas are in um2 and
-shares are of the 742,512 um2 of standard cells without fill. Slacks are in
-ns, with the specification's uncertainty and the derates.
+The figures below are from the release build (clean clone of commit
+d0ab5e4, the layout that the closure run signed off) with the hold scripts
+of commit 2c21c07. Areas are in um2, shares are of the 742,512 um2 of
+standard cells without fill.
 
-==========================================  =====  =========  ======  =======  =======  =======
-Cause, hold risk                            Cells  Area       Share   Slow     Typ      Fast
-==========================================  =====  =========  ======  =======  =======  =======
-shift                                       20     176.00     0.024%
-  between trees, from the lockup latches                              +20.336  +20.189  +20.091
-  every path in shift mode                                            +0.198   +0.097   +0.035
-crossing                                    216    2,420.41   0.326%
-  core_clk to ctl_clk (2:1)                                           +1.229   +0.753   +0.472
-  ctl_clk to core_clk (2:1)                                           +0.594   +0.335   +0.204
-SRAM pins                                   259    3,293.14   0.444%
-  SRAM input pins, func                                               +0.198   +0.097   +0.035
-  SRAM input pins, shift                                              +0.198   +0.097   +0.035
-I/O                                         0      0.00       0.000%
-  link inputs lrx_data and lrx_frame                                  +1.008   +1.169   +1.252
-no cause (paths within one clock)           1      7.26       0.001%
-total                                       496    5,896.80   0.794%
-==========================================  =====  =========  ======  =======  =======  =======
+The finding
+-----------
 
-The total is 0.79% of the standard-cell area against the specification's
-8%, the same 496 cells and 5,896.8 um2 that the own hold-area check gives
-on that layout. On the layout of commit b0db975 the same report gave 549
-cells and 6,283.3 um2 (shift 551.6, crossing 2,551.0, SRAM pins 3,075.4,
-I/O 39.9, no cause 65.3). The split that the README carried before (shift
-205, crossing 2,134, SRAM pins 3,224, I/O 7) came from the layout of the
-first sign-off, whose total was 5,570 um2, and had no line for the cells of
-no cause.
+The report counted the named cells by their names and read 0 cells for
+I/O. The own check traced the named cells as well, as a cross-check, and
+disagreed on 80 of them::
 
-The lockup latches launch on the falling edge of ``scan_clk``, so the shift
-paths between the four trees have half a period of hold margin. The
-worst shift hold is at the SRAM input pins, as in ``func``. The 20 shift
-cells pad scan inputs within a tree.
+    cells named by the flow whose traced cause differs: 80
+      crossing traced as io: 55
+      shift traced as crossing: 19
+      sram traced as functional: 6
 
-Of the 492 named cells, 80 trace to another cause than their name, and 4
-cells without a cause in their name were traced through their loads and
-fan-in. The names come
-from the worst path through each cell when it was inserted, and the report
-keeps them, as the own check does.
+So either the names hid 55 cells of I/O repair, or the trace was wrong.
 
-Not checked here: whether each cell is still needed on the final layout.
+The cause
+---------
+
+The trace was wrong in three ways.
+
+The 55 cells load only core_clk registers, and the only port in their
+fan-in is ``scan_mode``. Each reset synchronizer drives its domain's reset
+as ``chain_q[3] || scan_mode``, and that reset is part of the next-state
+logic of the core-side host window registers, so the walk back from each
+cell came out at ``scan_mode``. Case analysis holds ``scan_mode`` at 0 in
+func mode and at 1 in shift mode, so no path starts there. The timer's worst
+hold path through each of the 55 starts at a ctl_clk register of
+``u_host`` (request address, write data, window select, toggle, control
+bits) and ends at a core_clk register. They are crossing cells, as named.
+
+======================================================================  =====  =======
+core_clk registers at the loads of the 55 cells                         Cells  Area
+======================================================================  =====  =======
+``u_estimator.u_history_writer`` (``addr_q``, ``men_q``, ``err_q``)      16     165.1
+``u_estimator.u_loop_window`` (``din_q``, ``err_q``, ``ack_q``)          14     132.5
+``u_host.u_window`` (request and done toggles, ``*_req``)                12     145.2
+``u_weights.u_window`` (``sram_addr``, set change, active set, buffer)   11     110.7
+``u_estimator.record_enable_q``                                          2      30.8
+total, all ctl_clk to core_clk                                           55     584.2
+======================================================================  =====  =======
+
+``scan_mode`` was reached through the core reset synchronizer for 54 of
+them and through the ctl one for 3 (the window's toggles take a reset of
+both domains). The ctl-to-core hold slack after repair is +0.594, +0.335
+and +0.204 ns at the slow, typical and fast corners.
+
+The walk stopped at inverters, so the 6 named SRAM cells, and one cell of
+a later repair, whose loads pass a rebuffer inverter on the way to an SRAM
+pin were read as having no cause.
+
+Any two different clocks at the two ends counted as a crossing. The 19
+named shift cells sit on the inputs of the smp-to-core, ctl-to-smp and
+smp-to-lrx synchronizers, whose hold is a false path in func mode, so no
+func-mode hold check passes through them. In shift mode every register
+runs on scan_clk, and they pad paths between the smp tree and the other
+trees (+0.205 ns at fast for ``hold_shift_2``). They are shift cells, as
+named. The earlier version of this record said that the shift cells pad
+scan inputs within a tree. The only cell at a scan input is one of a later
+repair, and it pads the path from a lockup latch into the next tree.
+
+The fix
+-------
+
+The walks now stop at nets that the mode's case analysis holds at 0 or 1,
+pass through inverters as through buffers, and count a port or a pair of
+clocks only where the timer finds a hold path from it through the cell. A
+cell that no func-mode hold check reaches, and that a register drives, is
+a shift cell. The report and the own check take the traced cause for the
+main columns and add the split by name, the paths served by each cause
+and the cells whose name gives another cause or none. The own check sums
+the area before tracing, so an area over the limit fails at once.
+
+==============  ======================  ====================  ====================  ====================
+Cause           Before, by name         Before, traced        After, traced         After, by name
+==============  ======================  ====================  ====================  ====================
+shift           20     176.0            1      16.3           20     176.0          19     159.7
+crossing        216    2,420.4          180    1,995.8        216    2,420.4        215    2,404.1
+SRAM pins       259    3,293.1          253    3,240.5        260    3,300.4        258    3,285.9
+I/O             0      0.0              55     584.2          0      0.0            0      0.0
+no cause        1      7.3              7      59.9           0      0.0            4      47.2
+total           496    5,896.8          496    5,896.8        496    5,896.8        496    5,896.8
+==============  ======================  ====================  ====================  ====================
+
+Before, by name is the report as released, where the 4 cells of a later
+repair were traced. Before, traced is the classifier of commit d432157
+applied to every cell in a session of the own check. In the by-name
+column after the fix, no cause means no cause in the name. The I/O row is 0
+either way, and the total (0.79% against the 8% budget) is unchanged.
+
+Every named cell now traces to the cause in its name. The report's tables
+of paths read::
+
+    shift              17    145.1520  in shift mode only, from smp_clk to core_clk registers
+    shift               1      7.2576  in shift mode only, from ctl_clk to smp_clk registers
+    shift               1      7.2576  in shift mode only, from smp_clk to lrx_clk registers
+    shift               1     16.3296  to a scan input
+    crossing          216   2420.4096  ctl_clk to core_clk
+    SRAM pins          89    945.3024  to u_loop.u_macro
+    SRAM pins          54    801.9648  to u_rec_q.u_macro
+    SRAM pins          43    567.9072  to u_wgt.u_macro
+    ...
+    none       shift               1     16.3296  to a scan input
+    none       crossing            1     16.3296  ctl_clk to core_clk
+    none       SRAM pins           2     14.5152  to u_wgt.u_macro
+
+What was run
+------------
+
+``make handoff`` in the release build rewrote every hand-off view from the
+extraction on, because the worktree's scripts are newer than the build's
+files, and every view passed its read-back. The hand-off SDCs, the models
+report and the integration report are identical to those of the release
+build. ``make hold-area`` passed (5,896.8 um2 in 496 cells, 0.79%), and
+``make hold-area-fails`` refused the layout without a clock tree and the
+layout whose synthesis cells were all renamed as hold cells (29.20%). Both
+checks ran with make told to take the routed database as it stands, since
+the build's stamps hold the 8 threads of the release run. No layout stage
+was run.
+
+Not checked: whether each cell is still needed on the final layout, and
+the ports branch of the trace, which no hold cell of this layout reaches
+(it was tried on the layout's own port buffers and named their ports). The
+own check's session extracts with the platform's rules, not sign-off's, and
+its hold slacks are not sign-off's (worst func hold -0.39 ns at slow
+against +0.151). The classifier asks only whether a hold path exists, and
+the own check and the report give the same groups, but slacks from that
+session are not to be quoted.

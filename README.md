@@ -29,7 +29,7 @@ the sign-off figures and runs/signoff-closure.rst the worst paths.
 | Size | about 32,000 cells (ceiling 64,000) | 29,927 synthesized cells at N = 32 (28,883 without buffers and ties) |
 | Setup, slow corner, 5% OCV | core 8.51, ctl 17.02, smp and lrx 10.0 ns | worst slack +0.130 ns (transmit window, fast), +0.152 ns at slow; core_clk +0.176 ns |
 | Hold, every corner, both modes | 0 ns with 50 ps uncertainty | worst +0.035 ns (func and shift, fast, an SRAM input pin) |
-| Hold-repair area, by cause | under 8% of cell area | 5,897 um2 in 496 cells, 0.79%: shift 176, crossing 2,420, SRAM pins 3,293, I/O 0, no cause 7 (runs/hold-repair.rst) |
+| Hold-repair area, by cause | under 8% of cell area | 5,897 um2 in 496 cells, 0.79%, by traced cause: shift 176, crossing 2,420, SRAM pins 3,300, I/O 0 (runs/hold-repair.rst, scripts of 2c21c07) |
 | Skew / insertion per domain (own check) | 0.6 ns / 2.7 ns | worst skew 0.558 ns (smp, slow), worst insertion 1.218 ns (core, slow) |
 | Scan chains (own checks) | 8, lengths within 5% | 8 chains of 889 to 890 flops (0.11%), each shifted through in simulation |
 | Link transmit window at the pins | data within 0.4 ns of ltx_clk | window slack at least +0.130 ns on either side at every corner; data 0.06 to 0.17 ns ahead of the clock (runs/transmit-window.rst) |
