@@ -340,16 +340,20 @@ handoff:
 	@$(MAKE) --no-print-directory -j $(THREADS) check-handoff
 	@cat $(HANDOFF_REPORTS)
 
-# Sign-off from a clean checkout: synthesis to GDS, the sign-off command,
-# then the project's own checks. The run writes its figures to
+# Sign-off from a clean checkout: synthesis to GDS of release 1.0 and then
+# the change of release 1.1 on its database, the sign-off command and the
+# project's own checks on each. The run writes its figures to
 # runs/signoff.csv, which later runs are compared with. The scripts run
 # even when the command fails, and any failure fails the target.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final sources
+	$(MAKE) eco-final
 	@status=0; \
 	signoff run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) own-checks || status=1; \
+	signoff run signoff/$(TOP)_eco.toml --record || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 # Netlist of the last stage, and a copy without scan outputs for the
@@ -488,7 +492,7 @@ bench-latency-fails:
 ci: signoff-function bench-sizes bench-sizes-fails bench-latency-fails ci-flow
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts $(ECO_DIR)
 
 FORCE:
 

@@ -9,6 +9,7 @@ CHECK_DEF ?= $(FINAL_DIR)/$(TOP).def
 CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
 UNTREED_DEF ?= $(LAYOUT_DIR)/7_detail_place.def
 CHECK_CORNERS ?= slow typ fast
+CHECK_RTL ?= $(RTL)
 
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -64,8 +65,8 @@ define reset_known_run
 	-$(call simulate,$(1)/reset_known.f,reset_known_tb,$(1)/reset_known.log)
 endef
 
-reset-known: $(RTL) checks/reset_known_tb.sv
-	$(call reset_known_run,$(CHECKS),$(RTL))
+reset-known: $(CHECK_RTL) checks/reset_known_tb.sv
+	$(call reset_known_run,$(CHECKS),$(CHECK_RTL))
 	@$(CHECK_SHELL) checks/reset_known.tcl $(CHECKS)/reset_known.log > $(CHECKS)/reset_known.rpt; \
 	  status=$$?; cat $(CHECKS)/reset_known.rpt; exit $$status
 

@@ -11,7 +11,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard eco/design.patch)
 ECO_DESIGN := $(ECO_DIR)/design.json
 
-.PHONY: eco-src eco-synth eco-layout eco eco-final
+.PHONY: eco-src eco-synth eco-layout eco-final eco-frozen eco-own-checks eco-signoff-function
 
 # Patched copy of the sources, and a design file that names it
 $(ECO_DIR)/src.sha: FORCE
@@ -91,3 +91,14 @@ $(ECO_LAYOUT)/frozen.toml: $(ECO_LAYOUT)/11_eco.odb eco/frozen.py
 
 eco-frozen: $(ECO_LAYOUT)/frozen.toml
 	cp $< $(ECO_FROZEN)
+
+# The project's own checks on the change's layout and sources
+$(ECO_REPORTS)/scan_chains.rpt: $(ECO_LAYOUT)/11_eco.odb ;
+
+eco-own-checks: $(ECO_DESIGN) $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).def $(ECO_REPORTS)/scan_chains.rpt
+	$(MAKE) --no-print-directory own-checks CHECKS=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v \
+	  CHECK_DEF=$(ECO_FINAL)/$(TOP).def CHAIN_REPORT=$(ECO_REPORTS)/scan_chains.rpt CHECK_RTL="$(ECO_RTL)"
+
+# Function checks of the change's sources, as CI runs them
+eco-signoff-function: $(ECO_DESIGN)
+	signoff run signoff/$(TOP)_eco.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/eco-function

@@ -365,15 +365,19 @@ proc side_of {iterm} {
 
 # Moves a field's filter loads onto the record's register. A buffer or
 # inverter whose loads all belong to the filter moves whole; one that
-# also serves the host is followed down.
+# also serves the host is followed down. The change's own cells, which
+# already read the field for the copy, stay.
 proc split_loads {net true field bit} {
-  global gain_net
+  global gain_net new_cells
   set moved 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
+    if {[lsearch -exact $new_cells $inst] >= 0} {
+      continue
+    }
     if {[passes $inst]} {
       set sides [subtree_sides $inst]
       if {$sides eq "filter"} {
@@ -694,6 +698,17 @@ foreach inst [$block getInsts] {
 repair_timing -hold -hold_margin [expr {$hold_margin + 0.05}]
 set hold_added [lmap inst [$block getInsts] {expr {[dict exists $cells_before_hold [$inst getName]] ? [continue] : $inst}}]
 name_hold_cells $hold_added $reports/eco_hold_cells.rpt
+# A hold cell takes no name of a removed cell, which the frozen check
+# would read as that cell moved.
+foreach inst $hold_added {
+  if {[lsearch -exact $removed [$inst getName]] >= 0} {
+    regexp {^(.*_)(\d+)$} [$inst getName] -> stem number
+    while {[$block findInst $stem$number] ne "NULL" || [lsearch -exact $removed $stem$number] >= 0} {
+      incr number
+    }
+    $inst rename $stem$number
+  }
+}
 foreach inst [$block getInsts] {
   if {![dict exists $held $inst]} {
     foreach iterm [$inst getITerms] {
