@@ -179,3 +179,88 @@ checks inside them.
        of the records waiting at the release is accepted, cycles with
        ``wgt_valid`` low included (plan, section Weight throughput).
      - ``workload``, ``FIGURE weights_per_cycle``
+
+
+Release 1.1
+-----------
+
+The change for release 1.1 (plan, section Release 1.1: loop settings that
+apply to whole epochs) was reviewed against the requirements, the plan and
+the interface document of release 1.0 as built, with cases worked cycle by
+cycle in ordinary operation, at limits, resets and stalls, and against the
+budgets. The budgets held: the record-to-weight latency gains no stage, the
+ctl-to-core paths get shorter, and the scan chains stay within 2% of each
+other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-21
+     - serious
+     - In a drain, element 31 of epoch E is taken at T and element 0 of
+       E+1 at T+8. A copy loaded at that take is read by element 31's
+       second filter cycle at T+9 with E+1's gains, so every drain after a
+       gain write split the epoch.
+     - Each record takes its settings from the copy at its state capture
+       (take + 3 or + 4) into ``enable_q``, ``advance_q`` and 8 gain
+       registers, and the filter reads those.
+     - ``loop_writes``, write offsets swept across an epoch during a drain
+       after a stall
+   * - DR-22
+     - serious
+     - Element 0's take loads the copy and sampled ``loop_enable`` at the
+       same edge, so with the loop enabled together with run, element 0 of
+       the first admitted epoch (gap 31) was neither reloaded nor written
+       back and stayed out of step for several epochs. Clearing
+       ``loop_enable`` split an epoch the same way.
+     - Nothing reads the settings at the take. The record's capture reads
+       the copy that its own take loaded.
+     - ``loop_epochs``, loop_enable set with run and the first admitted
+       epoch checked element by element
+   * - DR-23
+     - serious
+     - Clocking the copy from a gated leaf of the estimator gives it no edge
+       at a take (capture gate) or during a core reset (normaliser gate), so
+       it never loads. Adding its loads to an existing leaf moves the clock
+       of release 1.0 registers outside the change's hold repair.
+     - New leaf buffers under ungated core_clk nets of the estimator's tree.
+       No release 1.0 register changes leaf.
+     - Sign-off of the change (slack, clocks), the own clock-skew check and
+       the frozen check of the clock tree's existing sinks
+   * - DR-24
+     - minor
+     - The routed database is filled (85,702 fill cells), so new cells have
+       no free sites, and legalising the whole block can move release 1.0
+       cells.
+     - Fill is removed in one window beside the loop filter, every release
+       1.0 instance is locked while the new cells are legalised, and the
+       window is filled again. The check of frozen placement does not count
+       fill.
+     - Sign-off of the change: frozen placement, goal cells_moved = 0
+   * - DR-25
+     - minor
+     - A ctl reset alone after an element-0 take no longer stops write-back
+       at once, so the reset run's model failed, and a host that clears
+       ``loop_enable`` and commits a word could see it overwritten by a later
+       record of the same epoch.
+     - The epoch rule is stated in the interface document's loop-state and
+       reset tables, the host waits for ``STATUS`` bit 5 to fall before a
+       commit, and every run's model applies the rule.
+     - ``loop_epochs`` (ctl and core resets inside an epoch), ``resets``
+       and the loop-state runs with the release 1.1 model
+   * - DR-26
+     - minor
+     - Three gain bits are held inverted on anonymous nets in the routed
+       netlist, so a change that looks for them by register name finds
+       nothing, and one that assumes true polarity turns kp 2 into 0.
+     - The layout stage finds the settings through their register
+       instances and takes each register's polarity from the register
+       record.
+     - Equivalence of the changed netlist with the patched RTL's synthesis
+

@@ -297,7 +297,9 @@ marked core are sampled directly from core registers.
        differs from active_set), [2] weight write buffer busy (core), [3]
        smp configuration pending (from a ``CTRL`` or ``NCO_STEP`` write,
        or a ctl or smp reset, until smp holds the values), [4] link echo seen
-       since the smp reset
+       since the smp reset, [5] loop settings pending (core, the
+       ``LOOP_GAIN`` fields or ``CTRL.loop_enable`` differ from the copy that
+       the core applies to the current epoch; release 1.1, always 0 in 1.0)
    * - 0x000C
      - ``IRQ_STATUS``
      - W1C
@@ -478,14 +480,18 @@ register and are answered in the next core cycle. The datapath writes back
 phase and frequency only (bit mask), so the reference phase changes only by
 a host commit. With ``loop_enable`` at 0 nothing is written back.
 
-``LOOP_GAIN`` and ``CTRL.loop_enable`` sit in the ctl domain and are read
-by the core directly, since the two clocks are synchronous. A write changes
-the register at the ``ctl_clk`` edge that starts the transfer, before its
-response, and a core register that samples it at that same edge still sees
-the old value. A record uses ``loop_enable`` as it stands at its take and
-the gains as they stand at its second filter cycle (take + 9), so the
-records in flight when a write lands are updated with the old or the new
-values by that rule alone:
+``LOOP_GAIN`` and ``CTRL.loop_enable`` sit in the ctl domain. From release
+1.1 they apply to whole epochs. The core keeps a copy of ``kp_shift``,
+``ki_shift`` and ``loop_enable``, loaded at the take of each element-0
+record, and each record takes its settings from that copy at its state
+capture (take + 3, or take + 4 when its loop read is deferred). Every record
+of an epoch is therefore filtered and written back (or not) with one
+setting, the one that the registers held at the take of the epoch's element
+0. A write changes the register at the ``ctl_clk`` edge that starts the
+transfer, before its response, and a core register that samples it at that
+same edge still sees the old value. ``STATUS`` bit 5 is high from the edge
+after such a write until the next element-0 take loads the copy, and reads
+0 again from the ctl edge after that take.
 
 .. list-table::
    :header-rows: 1
@@ -493,17 +499,32 @@ values by that rule alone:
 
    * - Requests that meet
      - Outcome
-   * - gain write at the edge of a record's second filter cycle
-     - the record uses the old gains. The first record whose second filter
-       cycle comes at a later core edge uses the new ones
-   * - gain write between a record's take and its second filter cycle
-     - the record is filtered with the new gains
-   * - ``loop_enable`` write between a record's take and its write-back
-     - the record follows the value at its take, and so writes back (or
-       not) as that value says
+   * - gain or ``loop_enable`` write before the core edge of an element-0
+       take
+     - that record and the rest of its epoch use the new value
+   * - gain or ``loop_enable`` write at that edge or after it
+     - the whole epoch uses the old value, and the new one applies from the
+       next element-0 take. ``STATUS`` bit 5 stays high until then
+   * - records of two epochs in flight in a drain (element N-1 taken 8
+       cycles before element 0 of the next epoch)
+     - each uses its own epoch's settings, since element N-1 captures them
+       before the next take loads the copy
    * - gain or ``loop_enable`` write while an element's commit is held
      - no interaction. The commit writes the host's 64 bits, whatever the
        gains
+
+To commit loop words by hand with the loop stopped, the host clears
+``loop_enable``, waits for ``STATUS`` bit 5 to read 0 (the next element-0
+take has applied it), and then writes the words. Records of the epoch that
+was running when ``loop_enable`` was cleared still write back until then.
+With no records arriving (``run`` at 0, or the FIFO empty) the change waits,
+and bit 5 stays high. An element-0 record that the correlator drops with its
+whole epoch loads nothing.
+
+Release 1.0 applied the settings record by record: a record used
+``loop_enable`` as it stood at its take and the gains as they stood at its
+second filter cycle (take + 9). A write that landed inside an epoch then
+split it between the old and the new setting.
 
 Weights, the posted write buffer and the active set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -593,7 +614,9 @@ and link frames are ignored during their domain's reset.
        A posted weight write not yet retired is lost, although it was
        answered OKAY. ``active_set`` returns to 0 and a pending change
        applies at the first epoch boundary. ``HIST_PTR`` returns to 0 and
-       the next epoch uses slot 0. The staging register clears
+       the next epoch uses slot 0. The staging register clears. The loop
+       settings' copy holds the registers as they stand when the reset
+       ends (release 1.1)
      - Records in the FIFO are discarded, and so are the estimator and
        weight pipelines. ``wgt_valid`` falls and a partly delivered record
        ends without ``wgt_last``. A loop write-back not yet loaded is lost
@@ -607,13 +630,17 @@ and link frames are ignored during their domain's reset.
      - not affected
    * - ctl
      - Registers return to their reset values. Status registers read 0
-       until the first copy after the release. The core sees loop_enable,
-       set_select and the gains at reset values at once, and smp receives
+       until the first copy after the release. The core sees set_select at
+       its reset value at once, and loop_enable and the gains at their
+       reset values from the next element-0 take (release 1.1; at once in
+       1.0), with ``STATUS`` bit 5 high until then. smp receives
        run 0, link_enable 0, code 0 and step 0 by the handshake, so the
        correlator and the sample counter stop
-     - Records already written are processed, without write-back since
-       loop_enable is 0. A set change back to set 0 is pending if set 1 was
-       active
+     - Records already written are processed. Those of the current epoch
+       keep its loop settings and write back if loop_enable was 1, and from
+       the next element-0 take nothing is written back, since loop_enable
+       is 0 (in 1.0 write-back stopped at once). A set change back to set 0
+       is pending if set 1 was active
      - The transaction in progress is dropped without a response, and the
        master must be reset with ctl. A window access already taken by the
        core completes with its owner. Its answer is dropped, and the first

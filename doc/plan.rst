@@ -400,9 +400,11 @@ advances it as follows, with gap from the record and the gains from
   rotated by
 
 With ``loop_enable`` at 0, predicted and phase' are the stored phase,
-nothing is written back, and the angle comes from the stored phase.
-``loop_enable`` is sampled at the take, the gains in the second filter cycle
-(take + 9). The history word is {err[23:8], phase'[23:8]}.
+nothing is written back, and the angle comes from the stored phase. The
+history word is {err[23:8], phase'[23:8]}. From release 1.1 ``loop_enable``
+and the gains apply to whole epochs (section Release 1.1). Release 1.0
+sampled ``loop_enable`` at the take and the gains in the second filter cycle
+(take + 9).
 
 Weight rotation
 ~~~~~~~~~~~~~~~
@@ -1152,3 +1154,142 @@ placed in it over its free area.
 
 The estimator's region stays well below the 70% at which it would overflow
 into the host region.
+
+
+Release 1.1: loop settings that apply to whole epochs
+-----------------------------------------------------
+
+In release 1.0 a ``LOOP_GAIN`` or ``CTRL.loop_enable`` write applied record
+by record, so a write that landed inside an epoch split it. Some elements of
+that epoch were filtered or written back with the old setting and the rest
+with the new one, and the panel's elements then stood one epoch of loop
+response apart, which is the incoherence the block exists to remove. The
+weight set already changes only at an epoch boundary for this reason, and
+from release 1.1 the loop settings do the same. Release 1.1 is made as a
+functional change on the routed database of release 1.0, which stays as it
+is and still builds from the same sources.
+
+Behaviour
+~~~~~~~~~
+
+The core keeps an epoch copy of ``kp_shift``, ``ki_shift`` and
+``loop_enable`` (9 registers in ``u_estimator``). The copy loads from the
+ctl registers at the take of each element-0 record, and in every core cycle
+while the core reset is asserted, so after a core reset it holds the
+registers as they stand when the reset ends. Each record takes its own
+settings from the copy at its state capture (take + 3, or take + 4 when the
+loop read is deferred) into ``enable_q``, ``advance_q`` and 8 gain
+registers beside them, and the filter's second cycle reads those. A record
+reads nothing at its take. Element 0 therefore gets the copy that its own
+take loaded, and the last record of an epoch keeps its epoch's settings even
+when the next element-0 record is taken 8 cycles behind it in a drain.
+
+For example, with N = 32, a gain write that lands while element 5 of epoch
+E is in flight changes nothing in epoch E. The take of element 0 of E+1
+loads the new gains into the copy, and every record of E+1 is filtered with
+them. In a drain after a stall the take of element 0 of E+1 comes 8 cycles
+after that of element 31 of E, whose capture at take + 3 or + 4 has already
+read E's settings.
+
+A write, or a ctl reset alone, between two element-0 takes applies from the
+next element-0 take. ``STATUS`` bit 5 (loop settings pending) is high while
+the registers differ from the copy, as bit 1 is for the weight set. It is
+read combinationally from the ctl registers and the core's copy, so a read
+that starts at the ctl edge after the take that loads the copy returns 0. A
+host that clears ``loop_enable`` to commit loop words by hand waits for bit 5
+to fall, because the records of the current epoch still write back. The
+copy is the only core register that reads the three fields, so the
+ctl-to-core paths from them now end at 9 D pins instead of passing through
+the filter's shifters. The gap rule, the host commit rules and every latency
+are unchanged.
+
+Implementation on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/`` and the layout scripts of release 1.0 are not changed. The RTL
+change and the matching testbench change are patches in ``eco/``, which
+``make`` applies to a copy of the sources under ``build/eco/src``. The copy
+is synthesised with release 1.0's synthesis script to give the reference
+netlist of the change, which equivalence compares the changed layout with.
+
+``flow/eco.tcl`` then opens the routed database of release 1.0 and makes the
+change by query:
+
+* The settings are found through their register instances. Synthesis keeps
+  three of them inverted (``kp_shift[1]``, ``ki_shift[1]`` and
+  ``ki_shift[2]`` reset to 1 and are held as reset-to-0 flops with the
+  complement), so each register's polarity is read from release 1.0's
+  register record and an inverter restores the true value where needed.
+* The copy is loaded when ``take`` (the enable of the normaliser's clock
+  gate) meets an element field of 0 in the record word
+  (``u_record_fifo.u_read.word_i[31:27]``), or while the core reset is
+  asserted. The record's gains load at the state capture
+  (``datapath_tag_q[2]``, the enable of the filter's capture gate).
+* Every load of a settings register is traced through buffers, delay cells
+  and inverters to the registers that it reaches. Loads that reach only the
+  estimator's registers (the filter's shifters) move to the record's gain
+  registers with the polarity they had, and loads that also serve the host
+  (the register read mux and the registers' own load logic) stay. A buffer
+  or inverter whose loads all belong to the filter moves whole.
+* The take-time enable register ``u_estimator.record_enable_q`` is removed
+  with the cells that only fed it. Its loads (``enable_q`` and the
+  ``advance_q`` gate) move to the copy.
+* ``STATUS`` bit 5 is ORed into the D input of ``u_host.rdata_q[5]`` in the
+  cycle that starts a register read of address 0x0008. In that cycle the old
+  input is 0, since release 1.0 reads bit 5 of ``STATUS`` as 0.
+* The new registers are clocked from three new leaf buffers under ungated
+  core_clk nets of the estimator's tree, one level above its leaves, so
+  that no release 1.0 register changes leaf. A gated leaf would give the
+  copy no edge at a take (the capture gate) or during a core reset (the
+  normaliser's gate). Three leaves are needed because the kit's fanout limit
+  of 8 holds on clock nets too, and each leaf drives at most six registers.
+* Fill is removed only in a square window centred on the registers that the
+  change takes over, grown until its fill covers four times the new cells'
+  area (140 um a side on release 1.0). Every release 1.0 instance is locked
+  while the new cells are legalised, and the window is filled again under
+  the prefix ``ECO_FILL_``.
+* The 17 registers join the scan chain at the estimator link nearest the
+  window, which puts them into chain 6 (889 to 905 flops, 1.8% apart).
+* Repair touches only the new nets: every release 1.0 cell and net is held
+  while design rules, setup and hold are repaired. Only nets whose pins
+  changed are routed again.
+
+Cells of the change
+~~~~~~~~~~~~~~~~~~~
+
+The change itself needs 74 cells, 17 registers and 54 gates of logic and 3
+clock leaf buffers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10
+
+   * - Cells
+     - Count
+   * - copy and record gain registers (``sg13g2_sdfrbpq_1``)
+     - 17
+   * - their load muxes
+     - 17
+   * - inverters for the three inverted settings, the reset, and the record
+       gains that the filter reads inverted
+     - 8
+   * - copy load (element field zero, epoch take, reset)
+     - 4
+   * - tie cells for the copy's reset pins (8 per tie at most)
+     - 2
+   * - compare of the registers with the copy (9 XOR, 3 OR)
+     - 12
+   * - ``STATUS`` read decode and the OR into ``rdata_q[5]``
+     - 11
+   * - clock leaf buffers
+     - 3
+
+Repair may add up to 2 buffers for each of the 8 gain registers, whose
+loads in the filter number up to 16, and up to 2 hold cells for each of the
+10 new endpoints of a 2:1 path (9 copy inputs and ``rdata_q[5]``). The
+change's own goal is therefore cells_added of at most 110, with no release
+1.0 cell moved (cells_moved 0). Removed are ``record_enable_q`` and the 5
+cells that fed it only. The sign-off configuration of the change lists
+these, and the added registers and leaf buffers under ``clock_tree``, as
+the frozen check's exceptions.
+

@@ -31,4 +31,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 110
