@@ -1250,6 +1250,8 @@ change by query:
   the prefix ``ECO_FILL_``.
 * The 17 registers join the scan chain at the estimator link nearest the
   window, which puts them into chain 6 (889 to 905 flops, 1.8% apart).
+* A release 1.0 net that the new cells would load past the fanout limit
+  gets buffers of its own for the new loads.
 * Repair touches only the new nets: every release 1.0 cell and net is held
   while design rules, setup and hold are repaired. Only nets whose pins
   changed are routed again.
@@ -1284,11 +1286,16 @@ clock leaf buffers:
    * - clock leaf buffers
      - 3
 
+Three release 1.0 nets would pass the kit's fanout limit of 8 with the new
+loads: the core reset leaf that the record gain registers share with
+``enable_q`` (9 new loads), the scan-enable leaf (17) and the capture
+register's output (8). Their new loads go behind 6 buffers of their own, on
+the net itself or on the net above its driving buffer where it is full.
 Repair may add up to 2 buffers for each of the 8 gain registers, whose
 loads in the filter number up to 16, and up to 2 hold cells for each of the
 10 new endpoints of a 2:1 path (9 copy inputs and ``rdata_q[5]``). The
-change's own goal is therefore cells_added of at most 110, with no release
-1.0 cell moved (cells_moved 0). Removed are ``record_enable_q`` and the 5
+change's own goal is therefore cells_added of at most 74 + 6 + 16 + 20 =
+116, with no release 1.0 cell moved (cells_moved 0). Removed are ``record_enable_q`` and the 5
 cells that fed it only. The sign-off configuration of the change lists
 these, and the added registers and leaf buffers under ``clock_tree``, as
 the frozen check's exceptions.

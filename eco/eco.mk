@@ -11,7 +11,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard eco/design.patch)
 ECO_DESIGN := $(ECO_DIR)/design.json
 
-.PHONY: eco-src eco-synth eco-layout eco-final eco-frozen eco-own-checks eco-signoff-function
+.PHONY: eco-src eco-synth eco-layout eco-final eco-frozen eco-own-checks eco-signoff-function eco-handoff
 
 # Patched copy of the sources, and a design file that names it
 $(ECO_DIR)/src.sha: FORCE
@@ -102,3 +102,10 @@ eco-own-checks: $(ECO_DESIGN) $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).def $(EC
 # Function checks of the change's sources, as CI runs them
 eco-signoff-function: $(ECO_DESIGN)
 	signoff run signoff/$(TOP)_eco.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/eco-function
+
+# Hand-off views of release 1.1, made from the change's layout by the
+# hand-off rules of the main flow
+ECO_HANDOFF_VARS := LAYOUT_DIR=$(ECO_LAYOUT) ROUTED_STAGE=11_eco FINAL_DIR=$(ECO_FINAL) HANDOFF_DIR=$(ECO_DIR)/handoff
+
+eco-handoff: $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).gds
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)

@@ -119,7 +119,8 @@ proc move_load {iterm net} {
   touch $net
 }
 
-# Input ports as the logic sees them, behind their buffer
+# Input ports as the logic sees them, behind their buffer (antenna diodes
+# and clock muxes may share the port's net)
 proc port_net {name} {
   global block
   set bterm [$block findBTerm $name]
@@ -127,15 +128,16 @@ proc port_net {name} {
     error "eco: no port $name"
   }
   set net [$bterm getNet]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] == 0} {
-    error "eco: port $name drives nothing"
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
   }
-  set buffer [[lindex $loads 0] getInst]
-  if {[llength $loads] == 1 && [string match "sg13g2_buf_*" [[$buffer getMaster] getName]]} {
-    return [[$buffer findITerm X] getNet]
+  if {[llength $buffers] != 1} {
+    error "eco: port $name has [llength $buffers] buffers"
   }
-  return $net
+  return [[[lindex $buffers 0] findITerm X] getNet]
 }
 
 # Anchors
@@ -655,6 +657,45 @@ foreach flop $flops {
 }
 move_load [$chain_next findITerm SCD] $previous
 note "scan: [llength $flops] registers joined before [$chain_next getName]"
+
+# Fanout
+# A release 1.0 net that the new cells load past the kit's limit of 8
+# gets buffers of its own for the new loads, on the net itself or, where
+# it is full, on the net above its driving buffer.
+set fanout_limit 8
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+set spread 0
+foreach net [dict keys $touched_nets] {
+  if {[catch {$net getName}] || [lsearch -exact $new_nets $net] >= 0 || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads [input_loads $net]
+  if {[llength $loads] <= $fanout_limit} {
+    continue
+  }
+  set added [lmap iterm $loads {expr {[lsearch -exact $new_cells [$iterm getInst]] >= 0 ? $iterm : [continue]}}]
+  set buffers [expr {([llength $added] + $fanout_limit - 1) / $fanout_limit}]
+  set source $net
+  set others [expr {[llength $loads] - [llength $added]}]
+  while {$others + $buffers > $fanout_limit} {
+    set driver [driver_inst $source]
+    if {$driver eq "NULL" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+      error "eco: no room for [llength $added] new loads on [$net getName] or above it"
+    }
+    set source [pin_net $driver A]
+    set others [llength [input_loads $source]]
+  }
+  for {set first 0} {$first < [llength $added]} {incr first $fanout_limit} {
+    set branch [gate sg13g2_buf_2 eco_fanout_$spread X [list A $source]]
+    incr spread
+    foreach iterm [lrange $added $first [expr {$first + $fanout_limit - 1}]] {
+      move_load $iterm $branch
+    }
+  }
+  note "[$net getName]: [llength $added] new loads behind buffers on [$source getName]"
+}
 
 # Placement
 # New cells start at the window's centre, and legalisation may move only

@@ -31,4 +31,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 110
+max = 116
