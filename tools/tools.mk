@@ -1,6 +1,8 @@
 # Tools of the flow and their options
 
-THREADS ?= 4
+# Release 1.0 was built on 8 threads, and the layout repeats exactly only
+# at the thread count it was built with.
+THREADS ?= 8
 
 # Synthesis
 SYNTH := gatesyn
