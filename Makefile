@@ -345,15 +345,19 @@ handoff:
 # project's own checks on each. The run writes its figures to
 # runs/signoff.csv, which later runs are compared with. The scripts run
 # even when the command fails, and any failure fails the target.
+# The layout repeats exactly only at a fixed thread count. Release 1.0 was
+# built on 8, and the change's frozen table names cells of that layout, so
+# every step of the run is pinned to it.
+SIGNOFF_THREADS := 8
 signoff:
 	$(MAKE) clean
-	$(MAKE) final sources
-	$(MAKE) eco-final
+	$(MAKE) final sources THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) eco-final THREADS=$(SIGNOFF_THREADS)
 	@status=0; \
 	signoff run signoff/$(TOP).toml --record || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
 	signoff run signoff/$(TOP)_eco.toml --record || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-own-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
 	exit $$status
 
 # Netlist of the last stage, and a copy without scan outputs for the
