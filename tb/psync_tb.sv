@@ -292,6 +292,7 @@ module psync_tb;
 
 `include "psync_tb_resets.svh"
 `include "psync_tb_host.svh"
+`include "psync_tb_settings.svh"
 `include "psync_tb_records.svh"
 `include "psync_tb_link.svh"
 `include "psync_tb_tests.svh"

@@ -429,6 +429,8 @@
     bit [31:0] data [8];
     longint    offer_ps;
     longint    offer_index;
+    longint    ready_low_ps;
+    int        offers_since_low;
     longint    accept_ps [8];
   } output_t;
 
@@ -443,12 +445,11 @@
   longint  records_offered = 0;
   longint  records_out = 0;
   longint  content_loose_until_ps = 0;
-  bit      loop_enable_before = 1'b1;
-  longint  loop_enable_until_ps = 0;
   longint  stall_start_ps = 0;
   longint  records_checked_exact = 0;
   longint  records_checked_loose = 0;
   longint  last_ready_low_ps = 0;
+  int      offers_since_low = 0;
   longint  latency_worst_ps = 0;
   longint  latency_checked = 0;
   bit      content_checks = 1'b1;
@@ -462,6 +463,7 @@
           stall_start_ps = now_ps();
         end
         last_ready_low_ps = now_ps();
+        offers_since_low = 0;
       end
       if (logic_reset[Core]) begin
         if (in_reset_window(Core) && wgt_valid !== 1'b0) begin
@@ -489,6 +491,8 @@
             out_offered = 1'b1;
             out_record.offer_ps = now_ps();
             out_record.offer_index = records_offered++;
+            out_record.ready_low_ps = last_ready_low_ps;
+            out_record.offers_since_low = ++offers_since_low;
             occupancy_low = occupancy_low > 0 ? occupancy_low - 1 : 0;
             occupancy_high = occupancy_high > 0 ? occupancy_high - 1 : 0;
           end
@@ -836,8 +840,20 @@
     int          address;
     bit          exact;
     int          elem;
+    take_t       take;
+    setting_t    choices [$];
+    setting_t    used_setting;
+    loop_state_t used_state;
+    int          used_gap;
+    bit          may_write;
 
     elem = record.elem;
+    take = take_window(record.write_ps, out.offer_ps, out.ready_low_ps, out.offers_since_low);
+    record_settings(elem, take, choices);
+    may_write = 1'b0;
+    foreach (choices[c]) begin
+      may_write |= choices[c].enable;
+    end
 
     // sets this record may use
     if (active_set < 0) begin
@@ -898,18 +914,13 @@
           if (!record.gap_mask[gap]) begin
             continue;
           end
-          for (int enable_choice = 0; enable_choice < 2; enable_choice++) begin
-          bit enable;
-          enable = enable_choice == 0 ? loop_enable : loop_enable_before;
-          if (enable_choice == 1 && (loop_enable_before == loop_enable || out.offer_ps > loop_enable_until_ps)) begin
-            continue;
-          end
+          foreach (choices[c]) begin
           foreach (sets[k]) begin
             loop_result_t result;
             chosen_t chosen;
             loop_state_t next;
             switching = sets[k] != active_set;
-            result = loop_update(starts[s].state, measured, gap, enable, kp_shift, ki_shift);
+            result = loop_update(starts[s].state, measured, gap, choices[c].enable, choices[c].kp, choices[c].ki);
             if (!weights_exact(out, record.serial, sets[k], result.angle, switching, chosen)) begin
               continue;
             end
@@ -926,6 +937,9 @@
             matched = 1'b1;
             used_set = sets[k];
             used_versions = chosen;
+            used_setting = choices[c];
+            used_state = starts[s].state;
+            used_gap = gap;
           end
           end
         end
@@ -934,7 +948,7 @@
         return matched;
       end
       if (!matched) begin
-        report_mismatch(record, out, starts, sets, measured);
+        report_mismatch(record, out, starts, sets, measured, choices[0]);
       end
       records_checked_exact++;
     end else begin
@@ -958,6 +972,24 @@
       records_checked_loose++;
     end
 
+    record_taken(elem, take);
+    trace($sformatf("record %0d element %0d taken at %0d ps (or %0d to %0d ps), %0d settings, used %s", record.serial,
+                    elem, take.exact_ps, take.early_ps, take.late_ps, choices.size(), setting_text(used_setting)));
+    if (settings_strict) begin
+      strict_records++;
+      if (!exact) begin
+        fail($sformatf("record %0d (element %0d): not checked exactly while the loop settings are timed",
+                       record.serial, elem));
+      end else if (choices.size() != 1) begin
+        fail($sformatf("record %0d (element %0d): outcome undecided, taken at %0d ps or from %0d to %0d ps, %0d settings possible",
+                       record.serial, elem, take.exact_ps, take.early_ps, take.late_ps, choices.size()));
+      end else if (matched) begin
+        count_told_apart(used_state, measured, used_gap, used_setting, take);
+      end else begin
+        diagnose_setting(record, out, starts[0].state, measured, sets[0], take, choices[0]);
+      end
+    end
+
     // adopt what the record showed
     if (matched) begin
       for (int b = 0; b < 8; b++) begin
@@ -979,7 +1011,7 @@
     end
     if (exact && matched && next_states.size() <= MaxAlternatives) begin
       loop_alternatives[elem] = next_states;
-    end else if (loop_enable) begin
+    end else if (may_write) begin
       loop_alternatives[elem].delete();
     end
     if (address >= 0) begin
@@ -995,6 +1027,30 @@
       end
     end
     return matched;
+  endfunction
+
+  // a record that fits none of its rule's settings: which setting near its take does it fit
+  function automatic void diagnose_setting(input record_t record, input output_t out, input loop_state_t state,
+                                           input int measured, input int set, input take_t take,
+                                           input setting_t expected);
+    setting_t near [$];
+    settings_over(take.exact_ps - 60 * core_period_ps, take.exact_ps + 60 * core_period_ps, near);
+    foreach (near[k]) begin
+      for (int gap = 1; gap < 32; gap++) begin
+        loop_result_t result;
+        chosen_t chosen;
+        if (!record.gap_mask[gap] || near[k] == expected) begin
+          continue;
+        end
+        result = loop_update(state, measured, gap, near[k].enable, near[k].kp, near[k].ki);
+        if (weights_exact(out, record.serial, set, result.angle, 1'b0, chosen)) begin
+          fail($sformatf("record %0d (element %0d, epoch %0d, taken at %0d ps) used %s where the rule gives %s",
+                         record.serial, record.elem, record.epoch, take.exact_ps, setting_text(near[k]),
+                         setting_text(expected)));
+          return;
+        end
+      end
+    end
   endfunction
 
   // a weight write accepted before the set request may still sit in the posted buffer
@@ -1020,7 +1076,7 @@
   endfunction
 
   function automatic void report_mismatch(input record_t record, input output_t out, input start_t starts [$],
-                                          input int sets [$], input int measured);
+                                          input int sets [$], input int measured, input setting_t setting);
     loop_result_t result;
     int gap;
     int address;
@@ -1030,9 +1086,9 @@
         gap = g;
       end
     end
-    result = loop_update(starts[0].state, measured, gap, loop_enable, kp_shift, ki_shift);
-    fail($sformatf("record %0d (element %0d, epoch %0d, gap %0d, set %0d): weights differ from the model",
-                   record.serial, record.elem, record.epoch, gap, sets[0]));
+    result = loop_update(starts[0].state, measured, gap, setting.enable, setting.kp, setting.ki);
+    fail($sformatf("record %0d (element %0d, epoch %0d, gap %0d, set %0d, %s): weights differ from the model",
+                   record.serial, record.elem, record.epoch, gap, sets[0], setting_text(setting)));
     $display("  record I %0d Q %0d measured 0x%06h, state ref 0x%04h freq 0x%06h phase 0x%06h, angle 0x%06h",
              record.i_value, record.q_value, measured, starts[0].state.reference, starts[0].state.frequency,
              starts[0].state.phase, result.angle);

@@ -55,6 +55,9 @@
     if (reset_raw[domain]) begin
       reset_settling[domain] = 1'b1;
       if (reset_edges[domain] >= SyncStages) begin
+        if (domain == Ctl && !logic_reset[domain]) begin
+          settings_reset();
+        end
         logic_reset[domain] = 1'b1;
       end
     end else if (reset_settling[domain]) begin

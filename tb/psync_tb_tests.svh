@@ -70,22 +70,26 @@
   // a record that a core reset caught may or may not have updated its element
   function automatic void add_update_alternatives(input record_t record);
     loop_state_t states [$];
+    setting_t near [$];
     int measured;
-    if (!record.exact || loop_alternatives[record.elem].size() == 0 || !loop_enable) begin
+    if (!record.exact || loop_alternatives[record.elem].size() == 0) begin
       return;
     end
+    settings_over(now_ps() - 40 * core_period_ps, now_ps(), near);
     measured = measure(record.i_value, record.q_value);
     states = loop_alternatives[record.elem];
     foreach (states[s]) begin
       for (int gap = 1; gap < 32; gap++) begin
-        if (record.gap_mask[gap]) begin
-          loop_result_t result;
-          loop_state_t next;
-          result = loop_update(states[s], measured, gap, loop_enable, kp_shift, ki_shift);
-          next = states[s];
-          next.phase = result.phase;
-          next.frequency = result.frequency;
-          if (!has_state(loop_alternatives[record.elem], next)) loop_alternatives[record.elem].push_back(next);
+        foreach (near[k]) begin
+          if (record.gap_mask[gap] && near[k].enable) begin
+            loop_result_t result;
+            loop_state_t next;
+            result = loop_update(states[s], measured, gap, 1'b1, near[k].kp, near[k].ki);
+            next = states[s];
+            next.phase = result.phase;
+            next.frequency = result.frequency;
+            if (!has_state(loop_alternatives[record.elem], next)) loop_alternatives[record.elem].push_back(next);
+          end
         end
       end
     end
@@ -135,15 +139,7 @@
     if (link_on != ctrl_shadow[3]) begin
       link_timebase_lost();
     end
-    if (loop_on != loop_enable) begin
-      loop_enable_before = loop_enable;
-      loop_enable_until_ps = Never;
-      loop_enable = loop_on;
-    end
     reg_write(RegCtrl, ctrl_value(run, loop_on, set, link_on, code));
-    if (loop_enable_until_ps == Never) begin
-      loop_enable_until_ps = now_ps() + 60 * core_period_ps;
-    end
     if (run && !ctrl_shadow[0]) begin
       link_counter_start();
     end
