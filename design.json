@@ -116,7 +116,8 @@
       "+test=overflow",
       "+test=link",
       "+test=sample_gaps",
-      "+test=history_reads"
+      "+test=history_reads",
+      "+test=loop_writes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -725,11 +725,40 @@ applies all four resets together at their minimum length.
    * - ``history_reads``
      - ``HIST`` reads with the core idle, timed against ``LOOP_HI`` reads,
        after core resets released at either phase of ``ctl_clk``
+   * - ``loop_writes``
+     - ``LOOP_GAIN`` and ``loop_enable`` writes at every core-cycle offset of
+       an epoch, with the weight port free and in drains after a stall
 
 The ``history_reads`` run relies on the two answer times of the windows. A
 ``HIST`` read is answered 3 core cycles after its issue and a ``LOOP_HI``
 read in the next core cycle, both counted from the take, so with no history
 write near it a ``HIST`` read takes exactly one ctl cycle more at the port.
+
+Loop settings against records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model gives each record the ``loop_enable`` and gains that the interface
+document's rule gives it (section Loop state and the staging register). The
+rule counts from the record's take, which no port shows, so the testbench
+finds it from beam 0: a record taken at edge T is on the port at T+19 while
+``wgt_ready`` stays high, as section Record to weight latency gives it. A
+stall holds at most three records in the weight unit, the one at the port
+and two in the line buffer, so the fourth record offered after a low
+``wgt_ready`` was taken after it. Of a record taken in a stall we only know
+that its take lies between its write and the end of the stall. A write to
+``LOOP_GAIN`` or ``CTRL`` changes the register at the ctl edge before the one
+at which the master sees its ready, and a core register that samples at that
+edge still sees the old value.
+
+The ``loop_writes`` run writes the two registers by turns, one write every
+three ctl cycles with the port free and every four in a drain, and keeps
+writes away from each stall. At N = 32 with the shortest epoch (L = 16), an
+epoch lasts 601.6 core cycles with the port free, of which 601 offsets are
+counted, and 256 in a drain. The run goes on until each kind of write has landed at every offset from an epoch's
+element-0 take, and prints the offsets met (``FIGURE loop_write_offsets``,
+2 · (601 + 256) when the sweep is whole) and the records checked
+(``FIGURE loop_write_records``). A record whose setting the model cannot
+decide, or that it cannot check exactly, fails the run.
 
 Timestamps
 ~~~~~~~~~~

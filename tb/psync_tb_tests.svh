@@ -1507,6 +1507,277 @@
     $display("%0d history reads timed against LOOP_HI", reads);
   endtask
 
+  // LOOP_GAIN and CTRL.loop_enable written at every core-cycle offset of an epoch, with the weight
+  // port free and in drains after a stall, each record checked against the settings the rule gives
+  typedef struct {
+    longint edge_ps;
+    bit     gains;
+    bit     drain;
+  } timed_write_t;
+
+  timed_write_t timed_writes [$];
+  bit           timed_in_drain = 1'b0;
+  bit           next_write_gains = 1'b1;
+  bit           offset_seen [2][2][1024];
+  int           offset_target [2];
+
+  // a new LOOP_GAIN and a flip of loop_enable by turns
+  task automatic timed_setting_write();
+    host_result_t result;
+    timed_write_t timed;
+    bit [31:0] value;
+    bit [15:0] address;
+    if (next_write_gains) begin
+      int kp;
+      int ki;
+      do begin
+        kp = random_range(0, 4);
+        ki = random_range(3, 8);
+      end while (kp == kp_shift && ki == ki_shift);
+      kp_shift = kp;
+      ki_shift = ki;
+      address = RegLoopGain;
+      value = {20'h0, 4'(ki), 4'h0, 4'(kp)};
+    end else begin
+      loop_enable = !loop_enable;
+      ctrl_shadow[1] = loop_enable;
+      address = RegCtrl;
+      value = ctrl_shadow;
+    end
+    host_write_access(address, value, 4'hF, 1'b1, result);
+    if (!result.completed || result.response != Okay) begin
+      fail($sformatf("write 0x%08h to 0x%04h: completed %0d response %0d", value, address, result.completed,
+                     result.response));
+    end
+    timed.edge_ps = result.accept_ps - ctl_period_ps;
+    timed.gains = next_write_gains;
+    timed.drain = timed_in_drain;
+    timed_writes.push_back(timed);
+    next_write_gains = !next_write_gains;
+  endtask
+
+  // offsets of the writes from the element-0 take of their epoch, for epochs whose length shows
+  // they were taken with the port free, or back to back in a drain
+  function automatic int offsets_missing(input bit drain);
+    real free_cycles;
+    int next;
+    int missing;
+    free_cycles = real'(elements * epoch_samples(0)) * real'(smp_period_ps) / real'(core_period_ps);
+    offset_target[0] = int'($floor(free_cycles));
+    offset_target[1] = RecordSpacing * elements;
+    for (int g = 0; g < 2; g++) begin
+      for (int o = 0; o < 1024; o++) begin
+        offset_seen[g][drain][o] = 1'b0;
+      end
+    end
+    next = 0;
+    foreach (timed_writes[w]) begin
+      longint start;
+      longint length;
+      int offset;
+      if (timed_writes[w].drain != drain) begin
+        continue;
+      end
+      while (next + 1 < epoch_starts.size() && epoch_starts[next + 1] <= timed_writes[w].edge_ps) begin
+        next++;
+      end
+      if (next + 1 >= epoch_starts.size() || epoch_starts[next] > timed_writes[w].edge_ps) begin
+        continue;
+      end
+      start = epoch_starts[next];
+      length = (epoch_starts[next + 1] - start) / core_period_ps;
+      if (drain ? length != offset_target[1] : (real'(length) < free_cycles - 1.5 || real'(length) > free_cycles + 1.5)) begin
+        continue;
+      end
+      offset = int'((timed_writes[w].edge_ps - start) / core_period_ps);
+      if (offset < offset_target[drain]) begin
+        offset_seen[timed_writes[w].gains][drain][offset] = 1'b1;
+      end
+    end
+    missing = 0;
+    for (int g = 0; g < 2; g++) begin
+      for (int o = 0; o < offset_target[drain]; o++) begin
+        missing += offset_seen[g][drain][o] ? 0 : 1;
+      end
+    end
+    return missing;
+  endfunction
+
+  // a write whose valids the slave sees at this ctl edge
+  task automatic write_at(input longint edge_ps);
+    while (now_ps() < edge_ps - ctl_period_ps) begin
+      @(posedge ctl_clk);
+      #(drive_ps * 1ps);
+    end
+    timed_setting_write();
+  endtask
+
+  // In a drain the epochs follow each other RecordSpacing * N cycles apart, so once one element-0
+  // take of the drain is known, the first write of each later epoch is placed where the two
+  // kinds meet the most offsets still missing. Offsets planned in this drain count as met.
+  bit planned [2][1024];
+
+  task automatic drain_writes();
+    int known;
+    longint write_ps;
+    longint start_ps;
+    longint length_ps;
+    length_ps = longint'(offset_target[1]) * core_period_ps;
+    for (int g = 0; g < 2; g++) begin
+      for (int o = 0; o < 1024; o++) begin
+        planned[g][o] = 1'b0;
+      end
+    end
+    @(posedge ctl_clk);
+    write_ps = now_ps() + ctl_period_ps;
+    #(drive_ps * 1ps);
+    known = epoch_starts.size();
+    start_ps = 0;
+    while (records_waiting() > 2) begin
+      if (start_ps == 0 && epoch_starts.size() > known) begin
+        start_ps = epoch_starts[epoch_starts.size() - 1] + length_ps;
+        while (start_ps < write_ps) begin
+          start_ps += length_ps;
+        end
+      end
+      if (start_ps != 0 && write_ps + 2 * RecordSpacing * core_period_ps > start_ps) begin
+        write_ps = first_drain_write(write_ps, start_ps);
+        start_ps += length_ps;
+      end
+      write_at(write_ps);
+      write_ps += RecordSpacing * core_period_ps;
+    end
+  endtask
+
+  function automatic longint first_drain_write(input longint earliest_ps, input longint start_ps);
+    longint best_ps;
+    int most;
+    void'(offsets_missing(1'b1));
+    best_ps = earliest_ps;
+    most = -1;
+    for (longint first_ps = earliest_ps; first_ps < earliest_ps + 2 * RecordSpacing * core_period_ps;
+         first_ps += ctl_period_ps) begin
+      int missing;
+      missing = lattice_missing(first_ps, start_ps, 1'b0);
+      if (missing > most) begin
+        most = missing;
+        best_ps = first_ps;
+      end
+    end
+    void'(lattice_missing(best_ps, start_ps, 1'b1));
+    return best_ps;
+  endfunction
+
+  // offsets of the epoch from start_ps that a lattice from first_ps meets and that are missing
+  function automatic int lattice_missing(input longint first_ps, input longint start_ps, input bit plan);
+    int missing;
+    bit kind;
+    missing = 0;
+    kind = next_write_gains;
+    for (longint write_ps = first_ps; write_ps < start_ps + longint'(offset_target[1]) * core_period_ps;
+         write_ps += RecordSpacing * core_period_ps) begin
+      if (write_ps >= start_ps) begin
+        int offset;
+        offset = int'((write_ps - start_ps) / core_period_ps);
+        if (!offset_seen[kind][1][offset] && !planned[kind][offset]) begin
+          missing++;
+        end
+        if (plan) begin
+          planned[kind][offset] = 1'b1;
+        end
+      end
+      kind = !kind;
+    end
+    return missing;
+  endfunction
+
+  function automatic int offsets_covered(input bit gains, input bit drain);
+    int count;
+    count = 0;
+    for (int o = 0; o < offset_target[drain]; o++) begin
+      count += offset_seen[gains][drain][o] ? 1 : 0;
+    end
+    return count;
+  endfunction
+
+  task automatic run_loop_writes();
+    int drains;
+    int epochs;
+    longint records_before;
+    bring_up(0, 32'h0C00_0000 + (random32() & 32'h00FF_FF00), 32'h0001_8000);
+    wait_epochs(2);
+    host_jitter = 1'b0;
+    settings_strict = 1'b1;
+    records_before = records_checked_exact;
+
+    // Port free, a write every three ctl cycles. A kind of write comes back every 12 cycles, and
+    // the epoch's length in cycles moves its offsets from one epoch to the next.
+    @(posedge ctl_clk);
+    #(drive_ps * 1ps);
+    epochs = 0;
+    while (offsets_missing(1'b0) > 0 && epochs < 100) begin
+      longint until_ps;
+      until_ps = now_ps() + longint'(offset_target[0]) * core_period_ps;
+      while (now_ps() < until_ps) begin
+        timed_setting_write();
+      end
+      epochs++;
+    end
+
+    // Drains of a backlog of four epochs, released on either phase of ctl_clk, with a write every
+    // four ctl cycles. A record taken in the stall is known only to lie between its write and the
+    // release, so no write may come near the stall.
+    drains = 0;
+    while (offsets_missing(1'b1) > 0 && drains < 24) begin
+      core_wait(100);
+      stall_until(4 * elements);
+      @(posedge core_clk);
+      if (ctl_clk != drains % 2) begin
+        @(posedge core_clk);
+      end
+      ready_mode = ReadyHigh;
+      core_wait(20);
+      timed_in_drain = 1'b1;
+      drain_writes();
+      timed_in_drain = 1'b0;
+      wait_drained(6000);
+      drains++;
+    end
+    finish_flow();
+    settings_strict = 1'b0;
+    check_quiet_state("after the timed setting writes");
+
+    void'(offsets_missing(1'b0));
+    void'(offsets_missing(1'b1));
+    $display("LOOP_GAIN writes at %0d of %0d offsets with the port free and %0d of %0d in drains",
+             offsets_covered(1'b1, 1'b0), offset_target[0], offsets_covered(1'b1, 1'b1), offset_target[1]);
+    $display("loop_enable writes at %0d of %0d offsets with the port free and %0d of %0d in drains",
+             offsets_covered(1'b0, 1'b0), offset_target[0], offsets_covered(1'b0, 1'b1), offset_target[1]);
+    $display("%0d writes in %0d epochs with the port free and %0d drains, %0d records checked, %0d of them told apart by a write near their take",
+             timed_writes.size(), epochs, drains, strict_records, strict_told_apart);
+    $display("FIGURE loop_write_offsets %0d", offsets_covered(1'b1, 1'b0) + offsets_covered(1'b1, 1'b1)
+             + offsets_covered(1'b0, 1'b0) + offsets_covered(1'b0, 1'b1));
+    $display("FIGURE loop_write_records %0d", strict_records);
+    for (int drain = 0; drain < 2; drain++) begin
+      if (offsets_missing(drain) > 0) begin
+        string missed;
+        missed = "";
+        for (int g = 0; g < 2; g++) begin
+          for (int o = 0; o < offset_target[drain]; o++) begin
+            if (!offset_seen[g][drain][o]) begin
+              missed = {missed, $sformatf(" %s %0d", g ? "gain" : "enable", o)};
+            end
+          end
+        end
+        fail($sformatf("the writes missed offsets of the epoch%s:%s", drain ? " in drains" : "", missed));
+      end
+    end
+    if (strict_records != records_checked_exact - records_before || strict_told_apart < 3 * strict_records / 4) begin
+      fail($sformatf("%0d records checked under the timed writes, %0d exactly, %0d told apart", strict_records,
+                     records_checked_exact - records_before, strict_told_apart));
+    end
+  endtask
+
   // run selection
   initial begin
     int limit_us;
@@ -1531,7 +1802,7 @@
     ctl_rst_n = 1'b1;
     smp_rst_n = 1'b1;
     lrx_rst_n = 1'b1;
-    limit_us = test_name == "link" ? 4000 : 1500;
+    limit_us = test_name == "link" ? 4000 : test_name == "loop_writes" ? 3000 : 1500;
     void'($value$plusargs("limit_us=%d", limit_us));
     fork
       begin
@@ -1553,6 +1824,7 @@
       "link": run_link();
       "sample_gaps": run_sample_gaps();
       "history_reads": run_history_reads();
+      "loop_writes": run_loop_writes();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
