@@ -420,20 +420,23 @@ vectors:
 	python3 model/vectors.py
 
 # The testbench at other sizes: the bench can't override ELEMENTS, so the
-# top is copied with another default. A run passes when its log ends in
-# BENCH PASS and the simulator exits with 0, which it does not after a
-# failed assertion. A run that fails and is listed in signoff/pending as
-# psync-bench-nN-TEST is reported as a miss, and one that is listed and
-# passes fails the target.
+# top is copied with another default. RTL, BENCH_FILES, BENCH_INC and
+# BENCH_TESTS may name another copy of the sources, such as the patched
+# one of release 1.1. A run passes when its log ends in BENCH PASS and the
+# simulator exits with 0, which it does not after a failed assertion. A
+# run that fails and is listed in signoff/pending as psync-bench-nN-TEST is
+# reported as a miss, and one that is listed and passes fails the target.
 BENCH_SIZES ?= 16 24
 BENCH_TESTS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_INC ?= tb
+BENCH_TOP_RTL = $(filter %/$(TOP).sv,$(RTL))
 bench-sizes:
 	@status=0; \
 	for n in $(BENCH_SIZES); do \
 	  folder=$(BUILD)/bench/n$$n; mkdir -p $$folder; \
-	  sed 's/parameter int ELEMENTS = [0-9]*/parameter int ELEMENTS = '$$n'/' rtl/$(TOP).sv > $$folder/$(TOP).sv; \
-	  printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(filter-out rtl/$(TOP).sv,$(RTL)) $$folder/$(TOP).sv +incdir+tb $(BENCH_FILES) > $$folder/files.f; \
+	  sed 's/parameter int ELEMENTS = [0-9]*/parameter int ELEMENTS = '$$n'/' $(BENCH_TOP_RTL) > $$folder/$(TOP).sv; \
+	  printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(filter-out $(BENCH_TOP_RTL),$(RTL)) $$folder/$(TOP).sv +incdir+$(BENCH_INC) $(BENCH_FILES) > $$folder/files.f; \
 	  for test in $(BENCH_TESTS); do \
 	    passed=0; \
 	    if $(call simulate,$$folder/files.f,psync_tb,$$folder/$$test.log,+test=$$test) \

@@ -41,3 +41,24 @@ $(ECO_SYNTH)/$(TOP).v: $(ECO_SYNTH)/inputs.sha
 	@cat $(ECO_SYNTH)/counts.txt
 
 eco-synth: $(ECO_SYNTH)/$(TOP).v
+
+# The patched testbench at N = 16 and 24, in the simulator
+ECO_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['bench']['files']))")
+ECO_BENCH_TESTS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))")
+
+eco-bench-sizes: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory bench-sizes BUILD=$(ECO_DIR) RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
+	  BENCH_INC=$(ECO_SRC)/tb BENCH_TESTS="$(ECO_BENCH_TESTS)"
+
+# The patched testbench must refuse the RTL of release 1.0, whose records
+# take the loop settings at their own take: its loop_writes run must report
+# a split epoch.
+.PHONY: eco-bench-fails
+eco-bench-fails: $(ECO_DESIGN)
+	@folder=$(ECO_DIR)/bench/release_1.0; mkdir -p $$folder; \
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RTL) +incdir+$(ECO_SRC)/tb $(ECO_BENCH_FILES) > $$folder/files.f; \
+	$(call simulate,$$folder/files.f,psync_tb,$$folder/loop_writes.log,+test=loop_writes); \
+	if ! grep -q "ERROR.*split epoch" $$folder/loop_writes.log; then \
+	  echo "FAIL the epoch rule passed the RTL of release 1.0 ($$folder/loop_writes.log)"; exit 1; \
+	fi; \
+	echo "refused, as it must: $$(grep -m1 'split epoch' $$folder/loop_writes.log)"
