@@ -754,11 +754,12 @@ The ``loop_writes`` run writes the two registers by turns, one write every
 three ctl cycles with the port free and every four in a drain, and keeps
 writes away from each stall. At N = 32 with the shortest epoch (L = 16), an
 epoch lasts 601.6 core cycles with the port free, of which 601 offsets are
-counted, and 256 in a drain. The run goes on until each kind of write has landed at every offset from an epoch's
-element-0 take, and prints the offsets met (``FIGURE loop_write_offsets``,
-2 · (601 + 256) when the sweep is whole) and the records checked
-(``FIGURE loop_write_records``). A record whose setting the model cannot
-decide, or that it cannot check exactly, fails the run.
+counted, and 256 in a drain. The run goes on until each kind of write has
+landed at every offset from an epoch's element-0 take, and prints the
+offsets met (``FIGURE loop_write_offsets``, 2 · (601 + 256) when the sweep
+is whole) and the records checked (``FIGURE loop_write_records``). A record
+whose setting the model cannot decide, or that it cannot check exactly,
+fails the run.
 
 Timestamps
 ~~~~~~~~~~
