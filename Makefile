@@ -496,7 +496,7 @@ bench-latency-fails:
 	echo "refused, as it must: $$(grep -m1 'strobe at the pins' $$folder/workload.log)"
 
 # The README's test command
-ci: signoff-function bench-sizes bench-sizes-fails bench-latency-fails ci-flow
+ci: signoff-function bench-sizes bench-sizes-fails bench-latency-fails eco-signoff-function eco-bench-sizes eco-bench-fails ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts $(ECO_DIR)

@@ -517,9 +517,12 @@ To commit loop words by hand with the loop stopped, the host clears
 ``loop_enable``, waits for ``STATUS`` bit 5 to read 0 (the next element-0
 take has applied it), and then writes the words. Records of the epoch that
 was running when ``loop_enable`` was cleared still write back until then.
-With no records arriving (``run`` at 0, or the FIFO empty) the change waits,
-and bit 5 stays high. An element-0 record that the correlator drops with its
-whole epoch loads nothing.
+With no records arriving (``run`` at 0, or every epoch dropped) the change
+waits and bit 5 stays high, although no record is left to write back once
+the FIFO and the estimator have drained. A host that stops the correlator
+must therefore not wait for bit 5, and commits once the records in flight
+have left the weight port. An element-0 record that the correlator drops
+with its whole epoch loads nothing.
 
 Release 1.0 applied the settings record by record: a record used
 ``loop_enable`` as it stood at its take and the gains as they stood at its

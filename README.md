@@ -86,7 +86,9 @@ The test command, which CI runs:
 It runs the sign-off command's lock, design, testbench, coverage and
 mutant checks on the sources, the testbench at N = 16 and 24 in the
 simulator (and its refusal of two bad inputs), the refusal by the transmit
-timestamp check of frames with an old T1, then synthesis, floorplan, power
+timestamp check of frames with an old T1, the same function checks and
+sizes on the patched sources of release 1.1 (and the refusal by its epoch
+rule of release 1.0's RTL), then synthesis, floorplan, power
 grid, scan insertion, placement and scan stitching, the floorplan and scan check (and its refusal of a bad
 placement), the equivalence check of the placed netlist against the RTL,
 and the early sign-off of the constraints on the placed design.
