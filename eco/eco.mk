@@ -80,7 +80,10 @@ $(ECO_REPORTS)/routed.png: $(ECO_FINAL)/$(TOP).def
 	FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_RESOLUTION=2 FLOW_VIEW=layout \
 	  $(call picture,flow/picture.tcl,$(ECO_LAYOUT)/picture_routed.log)
 
-eco-final: $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).gds $(ECO_REPORTS)/routed.png
+# The reference netlist, which equivalence compares the change with, is
+# one of the change's views.
+eco-final: $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).gds $(ECO_REPORTS)/routed.png \
+  $(ECO_SYNTH)/$(TOP).v
 
 # The frozen check's exceptions: the start cells that the change removed,
 # which the layout stage lists. The file is committed, as the supply
