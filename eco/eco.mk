@@ -15,7 +15,7 @@ ECO_DESIGN := $(ECO_DIR)/design.json
 
 # Patched copy of the sources, and a design file that names it
 $(ECO_DIR)/src.sha: FORCE
-	$(call stamp,$@,$(ECO_PATCHES) design.json $(RTL) $(wildcard tb/*) eco/design.py,)
+	$(call stamp,$@,$(ECO_PATCHES) design.json $(RTL) $(wildcard tb/*.sv tb/*.svh) eco/design.py,)
 
 $(ECO_DESIGN): $(ECO_DIR)/src.sha
 	rm -rf $(ECO_SRC)
@@ -80,10 +80,11 @@ $(ECO_REPORTS)/routed.png: $(ECO_FINAL)/$(TOP).def
 	FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_RESOLUTION=2 FLOW_VIEW=layout \
 	  $(call picture,flow/picture.tcl,$(ECO_LAYOUT)/picture_routed.log)
 
-# The reference netlist, which equivalence compares the change with, is
-# one of the change's views.
+# The reference netlist, which equivalence compares the change with, and
+# the frozen table, which the rebuilt check compares with the committed one,
+# are among the change's views.
 eco-final: $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).gds $(ECO_REPORTS)/routed.png \
-  $(ECO_SYNTH)/$(TOP).v
+  $(ECO_SYNTH)/$(TOP).v $(ECO_LAYOUT)/frozen.toml
 
 # The frozen check's exceptions: the start cells that the change removed,
 # which the layout stage lists. The file is committed, as the supply
