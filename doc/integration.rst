@@ -586,6 +586,53 @@ Positions are in um along the edge, from the routed DEF:
      - Metal2
 
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with the loop-settings change made on
+it (plan, section Release 1.1). Ports, pins and their order, the outline,
+the supply straps and the placement of every release 1.0 cell are the same,
+which the change's sign-off checks against release 1.0's layout. Its
+hand-off views come from ``make eco-handoff`` into ``build/eco/handoff/``,
+with the same names as release 1.0's. Only these figures of the tables above
+differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - core_clk sinks (registers, latches and SRAM clock pins)
+     - 2,566
+     - 2,582, with skew and insertion unchanged
+   * - worst setup slack, ctl_clk to core_clk, slow
+     - 1.734 ns
+     - 3.193 ns, since the gain fields no longer reach the filter's
+       shifters
+   * - worst hold slack, ctl_clk to core_clk (slow, typ, fast)
+     - 0.594, 0.335, 0.204 ns
+     - 0.573, 0.324, 0.200 ns
+   * - worst hold slack, core_clk to ctl_clk (slow, typ, fast)
+     - 1.229, 0.753, 0.472 ns
+     - 1.262, 0.772, 0.486 ns
+   * - ctl_clk pin skew tolerated against core_clk
+     - 0.472 ns later, 0.204 ns earlier
+     - 0.486 ns later, 0.200 ns earlier
+   * - ``host_awvalid`` setup at the slow corner (model)
+     - 3.996 ns
+     - 3.615 ns, since the port now also feeds the ``STATUS`` read decode
+   * - hold-repair cells (traced)
+     - 496 cells, 5,896.8 um2
+     - 512 cells, 6,101.8 um2 (runs/hold-repair.rst)
+
+The abstract LEF differs only in the antenna areas of the input pins whose
+nets were routed again. Models and block agree as closely as in release
+1.0. The release 1.1 figures are from ``make eco-handoff`` in the ``make signoff``
+build of a clean clone of 6912dd0.
+
+
 Where the figures come from
 ---------------------------
 

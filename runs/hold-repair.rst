@@ -140,3 +140,40 @@ its hold slacks are not sign-off's (worst func hold -0.39 ns at slow
 against +0.151). The classifier asks only whether a hold path exists, and
 the own check and the report give the same groups, but slacks from that
 session are not to be quoted.
+
+Release 1.1
+-----------
+
+The same scripts run on the layout of release 1.1 (``make eco-handoff``,
+which builds the hand-off of the change's layout with the main flow's
+rules, and ``make eco-own-checks``). The change added 18 hold cells, all on
+the new ctl-to-core paths from the loop settings into the copy's load muxes,
+and removed 2 (``hold_crossing_5`` and ``hold_crossing_6``, which padded the
+removed take-time enable register).
+
+==============  ======================  ======================  ======================
+Cause           1.0, traced             1.1, traced             1.1, by name
+==============  ======================  ======================  ======================
+shift           20     176.0            20     176.0            19     159.7
+crossing        216    2,420.4          227    2,589.1          231    2,609.1
+SRAM pins       260    3,300.4          260    3,300.4          258    3,285.9
+I/O             0      0.0              0      0.0              0      0.0
+no cause        0      0.0              5      36.3             4      47.2
+total           496    5,896.8          512    6,101.8          512    6,101.8
+==============  ======================  ======================  ======================
+
+The total is 0.82% of the 744,541 um2 of standard cells against the 8%
+budget. The 5 cells of no traced cause are crossing cells of release 1.0
+that padded the ctl-to-core paths from the gain registers into the filter's
+shifters. The change moved them whole with the filter's loads onto the
+record gain registers, so they now sit on core_clk paths that need no hold
+repair, and the trace says so (within core_clk). They were left in place,
+since removing them would reroute release 1.0's nets for no gain. The
+crossing row grows by 18 new cells less the 2 removed and the 5 now within
+core_clk. The ctl-to-core hold slack is +0.573, +0.324 and +0.200 ns at
+the slow, typical and fast corners (1.0: +0.594, +0.335, +0.204).
+
+Figures from ``make eco-handoff`` in the ``make signoff`` build of a clean clone
+of 6912dd0, whose own hold-area check on the same layout gave PASS,
+6,101.8 um2 in 512 cells, 0.82% (release 1.0 in the same build: 5,896.8
+um2 in 496 cells, 0.79%).

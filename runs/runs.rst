@@ -72,3 +72,33 @@ with ideal clocks before the clock tree. Area is standard-cell area
      - 0
      - 0 router, 0 DRC
      - 742,512
+   * - ``loop-writes.rst`` (N = 32, release 1.0 sources)
+     - 8d7d8f0
+     - testbench, coverage and mutants only
+     - not timed
+     - not timed
+     - not run
+     - n/a
+     - n/a
+     - unchanged
+   * - ``eco-1.1.rst`` (N = 32, the change on release 1.0's database)
+     - 9b5524d, dea4601, 82b5651 (working build)
+     - the change's sign-off failed equivalence at 9b5524d (its own muxes
+       moved with the filter's loads) and electrical at dea4601 (fanout of
+       16 and 14 on release 1.0 nets, a port without its buffer); at
+       82b5651 electrical, slack, equiv, frozen and clocks pass
+     - +0.129 (func, fast corner, transmit window)
+     - 0
+     - +0.035 (func and shift, fast corner)
+     - 0
+     - 0 router, 0 DRC
+     - 744,541
+   * - ``release-1.1.rst`` (N = 32, releases 1.0 and 1.1 in one build)
+     - 6912dd0
+     - clean clone to GDS, both configurations signed off: SIGNOFF PASS
+     - +0.129 (func, fast corner, transmit window), both
+     - 0
+     - +0.035 (func and shift, fast corner), both
+     - 0
+     - 0 router, 0 DRC
+     - 742,512 (1.0), 744,541 (1.1)
