@@ -10,65 +10,98 @@ and the time offset between panels. It is one flat block in IHP SG13G2 at
 117.5 MHz with eight SRAMs, four functional clocks and full scan, built
 here from RTL to layout with N = 32 elements.
 
-![Routed layout of release 1.0](doc/images/routed.png)
+![Routed layout of release 1.1](doc/images/routed.png)
+
+## Release 1.1
+
+Release 1.1 changes one behaviour of release 1.0: a `LOOP_GAIN` or
+`CTRL.loop_enable` write now applies to whole epochs. In release 1.0 such a
+write applied record by record, so a write inside an epoch split the
+panel's elements between two loop settings for that epoch. The core now
+keeps an epoch copy of the settings, loaded at each element-0 record, each
+record takes its settings from that copy, and `STATUS` bit 5 shows a write
+not yet applied (plan, section Release 1.1; interface document, section
+Loop state and the staging register). The change was made on the routed
+database of release 1.0 as a functional ECO: 106 cells added, none of
+release 1.0's moved, 6 removed, in one window beside the loop filter
+(runs/eco-1.1.rst).
+
+Release 1.1 is signed off. A clean clone of commit 6912dd0 with an
+empty build folder gave SIGNOFF PASS in `make signoff` for both
+configurations, release 1.0 (`signoff/psync.toml`) and release 1.1
+(`signoff/psync_eco.toml`), with every own check passing on both layouts,
+and again in the release run of release 1.1
+(`signoff run signoff/psync_eco.toml --release`); `make eco-handoff` in the
+same build wrote and read back its hand-off views (runs/release-1.1.rst).
+Every figure below comes from that build, but for the runs at N = 16 and
+24, which come from a CI run of the same commit; runs/signoff.csv holds the
+sign-off figures of both configurations.
+
+| Target | Specification | Release 1.1 | Release 1.0, where it differs |
+|---|---|---|---|
+| Size | about 32,000 cells (ceiling 64,000) | 30,031 cells in the synthesis of the patched sources, the reference of the change | 29,927 |
+| Change on the routed database | no release 1.0 cell moved, cells added within the plan's bound | 0 moved, 106 added (bound 116), 6 removed, 234 nets rerouted | |
+| Setup, slow corner, 5% OCV | core 8.51, ctl 17.02, smp and lrx 10.0 ns | worst slack +0.129 ns (transmit window, fast), +0.152 ns at slow | |
+| Hold, every corner, both modes | 0 ns with 50 ps uncertainty | worst +0.035 ns (func and shift, fast, an SRAM input pin) | |
+| Hold-repair area, by cause | under 8% of cell area | 6,101.8 um2 in 512 cells, 0.82%, by traced cause: shift 176, crossing 2,589, SRAM pins 3,300, I/O 0, within one clock 36 (runs/hold-repair.rst) | 5,897 um2 in 496 cells, 0.79% |
+| Skew / insertion per domain (own check) | 0.6 ns / 2.7 ns | worst skew 0.558 ns (smp, slow), worst insertion 1.218 ns (core, slow) | |
+| Scan chains (own checks) | 8, lengths within 5% | 8 chains of 889 to 905 flops (1.77%), each shifted through in simulation | 889 to 890 (0.11%) |
+| Link transmit window at the pins | data within 0.4 ns of ltx_clk | window slack at least +0.129 ns at every corner; data 0.07 to 0.17 ns ahead of the clock | |
+| Static IR drop per rail | under 3% | 0.054% / 0.047% at 42.37 mW of workload power | 0.054% / 0.047% at 42.25 mW |
+| Throughput | 1.0 weight per core cycle | 1.0 over every backlog of the workload run | |
+| Record to weight latency | every weight within 32 core cycles | 32 at most, as the testbench measures it from the pins | |
+| Pins to timestamp | 4 sample cycles on transmit, 6 on receive | 2 and 3 in the workload and link runs, also at N = 16 and 24 | |
+| Loop settings against records | one setting per epoch (release 1.1) | every record of 1,714 write offsets (free port and drains) on its epoch's setting, `loop_epochs` on resets and run rising | 1.0 rule checked the same way |
+| Testbench | every run at N = 16 to 32 | 12 runs pass at N = 32 (sign-off bench and gate-level runs on both netlists) and at N = 16 and 24 (in the CI run of the same commit) | 11 runs |
+| Coverage | 90% of lines and branches | 99.93% of lines, 99.18% of branches | 99.93% of lines, 99.17% of branches |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 |
+| Outline | frozen with the RTL, 3,388,700 to 3,388,800 um2 | 1,840.86 um square box (3,388,766 um2) with the 920.22 by 922.32 um notch, unchanged | |
+| DRC and LVS | no marker | 0 markers (main and extra rules in `make signoff`), LVS clean | |
+| Liberty models against the block (hand-off) | a few ps | within 3.6 ps outside the transmit window, 146.8 ps at the transmit pins, whose clock path a model cannot see | within 4.7 ps outside the transmit window, 146.8 ps at the transmit pins |
 
 ## Release 1.0
 
-Release 1.0 is signed off. A clean clone of commit d0ab5e4 with an empty
-build folder gave SIGNOFF PASS in `make signoff` (whole sign-off command,
-then every own check passing) and again in the release run
-(`signoff run signoff/psync.toml --release`), and `make handoff` in the same
-build wrote and read back every hand-off view (runs/release-1.0.rst). The
-hand-off views come from the scripts of commit 906eeed, which change only
-how the Liberty models are written, on the same layout. Every figure below
-comes from that build unless its row says otherwise; runs/signoff.csv holds
-the sign-off figures and runs/signoff-closure.rst the worst paths.
-
-| Target | Specification | Measured in release 1.0 |
-|---|---|---|
-| Size | about 32,000 cells (ceiling 64,000) | 29,927 synthesized cells at N = 32 (28,883 without buffers and ties) |
-| Setup, slow corner, 5% OCV | core 8.51, ctl 17.02, smp and lrx 10.0 ns | worst slack +0.130 ns (transmit window, fast), +0.152 ns at slow; core_clk +0.176 ns |
-| Hold, every corner, both modes | 0 ns with 50 ps uncertainty | worst +0.035 ns (func and shift, fast, an SRAM input pin) |
-| Hold-repair area, by cause | under 8% of cell area | 5,897 um2 in 496 cells, 0.79%, by traced cause: shift 176, crossing 2,420, SRAM pins 3,300, I/O 0 (runs/hold-repair.rst, scripts of 2c21c07) |
-| Skew / insertion per domain (own check) | 0.6 ns / 2.7 ns | worst skew 0.558 ns (smp, slow), worst insertion 1.218 ns (core, slow) |
-| Scan chains (own checks) | 8, lengths within 5% | 8 chains of 889 to 890 flops (0.11%), each shifted through in simulation |
-| Link transmit window at the pins | data within 0.4 ns of ltx_clk | window slack at least +0.130 ns on either side at every corner; data 0.06 to 0.17 ns ahead of the clock (runs/transmit-window.rst) |
-| Static IR drop per rail | under 3% | 0.054% on VDD, 0.047% on VSS at 42.25 mW of workload power |
-| Throughput | 1.0 weight per core cycle | 1.0 over every backlog of the workload run |
-| Record to weight latency | every weight within 32 core cycles | 32 at most, as the testbench measures it from the pins |
-| Pins to timestamp | 4 sample cycles on transmit, 6 on receive | 2 and 3 in the workload and link runs (FIGURE transmit_latency_cycles and receive_latency_cycles), also at N = 16 and 24 |
-| Testbench | every run at N = 16 to 32 | 10 runs pass at N = 32 (sign-off bench, 20 gate-level runs) and at N = 16 and 24 (`make bench-sizes`) |
-| Coverage | 90% of lines and branches | 99.93% of lines, 99.17% of branches |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (97%), 17 of 20 (85%) |
-| Outline | frozen with the RTL, 3,388,700 to 3,388,800 um2 | 1,840.86 um square box (3,388,766 um2) with the 920.22 by 922.32 um notch |
-| Starting utilization over the L | 52% | 51.8% at the frozen outline |
-| DRC and LVS | no marker | 0 markers (main and extra rules in `make signoff`), LVS clean |
-| Liberty models against the block (hand-off) | a few ps | within 4.7 ps outside the transmit window, which a model cannot credit with the shared clock path (runs/handoff-models.rst) |
+Release 1.0 stays as it was released, and this checkout still builds it:
+rtl/, tb/, constraints/, flow/ and the synthesis script are release 1.0's,
+and the change lives in eco/ and in `flow/eco.tcl`, which only the
+`eco-*` targets run. `make final` builds release 1.0's layout and `make
+handoff` its views. Release 1.0 is commit bcbfc3e: `git checkout bcbfc3e`
+and `make signoff` rebuild and sign it off as it was released. A clean
+clone of bcbfc3e (`make final`, default threads) and the clean build of
+6912dd0 behind the figures above gave the same routed DEF, byte for byte
+(equal SHA-256), and that build's sign-off of release 1.0 gave the figures
+recorded at its release. The testbench gained
+the `loop_writes` run, which checks release 1.0 against its own rule
+(runs/loop-writes.rst). Release 1.0's figures are in runs/release-1.0.rst.
 
 ## What is closed and what is open
 
-Closed in this release: the outline frozen with the RTL is one of the
-specification's goals and is met; the testbench passes every run at
-N = 16, 24 and 32, after the model of the record FIFO was fixed at N = 24
-(runs/n24-mismatch.rst, the RTL was right); the transmit timestamp is
-checked and printed in both directions; three surviving mutants got
-directed runs; the link transmit window is centred by a new forwarding
-chain, the only logic change since the freeze (plan, section RTL freeze);
-the hand-off SDCs have every value resolved and read alone in a fresh
-timer; the hold repair is reported by cause from the routed database; the
-Liberty models agree with the block; and the integration notes take their
-figures from the release build.
+Closed in this release: the loop settings apply to whole epochs, specified
+in the plan and the interface document and reviewed (doc/design_review.rst,
+DR-21 to DR-26); the testbench times loop-setting writes at every offset of
+an epoch against records in flight, for release 1.0's rule and for release
+1.1's, which closes the weakness that release 1.0 listed; the hold-repair
+report counts each cell by its traced cause, with the name as a second
+split, and the 55 cells that read as I/O were found to be ctl-to-core
+crossings mis-traced through the reset synchronizers' `scan_mode` term
+(runs/hold-repair.rst).
 
-Open, and listed in signoff/pending as a row of the project's own: four
-mutants of the sign-off draw survive, and none of them can change a port
-(the plan, section Mutants that no port shows, gives the reasons cycle by
-cycle). Both mutant bars are met.
+Open, and listed in signoff/pending as a row of the project's own: mutants
+of the sign-off draw survive that no port can show (four in release 1.0,
+three of the same in release 1.1; the plan, section Mutants that no port
+shows, gives the reasons). Both mutant bars are met.
 
-Known weaknesses, not failures: the smp domain's skew is 0.558 ns at the
-slow corner, 0.042 ns inside its limit; the release run skips the kit's
-extra DRC rules for a block of this size, which the `make signoff` run
-ran and passed; no testbench run times a gain or loop_enable write against
-a record in flight, whose outcome the interface document states.
+Known weaknesses, not failures: `STATUS` bit 5 falls only at an element-0
+record, so with the correlator stopped it stays high although no record is
+left to write back (the interface document tells the host what to do); the
+ID register's version reads 1 in both releases, so software cannot tell
+them apart by it; five hold cells of release 1.0 now pad core_clk paths
+that need none, since the change moved them with the filter's loads; the
+smp domain's skew is 0.558 ns at the slow corner, 0.042 ns inside its
+limit; the release run skips the kit's extra DRC rules for a block of this
+size, which the `make signoff` run ran and passed; the own checks' timing
+session extracts with the platform's rules, not sign-off's, so its slacks
+are not quoted.
 
 The block is delivered without metal fill and signed off without the
 kit's density rules. Those rules are global over a chip and need Activ,
@@ -88,21 +121,27 @@ mutant checks on the sources, the testbench at N = 16 and 24 in the
 simulator (and its refusal of two bad inputs), the refusal by the transmit
 timestamp check of frames with an old T1, the same function checks and
 sizes on the patched sources of release 1.1 (and the refusal by its epoch
-rule of release 1.0's RTL), then synthesis, floorplan, power
-grid, scan insertion, placement and scan stitching, the floorplan and scan check (and its refusal of a bad
-placement), the equivalence check of the placed netlist against the RTL,
-and the early sign-off of the constraints on the placed design.
+rule of release 1.0's RTL), then synthesis, floorplan, power grid, scan
+insertion, placement and scan stitching, the floorplan and scan check (and
+its refusal of a bad placement), the equivalence check of the placed
+netlist against the RTL, and the early sign-off of the constraints on the
+placed design. On a clean clone of 6912dd0 with an empty HOME, `.ci/run`
+passed in 20 minutes.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the
-whole sign-off command with `--record` and then the project's own checks
-(22 minutes on 8 threads for release 1.0; `make
-own-checks`: scan shift through every chain, a four-state reset run, chain
-balance, clock skew and insertion, link transmit skew and hold-repair area
-by cause). `make handoff` writes the hand-off views (abstract LEF, Liberty
-for both modes at the slow and fast corners, SPEF, netlist, an SDC for each
-mode and corner with every value resolved, and GDS) into build/handoff/,
-with reports of the hold repair by cause, of the models against the block
-and of the figures in the integration notes, and reads the views back.
+`make signoff` rebuilds release 1.0 from a clean checkout to GDS, makes the
+change of release 1.1 on its routed database (`make eco-final`: the patched
+sources, their synthesis, `flow/eco.tcl` and the frozen table), and runs
+the whole sign-off command with `--record` and then the project's own
+checks on each (`make own-checks` and `make eco-own-checks`: scan shift
+through every chain, a four-state reset run, chain balance, clock skew and
+insertion, link transmit skew and hold-repair area by cause). It took 49
+minutes on 8 threads at 6912dd0. `make handoff` writes release 1.0's
+hand-off views (abstract LEF, Liberty for both modes at the slow and fast
+corners, SPEF, netlist, an SDC for each mode and corner with every value
+resolved, and GDS) into build/handoff/, with reports of the hold repair by
+cause, of the models against the block and of the figures in the
+integration notes, and reads the views back; `make eco-handoff` does the
+same for release 1.1 into build/eco/handoff/.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only a run that ends in SIGNOFF PASS signs the block off. The synthesis,
@@ -118,6 +157,7 @@ It also needs OpenROAD, Verilator, KLayout and the IHP SG13G2 kit under
 | rtl/ | SystemVerilog, one module per file; top `psync` |
 | model/ | bit-exact reference models and the testbench's vector generator |
 | tb/ | the self-checking top-level testbench |
+| eco/ | release 1.1: the RTL and testbench patches, their make include |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | one script per layout stage |
 | tools/ | the tool layer: synthesis script, make include, equivalence job |
