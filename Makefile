@@ -340,24 +340,19 @@ handoff:
 	@$(MAKE) --no-print-directory -j $(THREADS) check-handoff
 	@cat $(HANDOFF_REPORTS)
 
-# Sign-off from a clean checkout: synthesis to GDS of release 1.0 and then
-# the change of release 1.1 on its database, the sign-off command and the
-# project's own checks on each. The run writes its figures to
+# Sign-off from a clean checkout: synthesis to GDS, the sign-off command
+# and the project's own checks. The run writes its figures to
 # runs/signoff.csv, which later runs are compared with. The scripts run
 # even when the command fails, and any failure fails the target.
-# The layout repeats exactly only at a fixed thread count. Release 1.0 was
-# built on 8, and the change's frozen table names cells of that layout, so
-# every step of the run is pinned to it.
+# The layout repeats exactly only at a fixed thread count, so every step
+# of the run is pinned to it.
 SIGNOFF_THREADS := 8
 signoff:
 	$(MAKE) clean
 	$(MAKE) final sources THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) eco-final THREADS=$(SIGNOFF_THREADS)
 	@status=0; \
 	signoff run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) own-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml --record || status=1; \
-	$(MAKE) eco-own-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
 	exit $$status
 
 # Netlist of the last stage, and a copy without scan outputs for the
@@ -429,8 +424,7 @@ vectors:
 
 # The testbench at other sizes: the bench can't override ELEMENTS, so the
 # top is copied with another default. RTL, BENCH_FILES, BENCH_INC and
-# BENCH_TESTS may name another copy of the sources, such as the patched
-# one of release 1.1. A run passes when its log ends in BENCH PASS and the
+# BENCH_TESTS may name another copy of the sources. A run passes when its log ends in BENCH PASS and the
 # simulator exits with 0, which it does not after a failed assertion. A
 # run that fails and is listed in signoff/pending as psync-bench-nN-TEST is
 # reported as a miss, and one that is listed and passes fails the target.
@@ -496,13 +490,12 @@ bench-latency-fails:
 	echo "refused, as it must: $$(grep -m1 'strobe at the pins' $$folder/workload.log)"
 
 # The README's test command
-ci: signoff-function bench-sizes bench-sizes-fails bench-latency-fails eco-signoff-function eco-bench-sizes eco-bench-fails ci-flow
+ci: signoff-function bench-sizes bench-sizes-fails bench-latency-fails ci-flow
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts $(ECO_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts
 
 FORCE:
 
 # Own checks
 include checks/checks.mk
-include eco/eco.mk

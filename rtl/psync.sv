@@ -333,6 +333,9 @@ module psync #(
   logic        cfg_set_select;
   logic [3:0]  cfg_kp_shift;
   logic [3:0]  cfg_ki_shift;
+  logic        epoch_loop_enable;
+  logic [3:0]  epoch_kp_shift;
+  logic [3:0]  epoch_ki_shift;
   logic        active_set;
   logic        set_change_pending;
   logic        wgt_buffer_busy;
@@ -390,6 +393,9 @@ module psync #(
     .cfg_set_select     (cfg_set_select),
     .cfg_kp_shift       (cfg_kp_shift),
     .cfg_ki_shift       (cfg_ki_shift),
+    .epoch_loop_enable  (epoch_loop_enable),
+    .epoch_kp_shift     (epoch_kp_shift),
+    .epoch_ki_shift     (epoch_ki_shift),
     .active_set         (active_set),
     .set_change_pending (set_change_pending),
     .wgt_buffer_busy    (wgt_buffer_busy),
@@ -479,6 +485,9 @@ module psync #(
     .cfg_loop_enable    (cfg_loop_enable),
     .cfg_kp_shift       (cfg_kp_shift),
     .cfg_ki_shift       (cfg_ki_shift),
+    .epoch_loop_enable  (epoch_loop_enable),
+    .epoch_kp_shift     (epoch_kp_shift),
+    .epoch_ki_shift     (epoch_ki_shift),
     .hist_ptr           (hist_ptr),
     .hist_epoch_done    (hist_epoch_done),
     .loop_req           (loop_req),

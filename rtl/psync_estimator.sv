@@ -4,8 +4,11 @@
 // while the weight unit can accept a burst. Its phase is measured by the
 // normaliser and a 7-stage vectoring CORDIC, the element's loop state is read
 // from u_loop in the same cycle, and the loop filter returns the residual
-// angle exactly 10 cycles after the take. The unit also writes the history
-// ring and serves the host windows on loop state and history.
+// angle exactly 10 cycles after the take. The loop settings apply to whole
+// epochs: a copy of them is loaded at each element-0 take, and each record
+// takes its own settings from that copy at its state capture. The unit also
+// writes the history ring and serves the host windows on loop state and
+// history.
 module psync_estimator #(
   parameter int ELEMENTS = 24
 ) (
@@ -32,6 +35,9 @@ module psync_estimator #(
   input  logic        cfg_loop_enable,
   input  logic [3:0]  cfg_kp_shift,
   input  logic [3:0]  cfg_ki_shift,
+  output logic        epoch_loop_enable,
+  output logic [3:0]  epoch_kp_shift,
+  output logic [3:0]  epoch_ki_shift,
   output logic [10:0] hist_ptr,
   output logic        hist_epoch_done,
   // host loop window
@@ -73,7 +79,9 @@ module psync_estimator #(
   logic               take;
   logic [4:0]         record_elem_q;
   logic [4:0]         record_gap_q;
-  logic               record_enable_q;
+  logic               epoch_loop_enable_q;
+  logic [3:0]         epoch_kp_shift_q;
+  logic [3:0]         epoch_ki_shift_q;
   logic               norm_valid;
   logic [18:0]        norm_x;
   logic signed [19:0] norm_y;
@@ -112,13 +120,27 @@ module psync_estimator #(
     if (!rst_n) begin
       record_elem_q <= '0;
       record_gap_q <= '0;
-      record_enable_q <= 1'b0;
     end else if (take) begin
       record_elem_q <= rec_elem;
       record_gap_q <= rec_gap;
-      record_enable_q <= cfg_loop_enable;
     end
   end
+
+  // loop settings of the epoch
+  // The copy has no reset. It loads in every cycle of a core reset, so that
+  // it leaves the reset holding the registers as they stand, and at each
+  // element-0 take.
+  always_ff @(posedge clk) begin
+    if (!rst_n || wburst_epoch_start) begin
+      epoch_loop_enable_q <= cfg_loop_enable;
+      epoch_kp_shift_q <= cfg_kp_shift;
+      epoch_ki_shift_q <= cfg_ki_shift;
+    end
+  end
+
+  assign epoch_loop_enable = epoch_loop_enable_q;
+  assign epoch_kp_shift = epoch_kp_shift_q;
+  assign epoch_ki_shift = epoch_ki_shift_q;
 
   // measured phase
   psync_normalise u_normalise (
@@ -188,11 +210,11 @@ module psync_estimator #(
     .loop_state     (loop_state),
     .record_elem    (record_elem_q),
     .record_gap     (record_gap_q),
-    .record_enable  (record_enable_q),
+    .loop_enable    (epoch_loop_enable_q),
     .measured_valid (measured_valid),
     .measured       (measured),
-    .kp_shift       (cfg_kp_shift),
-    .ki_shift       (cfg_ki_shift),
+    .kp_shift       (epoch_kp_shift_q),
+    .ki_shift       (epoch_ki_shift_q),
     .update_valid   (update_valid),
     .update_write   (update_write),
     .update_elem    (update_elem),

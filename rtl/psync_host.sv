@@ -40,6 +40,9 @@ module psync_host #(
   output logic        cfg_set_select,
   output logic [3:0]  cfg_kp_shift,
   output logic [3:0]  cfg_ki_shift,
+  input  logic        epoch_loop_enable,
+  input  logic [3:0]  epoch_kp_shift,
+  input  logic [3:0]  epoch_ki_shift,
   input  logic        active_set,
   input  logic        set_change_pending,
   input  logic        wgt_buffer_busy,
@@ -195,12 +198,15 @@ module psync_host #(
 
   // Register read mux
   logic [31:0] read_value;
+  logic        loop_settings_pending;
+
+  assign loop_settings_pending = {ctrl_loop_enable, kp_shift, ki_shift} != {epoch_loop_enable, epoch_kp_shift, epoch_ki_shift};
 
   always_comb begin
     case (index)
       ID_INDEX: read_value = {16'h5053, 8'h01, 8'(ELEMENTS)};
       CTRL_INDEX: read_value = {20'd0, ctrl_epoch_code, 4'd0, ctrl_link_enable, ctrl_set_select, ctrl_loop_enable, ctrl_run};
-      STATUS_INDEX: read_value = {27'd0, ctl_link_echo_seen, ctl_cfg_pending, wgt_buffer_busy, set_change_pending, active_set};
+      STATUS_INDEX: read_value = {26'd0, loop_settings_pending, ctl_link_echo_seen, ctl_cfg_pending, wgt_buffer_busy, set_change_pending, active_set};
       IRQ_STATUS_INDEX: read_value = {29'd0, irq_status};
       IRQ_ENABLE_INDEX: read_value = {29'd0, irq_enable};
       NCO_STEP_INDEX: read_value = nco_step;

@@ -6,7 +6,8 @@
 // forms the error against the measured phase, stage 2 the new phase and
 // frequency, the residual angle and the history word. The residual angle
 // uses a base (prediction minus reference) that is built alongside, so stage 2
-// is one adder deep.
+// is one adder deep. The record's loop enable and gains are taken from the
+// epoch's settings at the capture.
 module psync_loop_filter (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,7 +16,7 @@ module psync_loop_filter (
   input  logic [63:0] loop_state,
   input  logic [4:0]  record_elem,
   input  logic [4:0]  record_gap,
-  input  logic        record_enable,
+  input  logic        loop_enable,
   input  logic        measured_valid,
   input  logic [23:0] measured,
   input  logic [3:0]  kp_shift,
@@ -44,6 +45,8 @@ module psync_loop_filter (
   logic [23:0]        base_q;
   logic [4:0]         elem_q;
   logic               enable_q;
+  logic [3:0]         kp_shift_q;
+  logic [3:0]         ki_shift_q;
   logic               reload_q;
   logic signed [23:0] err_q;
   logic               stage1_q;
@@ -75,8 +78,19 @@ module psync_loop_filter (
       freq_q <= loop_state[47:24];
       drift_q <= 24'(loop_state[47:24] * record_gap);
       elem_q <= record_elem;
-      enable_q <= record_enable;
+      enable_q <= loop_enable;
       reload_q <= record_gap == GAP_RELOAD;
+    end
+  end
+
+  // record's gains
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kp_shift_q <= '0;
+      ki_shift_q <= '0;
+    end else if (state_capture) begin
+      kp_shift_q <= kp_shift;
+      ki_shift_q <= ki_shift;
     end
   end
 
@@ -85,7 +99,7 @@ module psync_loop_filter (
     if (!rst_n) begin
       advance_q <= 1'b0;
     end else begin
-      advance_q <= state_capture & record_enable;
+      advance_q <= state_capture & loop_enable;
     end
   end
 
@@ -134,8 +148,8 @@ module psync_loop_filter (
   end
 
   // stage 2: new state, angle, history
-  assign err_kp = err_q >>> kp_shift;
-  assign err_ki = err_q >>> ki_shift;
+  assign err_kp = err_q >>> kp_shift_q;
+  assign err_ki = err_q >>> ki_shift_q;
 
   always_comb begin
     if (!enable_q) begin

@@ -1029,7 +1029,7 @@
     return matched;
   endfunction
 
-  // a record that fits none of its rule's settings: which setting near its take does it fit
+  // a record that fits none of its epoch's settings: which setting near its take does it fit
   function automatic void diagnose_setting(input record_t record, input output_t out, input loop_state_t state,
                                            input int measured, input int set, input take_t take,
                                            input setting_t expected);
@@ -1044,7 +1044,7 @@
         end
         result = loop_update(state, measured, gap, near[k].enable, near[k].kp, near[k].ki);
         if (weights_exact(out, record.serial, set, result.angle, 1'b0, chosen)) begin
-          fail($sformatf("record %0d (element %0d, epoch %0d, taken at %0d ps) used %s where the rule gives %s",
+          fail($sformatf("split epoch: record %0d (element %0d, epoch %0d, taken at %0d ps) used %s where its epoch's copy holds %s",
                          record.serial, record.elem, record.epoch, take.exact_ps, setting_text(near[k]),
                          setting_text(expected)));
           return;

@@ -62,6 +62,9 @@
       end
     end else if (reset_settling[domain]) begin
       if (reset_edges[domain] >= SyncStages + 1) begin
+        if (domain == Core) begin
+          copy_reset_loaded();
+        end
         logic_reset[domain] = 1'b0;
         reset_settling[domain] = 1'b0;
         reset_clear_ps[domain] = now_ps();

@@ -22,7 +22,7 @@
   setting_t        setting_base = '{enable: 1'b0, kp: 2, ki: 6};
 
   // Beam 0 of a record taken at edge T is on the port at T + TakeToOffer while wgt_ready stays
-  // high, and the filter's second cycle, which reads the gains in release 1.0, ends at T + GainCycles.
+  // high, and the filter's second cycle ends at T + GainCycles.
   localparam int TakeToOffer = 19;
   localparam int GainCycles = 9;
   localparam int RecordSpacing = 8;
@@ -169,20 +169,33 @@
     end
   endfunction
 
-  // Release 1.0: a record uses loop_enable at its take and the gains at its second filter cycle
+  // The core's epoch copy of the settings loads at each element-0 take and in every cycle of a
+  // core reset, and every record of an epoch uses the copy that its element-0 take loaded
+  take_t copy_loads [$];
+
+  function automatic void copy_loaded(input take_t load);
+    int position;
+    position = copy_loads.size();
+    while (position > 0 && copy_loads[position - 1].exact_ps > load.exact_ps) begin
+      position--;
+    end
+    copy_loads.insert(position, load);
+  endfunction
+
+  // last load of a core reset, at the edge before the testbench sees the reset clear
+  function automatic void copy_reset_loaded();
+    take_t load;
+    load.exact_ps = now_ps() - core_period_ps;
+    load.early_ps = now_ps() - 2 * core_period_ps;
+    load.late_ps = now_ps();
+    copy_loaded(load);
+  endfunction
+
   function automatic void record_settings(input int elem, input take_t take, ref setting_t choices [$]);
-    setting_t enables [$];
-    setting_t gains [$];
-    settings_at_take(take, 0, enables);
-    settings_at_take(take, GainCycles, gains);
-    foreach (enables[e]) begin
-      foreach (gains[g]) begin
-        setting_t choice;
-        choice.enable = enables[e].enable;
-        choice.kp = gains[g].kp;
-        choice.ki = gains[g].ki;
-        setting_add(choices, choice);
-      end
+    if (elem == 0 || copy_loads.size() == 0) begin
+      settings_at_take(take, 0, choices);
+    end else begin
+      settings_at_take(copy_loads[copy_loads.size() - 1], 0, choices);
     end
   endfunction
 
@@ -190,9 +203,87 @@
 
   function automatic void record_taken(input int elem, input take_t take);
     take_floor_ps = take_earliest(take) + RecordSpacing * core_period_ps;
-    if (elem == 0 && take_known(take)) begin
-      epoch_starts.push_back(take.exact_ps);
+    if (elem == 0) begin
+      copy_loaded(take);
+      if (take_known(take)) begin
+        epoch_starts.push_back(take.exact_ps);
+      end
     end
+  endfunction
+
+  // STATUS bit 5, loop settings pending, is high while the registers differ from the copy. Each
+  // read is judged once every take before it is known.
+  typedef struct {
+    longint edge_ps;
+    bit     pending;
+    bit     strict;
+  } status_sample_t;
+
+  status_sample_t status_samples [$];
+  longint         status_checked = 0;
+  longint         status_high = 0;
+
+  // the bit as the rule gives it at this edge: 0, 1, or -1 where the model cannot tell
+  function automatic int pending_expected(input longint edge_ps);
+    setting_t copies [$];
+    setting_t registers;
+    bit differs;
+    bit same;
+    if (reset_overlaps(Core, edge_ps - 4 * core_period_ps, edge_ps + 40 * core_period_ps)) begin
+      return -1;
+    end
+    for (int j = copy_loads.size() - 1; j >= 0; j--) begin
+      take_t load;
+      bit interval;
+      load = copy_loads[j];
+      interval = !take_known(load);
+      if (applies(load.exact_ps, edge_ps)) begin
+        setting_add(copies, setting_at(load.exact_ps));
+      end
+      if (interval && applies(load.early_ps, edge_ps)) begin
+        settings_over(load.early_ps, load.late_ps < edge_ps - core_period_ps ? load.late_ps : edge_ps - core_period_ps,
+                      copies);
+      end
+      if (applies(load.exact_ps, edge_ps) && (!interval || applies(load.late_ps, edge_ps))) begin
+        break;
+      end
+    end
+    if (copies.size() == 0) begin
+      return -1;
+    end
+    registers = setting_at(edge_ps);
+    differs = 1'b0;
+    same = 1'b0;
+    foreach (copies[k]) begin
+      if (copies[k] == registers) begin
+        same = 1'b1;
+      end else begin
+        differs = 1'b1;
+      end
+    end
+    return (differs && same) ? -1 : int'(differs);
+  endfunction
+
+  function automatic void check_status_samples();
+    foreach (status_samples[i]) begin
+      int expected;
+      expected = pending_expected(status_samples[i].edge_ps);
+      if (expected < 0) begin
+        if (status_samples[i].strict) begin
+          fail($sformatf("STATUS read at %0d ps: the model cannot tell whether loop settings are pending",
+                         status_samples[i].edge_ps));
+        end
+        continue;
+      end
+      status_checked++;
+      status_high += status_samples[i].pending;
+      if (expected != int'(status_samples[i].pending)) begin
+        fail($sformatf("STATUS read at %0d ps: loop settings pending reads %0d, the rule gives %0d (registers %s)",
+                       status_samples[i].edge_ps, status_samples[i].pending, expected,
+                       setting_text(setting_at(status_samples[i].edge_ps))));
+      end
+    end
+    status_samples.delete();
   endfunction
 
   function automatic string setting_text(input setting_t value);

@@ -4,6 +4,7 @@
   bit [31:0] nco_setting = 32'h0;
   bit        traffic_paused = 1'b0;
   int        last_window_write = -1;
+  bit        ctl_reset_loose = 1'b1;
 
   // what each reset does to the testbench's models
   function automatic void reset_asserted_hook(input int domain);
@@ -15,6 +16,7 @@
           end
           pending[j].optional = 1'b1;
         end
+        copy_cut_short();
         history_tracking = 1'b0;
         for (int a = 0; a < 512; a++) begin
           for (int i = 0; i < weight_versions[a].size(); i++) begin
@@ -61,8 +63,10 @@
     if (domain == Smp && ctrl_shadow[0]) begin
       link_counter_start();
     end
-    if (domain == Ctl) begin
+    if (domain == Ctl && ctl_reset_loose) begin
       content_loose_until_ps = now_ps() + 300 * core_period_ps;
+    end
+    if (domain == Ctl) begin
       tracking_stop_ps = now_ps() + 2000000;
     end
   endfunction
@@ -76,6 +80,9 @@
       return;
     end
     settings_over(now_ps() - 40 * core_period_ps, now_ps(), near);
+    if (copy_loads.size() > 0) begin
+      settings_at_take(copy_loads[copy_loads.size() - 1], 0, near);
+    end
     measured = measure(record.i_value, record.q_value);
     states = loop_alternatives[record.elem];
     foreach (states[s]) begin
@@ -98,12 +105,29 @@
     end
   endfunction
 
+  // an element-0 record that a core reset cuts short may have loaded the copy at any edge since
+  // its write
+  function automatic void copy_cut_short();
+    foreach (pending[j]) begin
+      if (pending[j].elem == 0 && pending[j].write_ps < now_ps()) begin
+        take_t load;
+        load.exact_ps = now_ps();
+        load.early_ps = pending[j].write_ps;
+        load.late_ps = now_ps();
+        copy_loaded(load);
+        return;
+      end
+    end
+  endfunction
+
   // ctl registers return to their reset values, and smp is sent run 0 and link 0
   function automatic void ctl_reset_model();
     kp_shift = 2;
     ki_shift = 6;
     loop_enable = 1'b0;
-    content_loose_until_ps = Never;
+    if (ctl_reset_loose) begin
+      content_loose_until_ps = Never;
+    end
     optional_until_ps = Never;
     if (active_set == 1 || (set_pending && set_requested == 1)) begin
       set_pending = active_set != 0;
@@ -611,12 +635,7 @@
       choice = random_range(0, 11);
       case (choice)
         0: reg_expect(RegId, {24'h5053_01, 8'(elements)}, 32'hFFFF_FFFF, "ID");
-        1: begin
-          reg_read(RegStatus, data);
-          if (data[31:5] != 0) begin
-            fail($sformatf("STATUS reads %08h", data));
-          end
-        end
+        1: status_read(1'b0, data);
         2: check_time_registers();
         3: begin
           reg_read(RegDropCount, data);
@@ -692,6 +711,7 @@
     stream_stop();
     wait_drained(4000);
     wait (!host_write_busy && !host_read_busy);
+    check_status_samples();
 
     // results and quiet reads
     reg_expect(RegDropCount, 32'h0, 32'hFFFF, "DROP_COUNT after the workload");
@@ -958,6 +978,7 @@
       end
     end
     check_drop_count("at the end");
+    check_status_samples();
     $display("%0d records out, %0d checked exactly, %0d loosely, %0d latencies (worst %0.2f cycles), %0d echoes, %0d measurements",
              records_out, records_checked_exact, records_checked_loose, latency_checked,
              real'(latency_worst_ps) / real'(core_period_ps), link_echo_checked, measurements.size());
@@ -1778,6 +1799,164 @@
     end
   endtask
 
+  // STATUS with bit 5 kept for the model, which judges it at the end of the run
+  task automatic status_read(input bit strict, output bit [31:0] data);
+    host_result_t result;
+    status_sample_t sample;
+    host_read_access(RegStatus, 1'b0, result);
+    data = result.data;
+    if (!result.completed || result.response != Okay) begin
+      if (!reset_overlaps(Ctl, result.issue_ps, now_ps())) begin
+        fail($sformatf("read of STATUS: completed %0d response %0d", result.completed, result.response));
+      end
+      return;
+    end
+    if (data[31:6] != 0) begin
+      fail($sformatf("STATUS reads %08h", data));
+    end
+    sample.edge_ps = result.accept_ps - ctl_period_ps;
+    sample.pending = data[5];
+    sample.strict = strict;
+    status_samples.push_back(sample);
+  endtask
+
+  task automatic status_poll(input int cycles);
+    longint until_ps;
+    bit [31:0] data;
+    until_ps = now_ps() + longint'(cycles) * core_period_ps;
+    while (now_ps() < until_ps) begin
+      status_read(1'b1, data);
+    end
+  endtask
+
+  task automatic gains_write(input int kp, input int ki);
+    kp_shift = kp;
+    ki_shift = ki;
+    reg_write(RegLoopGain, {20'h0, 4'(ki), 4'h0, 4'(kp)});
+  endtask
+
+  function automatic int other_shift(input int current, input int low, input int high);
+    int value;
+    do begin
+      value = random_range(low, high);
+    end while (value == current || value == 2 || value == 6);
+    return value;
+  endfunction
+
+  // The epoch copy of the loop settings: writes at random points of an epoch, a core reset and a
+  // ctl reset inside an epoch, and loop_enable set together with run, with STATUS bit 5 read
+  // throughout
+  task automatic run_loop_epochs();
+    int epoch_cycles;
+    int first;
+    bit [63:0] committed [32];
+    bring_up(0, 32'h0E00_0000 + (random32() & 32'h00FF_FF00), 32'h0001_2000);
+    wait_epochs(2);
+    host_jitter = 1'b0;
+    settings_strict = 1'b1;
+    epoch_cycles = int'(real'(elements * epoch_samples(0)) * real'(smp_period_ps) / real'(core_period_ps)) + 1;
+
+    // port free, each write pending until the next element-0 take, or until a second write puts
+    // back what the copy holds
+    for (int trial = 0; trial < 6; trial++) begin
+      int kp;
+      int ki;
+      core_wait(random_range(0, epoch_cycles));
+      kp = kp_shift;
+      ki = ki_shift;
+      if (trial % 2 == 0) begin
+        gains_write(other_shift(kp_shift, 0, 4), other_shift(ki_shift, 3, 8));
+      end else begin
+        ctrl_write(1'b1, !loop_enable, set_select, 1'b1, epoch_code);
+      end
+      if (trial >= 4) begin
+        status_poll(12);
+        if (trial % 2 == 0) begin
+          gains_write(kp, ki);
+        end else begin
+          ctrl_write(1'b1, !loop_enable, set_select, 1'b1, epoch_code);
+        end
+      end
+      status_poll(epoch_cycles + 100);
+    end
+    if (!loop_enable) begin
+      ctrl_write(1'b1, 1'b1, set_select, 1'b1, epoch_code);
+    end
+
+    // core reset inside an epoch, with a write before it and another while it lasts
+    core_wait(random_range(0, epoch_cycles));
+    gains_write(other_shift(kp_shift, 0, 4), other_shift(ki_shift, 3, 8));
+    status_poll(12);
+    core_wait(50);
+    fork
+      reset_pulse(Core, 2 * CoreResetCycles, longint'(random_range(1, int'(core_period_ps) - 1)));
+      begin
+        core_wait(CoreResetCycles);
+        gains_write(other_shift(kp_shift, 0, 4), other_shift(ki_shift, 3, 8));
+      end
+    join
+    wait_reset_clear(Core);
+    core_wait(6);
+    status_poll(40);
+    gains_write(other_shift(kp_shift, 0, 4), other_shift(ki_shift, 3, 8));
+    status_poll(3 * epoch_cycles);
+
+    // ctl reset inside an epoch of a drain, with the samples stopped
+    wait_epochs(2);
+    stall_until(2 * elements + elements / 2);
+    stream_stop();
+    first = -1;
+    foreach (pending[j]) begin
+      if (first < 0 && j >= HeldRecords && pending[j].elem == 0) begin
+        first = j;
+      end
+    end
+    ready_mode = ReadyHigh;
+    core_wait(RecordSpacing * (first + elements / 2) - 30);
+    @(posedge ctl_clk);
+    #(ctl_period_ps / 2 * 1ps);
+    ctl_reset_loose = 1'b0;
+    reset_pulse(Ctl, CtlResetCycles, ctl_period_ps / 2);
+    wait_reset_clear(Ctl);
+    status_poll(RecordSpacing * elements);
+    wait_drained(6000);
+    ctl_reset_loose = 1'b1;
+
+    // loop_enable set in the write that sets run: the first admitted epoch (gap 31) reloads every
+    // element, element 0 included
+    kp_shift = other_shift(kp_shift, 0, 4);
+    ki_shift = other_shift(ki_shift, 3, 8);
+    reconfigure();
+    load_loop_states();
+    for (int e = 0; e < elements; e++) begin
+      committed[e] = loop_host[e].word;
+    end
+    ctrl_write(1'b1, 1'b1, 1'b0, 1'b1, epoch_code);
+    wait_smp_config();
+    start_tracking();
+    status_poll(epoch_cycles + epoch_cycles / 2);
+    wait_epochs(1);
+    stream_stop();
+    wait_drained(6000);
+    for (int e = 0; e < elements; e++) begin
+      bit [63:0] word;
+      loop_read(e, word);
+      if (word == committed[e]) begin
+        fail($sformatf("element %0d kept its committed loop word through the first epoch after run rose", e));
+      end
+    end
+
+    finish_flow();
+    settings_strict = 1'b0;
+    check_quiet_state("after the epoch copy checks");
+    $display("%0d STATUS reads judged against the epoch copy, %0d of them with loop settings pending",
+             status_checked, status_high);
+    $display("FIGURE loop_status_reads %0d", status_checked);
+    if (status_high < 6 || status_checked - status_high < 6) begin
+      fail($sformatf("STATUS showed loop settings pending in %0d of %0d reads", status_high, status_checked));
+    end
+  endtask
+
   // run selection
   initial begin
     int limit_us;
@@ -1825,6 +2004,7 @@
       "sample_gaps": run_sample_gaps();
       "history_reads": run_history_reads();
       "loop_writes": run_loop_writes();
+      "loop_epochs": run_loop_epochs();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

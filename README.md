@@ -12,30 +12,21 @@ here from RTL to layout with N = 32 elements.
 
 ![Routed layout of release 1.1](doc/images/routed.png)
 
-## Release 1.1
+## Releases
 
-Release 1.1 changes one behaviour of release 1.0: a `LOOP_GAIN` or
-`CTRL.loop_enable` write now applies to whole epochs. In release 1.0 such a
-write applied record by record, so a write inside an epoch split the
-panel's elements between two loop settings for that epoch. The core now
-keeps an epoch copy of the settings, loaded at each element-0 record, each
-record takes its settings from that copy, and `STATUS` bit 5 shows a write
-not yet applied (plan, section Release 1.1; interface document, section
-Loop state and the staging register). The change was made on the routed
-database of release 1.0 as a functional ECO: 106 cells added, none of
-release 1.0's moved, 6 removed, in one window beside the loop filter
-(runs/eco-1.1.rst).
+| Release | Commit | Change | Rebuilt by |
+|---|---|---|---|
+| 1.0 | bcbfc3e | first release | `git checkout bcbfc3e && make signoff` |
+| 1.1 | 101cfe2 | loop settings apply to whole epochs, made as a functional ECO on release 1.0's routed database (runs/eco-1.1.rst) | `git checkout 101cfe2 && make signoff`, which builds release 1.0 and then the ECO |
+| 1.2 | in progress | power recovery in the correlator: the accumulator ring becomes a clock-gated bank | |
 
-Release 1.1 is signed off. A clean clone of commit 6912dd0 with an
-empty build folder gave SIGNOFF PASS in `make signoff` for both
-configurations, release 1.0 (`signoff/psync.toml`) and release 1.1
-(`signoff/psync_eco.toml`), with every own check passing on both layouts,
-and again in the release run of release 1.1
-(`signoff run signoff/psync_eco.toml --release`); `make eco-handoff` in the
-same build wrote and read back its hand-off views (runs/release-1.1.rst).
-Every figure below comes from that build, but for the runs at N = 16 and
-24, which come from a CI run of the same commit; runs/signoff.csv holds the
-sign-off figures of both configurations.
+Release 1.1's change is now part of the sources: rtl/, tb/ and design.json
+hold its function, and the layout is built from them by the main flow, so
+`make final` and `make signoff` build one layout of release 1.1's function
+on release 1.0's floorplan, pins and outline. Release 1.2 starts from that
+layout. The figures below are release 1.1's, from a clean build of commit
+6912dd0 (runs/release-1.1.rst), until the folded layout has been signed
+off.
 
 | Target | Specification | Release 1.1 | Release 1.0, where it differs |
 |---|---|---|---|
@@ -59,45 +50,17 @@ sign-off figures of both configurations.
 | DRC and LVS | no marker | 0 markers (main and extra rules in `make signoff`), LVS clean | |
 | Liberty models against the block (hand-off) | a few ps | within 3.6 ps outside the transmit window, 146.8 ps at the transmit pins, whose clock path a model cannot see | within 4.7 ps outside the transmit window, 146.8 ps at the transmit pins |
 
-## Release 1.0
-
-Release 1.0 stays as it was released, and this checkout still builds it:
-rtl/, tb/, constraints/, flow/ and the synthesis script are release 1.0's,
-and the change lives in eco/ and in `flow/eco.tcl`, which only the
-`eco-*` targets run. `make final` builds release 1.0's layout and `make
-handoff` its views. Release 1.0 is commit bcbfc3e: `git checkout bcbfc3e`
-and `make signoff` rebuild and sign it off as it was released. A clean
-clone of bcbfc3e (`make final`, default threads) and the clean build of
-6912dd0 behind the figures above gave the same routed DEF, byte for byte
-(equal SHA-256), and that build's sign-off of release 1.0 gave the figures
-recorded at its release. The testbench gained
-the `loop_writes` run, which checks release 1.0 against its own rule
-(runs/loop-writes.rst). Release 1.0's figures are in runs/release-1.0.rst.
-
 ## What is closed and what is open
 
-Closed in this release: the loop settings apply to whole epochs, specified
-in the plan and the interface document and reviewed (doc/design_review.rst,
-DR-21 to DR-26); the testbench times loop-setting writes at every offset of
-an epoch against records in flight, for release 1.0's rule and for release
-1.1's, which closes the weakness that release 1.0 listed; the hold-repair
-report counts each cell by its traced cause, with the name as a second
-split, and the 55 cells that read as I/O were found to be ctl-to-core
-crossings mis-traced through the reset synchronizers' `scan_mode` term
-(runs/hold-repair.rst).
-
 Open, and listed in signoff/pending as a row of the project's own: mutants
-of the sign-off draw survive that no port can show (four in release 1.0,
-three of the same in release 1.1; the plan, section Mutants that no port
-shows, gives the reasons). Both mutant bars are met.
+of the sign-off draw survive that no port can show (three in release 1.1's
+function; the plan, section Mutants that no port shows, gives the reasons). Both mutant bars are met.
 
 Known weaknesses, not failures: `STATUS` bit 5 falls only at an element-0
 record, so with the correlator stopped it stays high although no record is
 left to write back (the interface document tells the host what to do); the
-ID register's version reads 1 in both releases, so software cannot tell
-them apart by it; five hold cells of release 1.0 now pad core_clk paths
-that need none, since the change moved them with the filter's loads; the
-smp domain's skew is 0.558 ns at the slow corner, 0.042 ns inside its
+ID register's version reads 1 in every release, so software cannot tell
+them apart by it; the smp domain's skew is 0.558 ns at the slow corner, 0.042 ns inside its
 limit; the release run skips the kit's extra DRC rules for a block of this
 size, which the `make signoff` run ran and passed; the own checks' timing
 session extracts with the platform's rules, not sign-off's, so its slacks
@@ -119,29 +82,24 @@ The test command, which CI runs:
 It runs the sign-off command's lock, design, testbench, coverage and
 mutant checks on the sources, the testbench at N = 16 and 24 in the
 simulator (and its refusal of two bad inputs), the refusal by the transmit
-timestamp check of frames with an old T1, the same function checks and
-sizes on the patched sources of release 1.1 (and the refusal by its epoch
-rule of release 1.0's RTL), then synthesis, floorplan, power grid, scan
+timestamp check of frames with an old T1, then synthesis, floorplan, power grid, scan
 insertion, placement and scan stitching, the floorplan and scan check (and
 its refusal of a bad placement), the equivalence check of the placed
 netlist against the RTL, and the early sign-off of the constraints on the
-placed design. On a clean clone of 6912dd0 with an empty HOME, `.ci/run`
-passed in 20 minutes.
+placed design. On a clean clone of 101cfe2 with an empty HOME, `.ci/run`
+passed in 17 minutes, with the change's checks that this checkout no
+longer has.
 
-`make signoff` rebuilds release 1.0 from a clean checkout to GDS, makes the
-change of release 1.1 on its routed database (`make eco-final`: the patched
-sources, their synthesis, `flow/eco.tcl` and the frozen table), and runs
+`make signoff` rebuilds the block from a clean checkout to GDS and runs
 the whole sign-off command with `--record` and then the project's own
-checks on each (`make own-checks` and `make eco-own-checks`: scan shift
-through every chain, a four-state reset run, chain balance, clock skew and
-insertion, link transmit skew and hold-repair area by cause). It took 49
-minutes on 8 threads at 6912dd0. `make handoff` writes release 1.0's
-hand-off views (abstract LEF, Liberty for both modes at the slow and fast
-corners, SPEF, netlist, an SDC for each mode and corner with every value
-resolved, and GDS) into build/handoff/, with reports of the hold repair by
-cause, of the models against the block and of the figures in the
-integration notes, and reads the views back; `make eco-handoff` does the
-same for release 1.1 into build/eco/handoff/.
+checks (`make own-checks`: scan shift through every chain, a four-state
+reset run, chain balance, clock skew and insertion, link transmit skew and
+hold-repair area by cause). `make handoff` writes the hand-off views
+(abstract LEF, Liberty for both modes at the slow and fast corners, SPEF,
+netlist, an SDC for each mode and corner with every value resolved, and
+GDS) into build/handoff/, with reports of the hold repair by cause, of the
+models against the block and of the figures in the integration notes, and
+reads the views back.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only a run that ends in SIGNOFF PASS signs the block off. The synthesis,
@@ -157,7 +115,6 @@ It also needs OpenROAD, Verilator, KLayout and the IHP SG13G2 kit under
 | rtl/ | SystemVerilog, one module per file; top `psync` |
 | model/ | bit-exact reference models and the testbench's vector generator |
 | tb/ | the self-checking top-level testbench |
-| eco/ | release 1.1: the RTL and testbench patches, their make include |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | one script per layout stage |
 | tools/ | the tool layer: synthesis script, make include, equivalence job |
