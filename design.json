@@ -1,7 +1,7 @@
 {
   "top": "psync",
   "files": [
-    "rtl/psync_accumulator_ring.sv",
+    "rtl/psync_accumulator_bank.sv",
     "rtl/psync_clock_forward.sv",
     "rtl/psync_clock_gate.sv",
     "rtl/psync_clock_mux.sv",

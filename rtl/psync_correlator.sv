@@ -1,5 +1,5 @@
 // Tone correlator in the smp domain. Each valid sample is mixed with the NCO
-// and added to its element's 40-bit accumulators in a rotating ring. Elements
+// and added to its element's 40-bit accumulators in a clock-gated bank. Elements
 // are dumped S samples apart, so records leave at most one per S cycles. The
 // record writer rounds them and admits or drops each epoch as a whole.
 module psync_correlator #(
@@ -176,9 +176,9 @@ module psync_correlator #(
   end
 
   // Accumulators
-  psync_accumulator_ring #(
+  psync_accumulator_bank #(
     .ELEMENTS (ELEMENTS)
-  ) u_accumulator_ring (
+  ) u_accumulator_bank (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
