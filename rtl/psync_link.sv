@@ -4,6 +4,7 @@ module psync_link (
   input  logic        smp_rst_n,
   input  logic        lrx_clk,
   input  logic        lrx_rst_n,
+  input  logic        scan_en,
   input  logic        cfg_run,
   input  logic        cfg_link_enable,
   input  logic [3:0]  lrx_data,
@@ -81,6 +82,7 @@ module psync_link (
   psync_link_measure u_measure (
     .clk             (smp_clk),
     .rst_n           (smp_rst_n),
+    .scan_en         (scan_en),
     .armed           (armed),
     .rx_req          (rx_req),
     .rx_valid        (rx_valid),

@@ -7,6 +7,7 @@
 module psync_link_measure (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        armed,
   input  logic        rx_req,
   input  logic        rx_valid,
@@ -50,6 +51,9 @@ module psync_link_measure (
   logic        stage_valid;
   logic [31:0] forward;
   logic [31:0] backward;
+  logic [3:0]  table_clk;
+  logic        measure_clk;
+  logic        result_clk;
 
   // crossing from lrx
   psync_sync #(.STAGES(2)) u_req_sync (
@@ -115,14 +119,21 @@ module psync_link_measure (
     end
   end
 
-  // T1 of the last four frames sent
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < 4; entry++) begin
+  // T1 of the last four frames sent, one gate per entry
+  for (genvar entry = 0; entry < 4; entry++) begin : g_table
+    psync_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (frame_load && (tx_seq[1:0] == 2'(entry))),
+      .test_enable (scan_en),
+      .gclk        (table_clk[entry])
+    );
+
+    always_ff @(posedge table_clk[entry] or negedge rst_n) begin
+      if (!rst_n) begin
         t1_table[entry] <= '0;
+      end else begin
+        t1_table[entry] <= sample_time_low;
       end
-    end else if (frame_load) begin
-      t1_table[tx_seq[1:0]] <= sample_time_low;
     end
   end
 
@@ -150,23 +161,37 @@ module psync_link_measure (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  psync_clock_gate u_measure_clock_gate (
+    .clk         (clk),
+    .enable      (measure),
+    .test_enable (scan_en),
+    .gclk        (measure_clk)
+  );
+
+  always_ff @(posedge measure_clk or negedge rst_n) begin
     if (!rst_n) begin
       forward <= '0;
       backward <= '0;
-    end else if (measure) begin
+    end else begin
       forward <= frame_echo_time - t1;
       backward <= rx_time_low - frame_tx_time;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  psync_clock_gate u_result_clock_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_rtt <= '0;
       link_offset <= '0;
       link_count <= '0;
       link_meas <= 1'b0;
-    end else if (stage_valid) begin
+    end else begin
       link_rtt <= forward + backward;
       link_offset <= forward - backward;
       link_count <= link_count + 16'd1;

@@ -13,6 +13,7 @@ module psync_smp_bridge (
   input  logic        ctl_rst_n,
   input  logic        smp_clk,
   input  logic        smp_rst_n,
+  input  logic        scan_en,
 
   input  logic        ctl_run,
   input  logic        ctl_link_enable,
@@ -124,6 +125,7 @@ module psync_smp_bridge (
   logic [STATUS_WIDTH-1:0] status_held;
   logic                    status_ack_sync;
   logic                    status_launch;
+  logic                    status_clk;
   logic                    status_toggle_sync;
   logic                    status_seen;
   logic                    dropped_seen;
@@ -175,11 +177,19 @@ module psync_smp_bridge (
     end
   end
 
-  always_ff @(posedge smp_clk or negedge ctl_rst_n) begin
+  // The status word loads only at a launch, once per handshake.
+  psync_clock_gate u_status_clock_gate (
+    .clk         (smp_clk),
+    .enable      (status_launch),
+    .test_enable (scan_en),
+    .gclk        (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
       status_toggle <= 1'b0;
       status_held <= '0;
-    end else if (status_launch) begin
+    end else begin
       status_toggle <= !status_toggle;
       status_held <= {dropped_toggle, meas_toggle, link_echo_seen, drop_count, link_count, link_rtt, link_offset, sample_time};
     end
