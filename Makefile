@@ -103,6 +103,7 @@ LATE_COMMON := flow/clocks.tcl flow/steps.tcl $(PNR_HOOKS) $(SHIFT_SDC)
 $(eval $(call layout_stage,8_clock_tree,$(LAYOUT_DIR)/7_detail_place.odb,clock_tree,$(LATE_COMMON),$(LATE_THREADS)))
 $(eval $(call layout_stage,9_global_route,$(LAYOUT_DIR)/8_clock_tree.odb,global_route,$(LATE_COMMON),$(LATE_THREADS)))
 $(eval $(call layout_stage,10_detail_route,$(LAYOUT_DIR)/9_global_route.odb,detail_route,$(LATE_COMMON),$(LATE_THREADS)))
+$(eval $(call layout_stage,11_hold_eco,$(LAYOUT_DIR)/10_detail_route.odb,hold_eco,$(LATE_COMMON),$(LATE_THREADS)))
 
 # Timing of a late stage in each mode at each corner, each in a session of
 # its own, three at a time. STAGE names the checkpoint, PARASITICS says
@@ -133,7 +134,7 @@ $(PLACED_DEF): $(LAYOUT_DIR)/$(PLACED_STAGE).odb
 placed: $(PLACED_DEF)
 
 # Routed block as sign-off reads it: DEF, netlist and GDS, with a picture
-ROUTED_STAGE ?= 10_detail_route
+ROUTED_STAGE ?= 11_hold_eco
 FINAL_DIR := $(BUILD)/final
 ROUTED := $(LAYOUT_DIR)/$(ROUTED_STAGE).odb
 SRAM_GDS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
