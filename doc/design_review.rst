@@ -264,3 +264,79 @@ other.
        record.
      - Equivalence of the changed netlist with the patched RTL's synthesis
 
+
+
+Release 1.2
+-----------
+
+The power recovery of release 1.2 (plan, section Release 1.2: power
+recovery in the correlator) was reviewed against the requirements and the
+whole plan, with cases worked through ordinary operation (interleaved
+samples, staggered dumps, records to the core), limits and mode changes
+(N = 16 and 32, sample gaps, ``tone_first``, a dump on a gap, each reset
+alone and in mid-traffic, scan shift through gated entries, the switch
+between func and shift) and the budgets. The function held in every case
+worked, as did the gate enables' timing, shift through the entry gates,
+area, cell count and chain balance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-27
+     - serious
+     - With the bank read through a one-hot select of five levels (each
+       pointer bit on 80 selects) in front of the 40-bit adder, and the sum
+       fanned out to all 32 entries, the smp path at the slow corner grew
+       by 1.4 to 2.1 ns against about 1.5 ns of slack.
+     - The entry after the visited one is read one counted sample ahead
+       into an 80-bit operand register, reset with the bank. That entry was
+       last written N - 1 counted samples earlier, so the read never meets
+       a write in flight, and the select and the adder sit in different
+       cycles.
+     - Routed smp setup at the slow corner, the bank's paths listed in
+       runs/power-1.2.rst. The locked testbench at N = 16, 24 and 32
+   * - DR-28
+     - serious
+     - The power estimate counted the 31 idle entries as free. With their
+       clock held low, each idle flop's input latch still follows the write
+       bus, about 0.02 pJ per D transition in the kit's typical table, about
+       2 mW over 2,480 flops, with 0.5 mW more in the 80 bus nets. The
+       30 mW goal then had about 1 mW of margin.
+     - The derivation takes the idle flops' data-side power from the kit's
+       table, and the write bus is gated by group of 8 entries, so that only
+       the visited entry's group sees the sum.
+     - The sign-off goal on ``power_mw``. Power by unit before and after in
+       runs/power-1.2.rst
+   * - DR-29
+     - minor
+     - The ring's 2,560 flops were called a third of the smp tree's sinks.
+       They are 63% of its 4,066.
+     - Figure corrected. The tree saving is taken from the baseline's smp
+       tree power below the ring's gate.
+     - Power by unit, with each unit's share of the tree, in
+       runs/power-1.2.rst
+   * - DR-30
+     - minor
+     - The plan asked for gated and ungated smp sinks to be balanced, and
+       also expected paths into the bank to lose hold by the gate's delay,
+       which would have been skew beyond the 42 ps left under 0.6 ns.
+     - The tree builder builds through the entry gates and absorbs their
+       delay. The own skew check counts every gated sink at the slow and
+       fast corners. The hold note was dropped.
+     - Own clock-tree check per domain at every corner. Hold report by
+       cause
+   * - DR-31
+     - minor
+     - After release 1.1 was folded into the sources, ``make signoff`` would
+       still have built release 1.0 and applied patches that no longer
+       apply, against a frozen table of a database that is no longer built.
+     - The fold removed the change's patches, layout stage, sign-off
+       configuration, frozen table and make targets. Releases 1.0 and 1.1
+       are rebuilt from their release commits.
+     - A clean ``make signoff`` after the fold. The README's releases table

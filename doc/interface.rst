@@ -5,6 +5,11 @@ This document gives what is seen at the ports and registers of psync. The
 design itself, the numerics and the latencies are in the plan. N is the
 ``ELEMENTS`` parameter (16 to 32), which is 32 in this block.
 
+Release 1.2 changes no port, register, field, reset length or latency of
+release 1.1. Its power recovery in the correlator leaves every record with
+the same bits in the same sample cycle, and every other port with the same
+cycle behaviour, so this document holds for both releases.
+
 
 Ports
 -----

@@ -1,5 +1,4 @@
-# Modes, macros, scan, crossings and netlist structure, shared by release
-# 1.0 and by the loop-settings change of release 1.1
+# Modes, macros, scan, crossings and netlist structure
 related_clocks = [["core_clk", "ctl_clk"]]
 
 [[mode]]
