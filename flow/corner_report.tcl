@@ -31,3 +31,19 @@ if {$mode eq "func"} {
     >> ${stem}_paths.rpt
   report_checks -to [get_ports ltx_frame] -path_delay min_max -path_group ltx_clk >> ${stem}_paths.rpt
 }
+
+# Accumulator bank: the read select into the operand register, and the
+# adder and write bus into the entries
+if {$mode eq "func"} {
+  set bank_out ${stem}_bank.rpt
+  set operand [get_cells -quiet {u_correlator.u_accumulator_bank.operand_*}]
+  set entries [get_cells -quiet {u_correlator.u_accumulator_bank.bank_*}]
+  if {[llength $operand] == 0 || [llength $entries] == 0} {
+    error "corner_report: no accumulator bank registers found"
+  }
+  report_checks -to $operand -path_delay max -group_path_count 5 -format end > $bank_out
+  report_checks -to $entries -path_delay max -group_path_count 5 -format end >> $bank_out
+  report_checks -to $operand -path_delay max >> $bank_out
+  report_checks -to $entries -path_delay max >> $bank_out
+  report_checks -to $entries -path_delay min -group_path_count 5 -format end >> $bank_out
+}
