@@ -146,10 +146,10 @@ Timing models against the block
 same corner. For a few ports of every interface it gives the worst slack
 in the model (in a wrapper that holds one instance of it) and in the
 block's netlist with its SPEF, with the same hand-off SDC, driving cells
-and loads included. The table below is from the run of ``make handoff`` at
-commit c5bdcbd on the routed layout of the sources of commit a509803.
-Differences are model minus block, in ps, and a negative one means that
-the model is pessimistic.
+and loads included. The table below is from ``make handoff`` in the build
+of release 1.2's figures (a clean clone of commit c1ad385). Differences are
+model minus block, in ps, and a negative one means that the model is
+pessimistic.
 
 .. list-table::
    :header-rows: 1
@@ -160,76 +160,75 @@ the model is pessimistic.
      - Fast
    * - ``tone_i[0]``
      - setup / hold
-     - +0.9 / -0.1
-     - +0.8 / 0.0
+     - +0.9 / -0.5
+     - +0.4 / +0.3
    * - ``tone_valid``
      - setup / hold
-     - +0.1 / +0.1
-     - +0.8 / -0.1
+     - 0.0 / +0.3
+     - +0.4 / +0.4
    * - ``lrx_data[0]``
      - setup / hold
-     - 0.0 / +0.1
-     - +0.6 / 0.0
+     - +0.4 / -0.4
+     - +0.6 / +0.1
    * - ``ltx_data[0]``
      - late / early
-     - -146.6 / -146.8
-     - -61.2 / +0.4
+     - -144.3 / -143.9
+     - -62.2 / +0.1
    * - ``wgt_ready``
      - setup / hold
-     - -0.5 / +0.2
-     - +0.9 / -0.2
+     - 0.0 / -0.5
+     - +1.1 / -0.1
    * - ``wgt_data[0]``
      - late / early
-     - -0.3 / -0.3
-     - -0.5 / +0.7
+     - -0.6 / +0.1
+     - -0.4 / +0.7
    * - ``wgt_valid``
      - late / early
-     - -0.5 / +0.1
-     - -0.9 / +1.0
+     - -1.3 / +0.9
+     - -0.6 / +0.9
    * - ``host_awvalid``
      - setup / hold
-     - -4.7 / +0.3
-     - -2.7 / +0.1
+     - -6.3 / +0.1
+     - -4.1 / -0.1
    * - ``host_wdata[0]``
      - setup / hold
-     - +0.3 / +0.3
-     - +0.7 / 0.0
+     - 0.0 / +0.2
+     - +0.9 / -0.3
    * - ``host_rdata[0]``
      - late / early
-     - -0.1 / -0.8
-     - -0.1 / -0.1
+     - 0.0 / -0.7
+     - -0.4 / +0.2
    * - ``host_irq``
      - late / early
-     - -0.4 / -0.7
-     - -0.2 / +0.1
+     - -0.1 / -0.8
+     - -0.3 / +0.4
    * - ``scan_in[0]`` (shift)
      - setup / hold
-     - -0.4 / +0.7
-     - +1.0 / -0.3
+     - +0.6 / -0.4
+     - +0.7 / +0.1
    * - ``scan_out[0]`` (shift)
      - late / early
-     - -3.6 / -0.1
-     - -1.8 / 0.0
+     - -0.6 / -2.0
+     - -0.2 / +0.6
 
-Apart from the transmit window, every check agrees within 4.7 ps. The two
-largest remainders, ``host_awvalid`` setup and ``scan_out`` late, are on
-the pessimistic side and come from the model writer itself. Without
-driving cells at the slow corner, the router's timer and sign-off's give
-the block the same slack on these paths within 0.6 ps (``host_awvalid``
-setup +3.947 and +3.948 ns, ``scan_out[0]`` late +28.173 ns in both), and
-the model gives 4.2 and 4.0 ps less. Before the two fixes above,
-29 of the 68 checks were more than 5 ps off, by up to 41 ps
-(``host_awvalid`` hold at slow), and ``scan_in`` and ``scan_out`` by 9 to
-17 ps at both corners. The run record Hand-off models against the block
-gives the causes and the figures before and after.
+Apart from the transmit window, every check agrees within 6.3 ps, and the
+two largest remainders (``host_awvalid`` setup at both corners) are on the
+pessimistic side. In release 1.0 the same check on ``host_awvalid`` was
+4.7 ps off, and the router's timer and sign-off's then gave the block the
+same slack within 0.6 ps without driving cells, so the remainder comes
+from the model writer itself. Before the two fixes above, 29 of the 68
+checks were more than 5 ps off, by up to 41 ps (``host_awvalid`` hold at
+slow), and ``scan_in`` and ``scan_out`` by 9 to 17 ps at both corners. The
+run record Hand-off models against the block gives the causes and the
+figures before and after.
 
 The transmit window is the exception. Its check compares two arcs of the
 model, ``smp_clk`` to ``ltx_data`` and ``smp_clk`` to ``ltx_clk``, and the
 5% derates then apply to the whole of each. In the block the two paths share
 the ``smp_clk`` tree down to one leaf buffer, and the timer takes the
 derate off that common part. A Liberty model can't carry that credit, so
-the window seen through the model is 147 ps narrower at the slow corner on
-each side and 61 ps at the fast corner on the late side. The chip should
+the window seen through the model is 144 ps narrower at the slow corner on
+each side and 62 ps at the fast corner on the late side. The chip should
 judge the window from the block's own figures (section Link transmit
 window) or time the block flat with its netlist and SPEF.
 
@@ -280,24 +279,25 @@ derates, ``func`` mode):
      - Insertion slow / typical / fast (ns)
      - Skew slow / typical / fast (ns)
    * - core
-     - 2,566
-     - 1.218 / 0.771 / 0.524
-     - 0.519 / 0.329 / 0.224
+     - 2,582
+     - 1.346 / 0.854 / 0.574
+     - 0.578 / 0.370 / 0.248
    * - ctl
      - 365
-     - 0.739 / 0.468 / 0.316
-     - 0.033 / 0.021 / 0.013
+     - 0.656 / 0.416 / 0.281
+     - 0.012 / 0.008 / 0.005
    * - smp
-     - 4,073
-     - 1.136 / 0.724 / 0.488
-     - 0.558 / 0.360 / 0.242
+     - 4,185
+     - 1.171 / 0.743 / 0.503
+     - 0.370 / 0.237 / 0.159
    * - lrx
      - 133
-     - 0.626 / 0.397 / 0.268
-     - 0.019 / 0.013 / 0.009
+     - 0.630 / 0.399 / 0.270
+     - 0.027 / 0.018 / 0.012
 
-In core and smp most of the skew is the SRAM clock lead of 0.3 to 0.5 ns,
-which is intended.
+In core and smp most of the skew is the SRAM clock lead of 0.2 to 0.45 ns,
+which is intended. The smp sinks include the 2,640 flops of the
+accumulator bank behind their 33 clock gates.
 
 The block times every path between ``core_clk`` and ``ctl_clk`` in one core
 period against edges aligned at the pins, so a skew between the two pins
@@ -316,23 +316,23 @@ tolerates:
      - ``ctl_clk`` later by at most
      - ``ctl_clk`` earlier by at most
    * - slow
-     - 3.203 / 1.229
-     - 1.734 / 0.594
-     - 1.229
-     - 0.594
+     - 3.308 / 1.352
+     - 2.527 / 0.501
+     - 1.352
+     - 0.501
    * - typical
-     - 5.049 / 0.753
-     - 4.223 / 0.335
-     - 0.753
-     - 0.335
+     - 5.108 / 0.829
+     - 4.915 / 0.286
+     - 0.829
+     - 0.286
    * - fast
-     - 6.112 / 0.472
-     - 5.622 / 0.204
-     - 0.472
-     - 0.204
+     - 6.147 / 0.525
+     - 6.189 / 0.177
+     - 0.525
+     - 0.177
 
 Over all corners the chip must keep ``ctl_clk`` at the pins between
-0.204 ns before and 0.472 ns after ``core_clk``. The ctl-to-core hold at the
+0.177 ns before and 0.525 ns after ``core_clk``. The ctl-to-core hold at the
 fast corner sets the tighter side.
 
 
@@ -366,9 +366,9 @@ most the room left after it:
      - 0.233
      - 0.546
    * - typical
-     - -0.103 to -0.093
+     - -0.103 to -0.094
      - 0.297
-     - 0.493
+     - 0.494
    * - fast
      - -0.072 to -0.064
      - 0.328
@@ -476,9 +476,9 @@ landing points on ``VDD`` and 324 on ``VSS``. It takes its supply sources
 at those points only (``signoff/psync.sources.toml``, written from the
 routed DEF by ``flow/supply_sources.py``; the hand-off report checks that it
 still matches the routed DEF). With those sources the sign-off run on this
-layout gave 0.054% (0.65 mV) of static drop on ``VDD`` and 0.047%
-(0.56 mV) on ``VSS`` at 42.25 mW of workload power (run record Whole
-sign-off after closure). The chip must provide at least
+layout gave 0.042% (0.50 mV) of static drop on ``VDD`` and 0.053%
+(0.64 mV) on ``VSS`` at 26.77 mW of workload power (release 1.2, run
+record Release 1.2). The chip must provide at least
 these straps, at a pitch of 100 um or less for each net. The limit of 3% is
 the block's share, and the chip's own drop down to the landing points adds
 to it.
@@ -586,51 +586,54 @@ Positions are in um along the edge, from the routed DEF:
      - Metal2
 
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is release 1.0's layout with the loop-settings change made on
-it (plan, section Release 1.1). Ports, pins and their order, the outline,
-the supply straps and the placement of every release 1.0 cell are the same,
-which the change's sign-off checks against release 1.0's layout. Its
-hand-off views come from ``make eco-handoff`` into ``build/eco/handoff/``,
-with the same names as release 1.0's. Only these figures of the tables above
-differ:
+Ports, pins and their order, the outline and the supply straps are the
+same in every release. Release 1.1 was release 1.0's layout with the
+loop-settings change made on it. Release 1.2 is a new layout of the same
+floorplan, since its correlator holds the accumulators in a clock-gated
+bank (plan, section Release 1.2), and every figure in these notes is
+release 1.2's unless it names another release. The figures that changed
+most:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure
      - Release 1.0
      - Release 1.1
-   * - core_clk sinks (registers, latches and SRAM clock pins)
-     - 2,566
-     - 2,582, with skew and insertion unchanged
-   * - worst setup slack, ctl_clk to core_clk, slow
-     - 1.734 ns
-     - 3.193 ns, since the gain fields no longer reach the filter's
-       shifters
-   * - worst hold slack, ctl_clk to core_clk (slow, typ, fast)
-     - 0.594, 0.335, 0.204 ns
-     - 0.573, 0.324, 0.200 ns
-   * - worst hold slack, core_clk to ctl_clk (slow, typ, fast)
-     - 1.229, 0.753, 0.472 ns
-     - 1.262, 0.772, 0.486 ns
+     - Release 1.2
+   * - workload power
+     - 42.25 mW
+     - 42.37 mW
+     - 26.77 mW
+   * - smp sinks, skew at slow
+     - 4,073, 0.558 ns
+     - 4,073, 0.558 ns
+     - 4,185, 0.370 ns
+   * - core skew at slow
+     - 0.519 ns
+     - 0.519 ns
+     - 0.578 ns
    * - ctl_clk pin skew tolerated against core_clk
      - 0.472 ns later, 0.204 ns earlier
      - 0.486 ns later, 0.200 ns earlier
-   * - ``host_awvalid`` setup at the slow corner (model)
-     - 3.996 ns
-     - 3.615 ns, since the port now also feeds the ``STATUS`` read decode
+     - 0.525 ns later, 0.177 ns earlier
    * - hold-repair cells (traced)
      - 496 cells, 5,896.8 um2
-     - 512 cells, 6,101.8 um2 (runs/hold-repair.rst)
+     - 512 cells, 6,101.8 um2
+     - 617 cells, 6,983.6 um2
+   * - models against the block, outside the transmit window
+     - within 4.7 ps
+     - within 3.6 ps
+     - within 6.3 ps
 
-The abstract LEF differs only in the antenna areas of the input pins whose
-nets were routed again. Models and block agree as closely as in release
-1.0. The release 1.1 figures are from ``make eco-handoff`` in the ``make signoff``
-build of a clean clone of 6912dd0.
+The abstract LEF of release 1.2 differs from release 1.1's only in the
+pins' antenna areas, since every net was routed anew (both written by
+their ``make handoff`` and compared line by line). The release 1.2 figures are from ``make handoff`` in the
+``make signoff`` build of a clean clone of c1ad385.
 
 
 Where the figures come from

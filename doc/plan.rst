@@ -46,7 +46,7 @@ Samples arrive interleaved, one element per valid ``smp_clk`` cycle, with
    * - correlator
      - smp
      - 32-bit NCO, sine and cosine tables in logic, complex mixer, 2N
-       accumulators of 40 bits in a rotating register ring, dump scheduler,
+       accumulators of 40 bits in a clock-gated bank of flops, dump scheduler,
        record writer with epoch admission (``psync_correlator``)
    * - record FIFO
      - smp, core
@@ -783,9 +783,11 @@ and fail above 4 and 6 cycles.
 Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four mutants of the sign-off draw pass every run, and none of them can change
-a port. We also ran each one beside the original design through every run
-at N = 32 from an all-ones start, comparing all outputs 0.2 ns after every
+Mutants of the sign-off draw that pass every run are listed here, and none
+of them can change a port. Release 1.0's draw left all four below, and
+release 1.2's draw leaves three (all but ``mixed_dump``). We also ran each
+of the four beside the original design (release 1.0's RTL) through every run at N = 32 from an
+all-ones start, comparing all outputs 0.2 ns after every
 clock edge. In each of them the mutated register held another value than
 the original's at some edges, and no output ever differed. The reader's
 take was also run through a sweep of smp resets that meet the reader's
@@ -801,7 +803,7 @@ reasons, cycle by cycle:
   the register may keep its old value, and everything that reads it is held
   in reset meanwhile: the ctl status registers and ``u_status_ack_sync``,
   which the ctl reset clears too, or ``record_valid`` and the accumulator
-  ring. ``rst_n`` stays low for as many edges as the raw reset is sampled
+  bank. ``rst_n`` stays low for as many edges as the raw reset is sampled
   low, so at e1 it is still low and the register loads 0, as the original
   holds it. From e1 on the two designs have the same state. The clock runs
   through every reset (interface, section Resets), so e1 always comes.
@@ -1091,9 +1093,14 @@ arrival comes nearest the domain's mean register arrival less 0.3 ns, which
 gives the clock lead that the SRAM timing above assumes.
 
 Clock gates are sg13g2_slgcp_1 behind ``psync_clock_gate``, with their test
-enable on ``scan_en`` (48 in all). They gate the accumulator ring on the
-sample valid, the CORDIC and pipeline stages on their valid bits, the line
-buffer words and the posted write buffer on their loads.
+enable on ``scan_en`` (87 in all). They gate each entry of the accumulator
+bank on the counted sample that visits it, the bank's pointer and operand
+register on the counted sample, the CORDIC and pipeline stages on their
+valid bits, the line buffer words and the posted write buffer on their
+loads, and the rarely loaded register groups named in section Release 1.2
+on their loads. The tree builder treats a gate's clock pin as a node and
+builds the gated net's own tree below it, so gated and free sinks of a
+domain are balanced together.
 
 The forwarded clock ``ltx_clk`` leaves through two delay cells
 (sg13g2_dlygate4sd2_1, then sg13g2_dlygate4sd1_1) and sg13g2_buf_4, which
@@ -1236,6 +1243,11 @@ are unchanged.
 Implementation on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+This is how release 1.1 was built, at commit 101cfe2. From release 1.2 the
+change is part of ``rtl/`` and the testbench, and the main flow lays out its
+function from the sources, so the patches, the change's layout stage and
+its sign-off configuration are gone from the checkout.
+
 ``rtl/`` and the layout scripts of release 1.0 are not changed. The RTL
 change and the matching testbench change are patches in ``eco/``, which
 ``make`` applies to a copy of the sources under ``build/eco/src``. The copy
@@ -1330,3 +1342,216 @@ cells that fed it only. The sign-off configuration of the change lists
 these, and the added registers and leaf buffers under ``clock_tree``, as
 the frozen check's exceptions.
 
+
+
+Release 1.2: power recovery in the correlator
+---------------------------------------------
+
+Release 1.2 takes the power of the workload run from about 42 mW to under
+30 mW without changing anything that the ports show. Most of it goes in the
+accumulators, which become a clock-gated bank, and a little in five groups
+of registers that load rarely and now get a clock gate. The figures in this
+section are the sign-off command's power of each instance over the
+testbench's workload run at the typical corner, summed by
+``flow/power_units.py``. The baseline is the layout of the folded sources
+(release 1.1's function, laid out by the main flow, commit f3c31c8), whose
+power is 42.69 mW against 42.37 mW for release 1.1's ECO layout.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Baseline power by class
+   :header-rows: 1
+
+   * - Class
+     - mW
+   * - flip-flops and latches
+     - 28.54
+   * - clock tree (buffers, gates, root muxes)
+     - 9.24
+   * - other logic, hold and repair buffers included
+     - 3.96
+   * - SRAMs
+     - 0.95
+   * - whole block
+     - 42.69
+
+.. list-table:: Baseline power of the largest units
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - mW
+   * - accumulator ring (``u_correlator.u_accumulator_ring``)
+     - 2,616
+     - 14.86
+   * - its share of the smp tree, below the ring's gate
+     - 379
+     - 2.97
+   * - link unit (``u_link``)
+     - 812
+     - 3.45
+   * - weight rotation (``u_weights``)
+     - 1,344
+     - 2.89
+   * - rest of the correlator
+     - 449
+     - 2.86
+   * - unnamed logic and buffers at the top level
+     -
+     - 4.05
+
+The ring shifts all 2N accumulators of 40 bits on every counted sample,
+although only the visited element's pair changes, so its 2,560 flops take
+a clock edge and most of them a data change in every smp cycle. They are
+63% of the smp tree's 4,066 sinks. The ring and its tree take 17.8 mW, 42%
+of the block.
+
+The accumulator bank
+~~~~~~~~~~~~~~~~~~~~
+
+``psync_accumulator_bank`` holds N entries of an I and a Q accumulator of 40
+bits in flops, each entry behind its own clock gate. A one-hot pointer of N
+flops, reset to entry 0, steps by one entry on every counted sample, exactly
+as the ring rotated. The ring's head after k counted samples was the
+accumulator that entered at its tail k - N samples earlier, which is entry
+k mod N of the bank, so the entry that a sample reaches holds the sums that
+the ring's head would have held, and records leave in the same cycles with
+the same bits.
+
+The visited entry is read one counted sample ahead. On each counted sample,
+while the sum of entry p is written, the entry after it (p + 1 mod N) is
+loaded through a one-hot AND-OR select into an 80-bit operand register,
+reset with the bank, and the adder reads that register on the next counted
+sample. Entry p + 1 was last written N - 1 counted samples earlier, at least
+15, so its read never meets a write in flight, and the select and the adder
+lie in different cycles. The select is driven by the pointer's next value,
+which is the pointer rotated by one bit, so no decoder sits on the read
+path.
+
+The entry gate's enable is the counted-sample strobe ANDed with the entry's
+pointer bit. The sum, or zero when the visited element is dumped, goes to
+the entries on a write bus that is gated by group of 8 entries: only the
+group that holds the visited entry sees the sum, and the other groups' D
+pins stay at zero. A dump hands the operand plus this sample's product to
+the record register, as the ring's dump did, and writes zero to the entry.
+In shift mode ``scan_en`` opens every gate, so every bank flop shifts and
+the chains keep their balance.
+
+For example, at N = 32 after reset the pointer holds entry 0 and the
+operand holds entry 0's zero. The first counted sample writes entry 0 with
+the first product, steps the pointer to entry 1 and loads entry 1 into the
+operand. The 33rd counted sample finds the pointer back at entry 0 and the
+operand holding entry 0's sum, which was loaded by the 32nd.
+
+Power goal
+~~~~~~~~~~
+
+The goal is at most 30.0 mW over the workload run, a goal of the project on
+``power_mw`` in the sign-off configuration. It is derived from the baseline
+by taking out the ring and its tree (17.8 mW) and adding what the bank
+costs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the bank (N = 32)
+     - Estimate, mW
+   * - the visited entry's 80 flops clocked, one entry in 32 (5.5 uW per
+       flop at every edge in the baseline)
+     - 0.45
+   * - idle flops' D pins on the write bus: 0.02 pJ per D transition
+       (sg13g2_sdfrbpq_1, typical table), about 0.5 transitions per bit and
+       smp cycle, 2,480 flops
+     - 2.5
+   * - the same with the bus gated by group of 8 entries (the active
+       group's 640 flops)
+     - 0.65
+   * - write bus, 80 nets, and its group gates
+     - 0.5
+   * - read select, about 2,500 cells, whose inputs change only at a write
+       or a pointer step
+     - 1.4
+   * - operand register (80 flops) and pointer (32 flops) at every counted
+       sample
+     - 0.6
+   * - 33 gates and the tree below them, clocked one entry in 32
+     - 0.4
+   * - bank, with the bus ungated
+     - 5.9
+   * - bank, with the bus gated by group
+     - 4.0
+
+With the bus ungated the block comes to 42.69 - 17.8 + 5.9 = 30.8 mW, over
+the goal, and with it gated by group to 28.9 mW, 1.1 mW under it. The
+derivation's margin without the bus gating is below 1 mW, so the bus is
+gated by group. The rarely loaded register groups give a little more margin
+(below).
+
+Rarely loaded registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Register groups of 16 flops or more whose load enable is low in most
+workload cycles take a clock edge at every cycle in the baseline and hold
+their value through a feedback mux. Those that the baseline's power by
+instance shows at 0.1 mW or more get a clock gate on their load enable in
+place of the mux:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Baseline mW
+     - Load enable
+   * - status word of the smp-to-ctl crossing (``u_smp_bridge.status_held``
+       and its toggle)
+     - 148
+     - 0.60
+     - a launch, once per handshake, about one smp cycle in 7
+   * - T1 table of the link unit (``u_link.u_measure.t1_table``), one gate
+       per entry
+     - 128
+     - 0.52
+     - a frame load that selects the entry
+   * - forward and backward delays (``forward``, ``backward``)
+     - 64
+     - 0.26
+     - a measurement
+   * - link results (``link_rtt``, ``link_offset``, ``link_count``,
+       ``link_meas``)
+     - 81
+     - 0.34
+     - the cycle after a measurement
+
+Registers that load in most cycles (the sample pipeline, the counters, the
+transmit frame) and those that already sit behind a gate (the CORDIC
+stages, the weight line) are left as they are. The frame capture registers
+of the link unit load rarely too, but they are the receiving end of the
+lrx-to-smp crossing, whose check expects their load to be qualified by the
+synchronized request, so they keep their load mux.
+
+Timing and clock trees
+~~~~~~~~~~~~~~~~~~~~~~
+
+The read select adds its five levels in front of the operand register, and
+the adder reads only the operand register and the product, so the longest
+bank path is the select (pointer to operand) or the adder and write bus
+(operand to entry), each within one smp cycle at the slow corner. The gate
+enables come from the pointer and the counted-sample strobe, both
+registers, and meet the gate's setup with most of the cycle to spare.
+
+The entry gates sit inside the smp tree. The tree builder builds each gated
+net's own tree below its gate (ten leaf buffers for an entry's 80 flops,
+since the kit limits every fanout to 8) and balances the gates against the
+free sinks, so the gate's delay is absorbed and no path into the bank loses
+hold to it. The own skew and insertion check counts every end sink of a
+domain, gated ones included, at the slow, typical and fast corners.
+
+Release 1.1's smp skew of 0.558 ns came from the record SRAMs' write clock
+pins, not from the registers. Their lead buffers were attached by the
+arrivals estimated at placement, which gave 0.3 ns of lead there, and after
+routing the leads were 0.50 and 0.49 ns at the slow corner (baseline, same
+tap choice), while the registers spread by only 0.09 ns. The own check
+counts the SRAM pins as sinks, so skew was about the lead plus the register
+spread.

@@ -102,3 +102,21 @@ with ideal clocks before the clock tree. Area is standard-cell area
      - 0
      - 0 router, 0 DRC
      - 742,512 (1.0), 744,541 (1.1)
+   * - ``power-1.2.rst`` baseline: folded sources (N = 32)
+     - f3c31c8
+     - clean clone to GDS, SIGNOFF PASS, own core skew check failed (0.656 ns at slow)
+     - +0.087 (func, slow)
+     - 0
+     - +0.032 (func and shift, fast)
+     - 0
+     - 0 router, 0 DRC
+     - 745,972
+   * - ``power-1.2.rst``, ``release-1.2.rst``: release 1.2 (N = 32)
+     - c1ad385
+     - clean clone to GDS with the hold stage on the routed block, SIGNOFF PASS with the power goal (26.77 mW), every own check
+     - +0.133 (func, fast corner, transmit window), +0.167 at slow
+     - 0
+     - +0.070 (func and shift, fast)
+     - 0
+     - 0 router, 0 DRC
+     - 782,623

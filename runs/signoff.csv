@@ -6,3 +6,17 @@ psync,bench_receive_latency_cycles,3
 psync,bench_record_to_weight_cycles,32
 psync,bench_transmit_latency_cycles,2
 psync,bench_weights_per_cycle,1
+psync,cell_area_um2,782623
+psync,core_area_um2,3.36066e+06
+psync,die_area_um2,3.38877e+06
+psync,excepted_endpoints,1794
+psync,exceptions,25
+psync,hold_slack_ns,0.070455
+psync,max_delays_ns,35.53
+psync,multicycles,-1
+psync,period_ns,8.51
+psync,power_mw,26.7718
+psync,setup_slack_ns,0.133229
+psync,synth_cells,31747
+psync,timed_endpoints,37162
+psync,wire_length_um,2.35746e+06
