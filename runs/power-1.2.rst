@@ -197,6 +197,12 @@ slow is 1.843 ns in the same report, on another path, so the bank does not
 set the domain's slack. Without the operand register the select's 3 to
 4 ns would have stood in front of the adder's 6.6 ns.
 
+The bank's 2,761 named cells lie in the lower half of the left arm, the
+correlator's region (mean position 485, 331 um; x from 70 to 896 um, y from
+68 to 597 um), where the ring's cells lay in the baseline (mean 503,
+366 um). No fence or region was set for them; the placer put them there
+from their connections to the mixer and the record writer.
+
 Targets before and after
 ------------------------
 

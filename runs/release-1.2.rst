@@ -123,6 +123,12 @@ What went unchecked
 The release run does not run the kit's extra DRC rules (the ``make
 signoff`` run did). Density rules are not checked, as in every release,
 since the chip inserts the fill. Power is measured at the typical corner
-only. The later commits after c1ad385 change documents, run records, the
-pending list's wording and a report of the flow's corner timing, which no
-sign-off step reads, and were not built again before they landed.
+only.
+
+The commits after c1ad385 change documents, run records, the pending
+list's wording and a report of the flow's corner timing. A second clean
+clone, of commit 43922c3, ran ``make signoff`` again (exit 0 after 1841 s,
+beside a CI run of the same commit that passed in 14 minutes): SIGNOFF
+PASS, 38 of 38 own checks PASS, runs/signoff.csv unchanged by its
+``--record``, and a routed DEF and netlist equal, byte for byte (SHA-256),
+to those of the c1ad385 build.

@@ -34,7 +34,9 @@ build folder gave SIGNOFF PASS in `make signoff`, with the power goal met
 and every own check passing, and again in the release run
 (`signoff run signoff/psync.toml --release`); `make handoff` in the same
 build wrote and read back the hand-off views (runs/release-1.2.rst). Later
-commits change only documents, run records and a timing report of the flow.
+commits change only documents, run records and a timing report of the flow,
+and a clean `make signoff` of commit 43922c3 gave SIGNOFF PASS again, with
+the same routed DEF, byte for byte.
 Every figure below comes from that build, but for the runs at N = 16 and
 24, which come from the CI run of the same commit.
 
