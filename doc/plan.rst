@@ -1413,11 +1413,11 @@ The accumulator bank
 ``psync_accumulator_bank`` holds N entries of an I and a Q accumulator of 40
 bits in flops, each entry behind its own clock gate. A one-hot pointer of N
 flops, reset to entry 0, steps by one entry on every counted sample, exactly
-as the ring rotated. The ring's head after k counted samples was the
-accumulator that entered at its tail k - N samples earlier, which is entry
-k mod N of the bank, so the entry that a sample reaches holds the sums that
-the ring's head would have held, and records leave in the same cycles with
-the same bits.
+as the ring rotated. At counted sample k the ring's head held the sums
+that had entered its tail at sample k - N, and the bank wrote those sums
+into entry (k - N) mod N, which is entry k mod N. The entry that a sample
+reaches therefore holds what the ring's head held, and records leave in
+the same cycles with the same bits.
 
 The visited entry is read one counted sample ahead. On each counted sample,
 while the sum of entry p is written, the entry after it (p + 1 mod N) is
