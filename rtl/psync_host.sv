@@ -91,6 +91,10 @@ module psync_host #(
   localparam logic [2:0] WAIT = 3'd3;
   localparam logic [2:0] RESPOND = 3'd4;
 
+  // ID[15:8]: version of the block's function as software sees it.
+  // 1: releases 1.0 to 1.2; 2: from release 1.3, the epoch rule for loop
+  // settings (interface document, section on the ID register).
+  localparam logic [7:0] IdVersion = 8'h02;
   localparam logic [3:0] ID_INDEX = 4'd0;
   localparam logic [3:0] CTRL_INDEX = 4'd1;
   localparam logic [3:0] STATUS_INDEX = 4'd2;
@@ -204,7 +208,7 @@ module psync_host #(
 
   always_comb begin
     case (index)
-      ID_INDEX: read_value = {16'h5053, 8'h01, 8'(ELEMENTS)};
+      ID_INDEX: read_value = {16'h5053, IdVersion, 8'(ELEMENTS)};
       CTRL_INDEX: read_value = {20'd0, ctrl_epoch_code, 4'd0, ctrl_link_enable, ctrl_set_select, ctrl_loop_enable, ctrl_run};
       STATUS_INDEX: read_value = {26'd0, loop_settings_pending, ctl_link_echo_seen, ctl_cfg_pending, wgt_buffer_busy, set_change_pending, active_set};
       IRQ_STATUS_INDEX: read_value = {29'd0, irq_status};

@@ -514,7 +514,7 @@
 
     // identity and reset values
     reg_read(RegId, id);
-    if (id[31:8] != 24'h5053_01) begin
+    if (id[31:8] != IdCodeVersion) begin
       fail($sformatf("ID reads %08h", id));
     end
     elements = int'(id[7:0]);
@@ -634,7 +634,7 @@
       end
       choice = random_range(0, 11);
       case (choice)
-        0: reg_expect(RegId, {24'h5053_01, 8'(elements)}, 32'hFFFF_FFFF, "ID");
+        0: reg_expect(RegId, {IdCodeVersion, 8'(elements)}, 32'hFFFF_FFFF, "ID");
         1: status_read(1'b0, data);
         2: check_time_registers();
         3: begin
@@ -838,7 +838,7 @@
       end
       default: begin
         host_read_access(RegId, start_now, result);
-        if (result.completed && result.data != {24'h5053_01, 8'(elements)}) begin
+        if (result.completed && result.data != {IdCodeVersion, 8'(elements)}) begin
           fail($sformatf("%s: ID read %08h", what, result.data));
         end
       end
@@ -918,7 +918,7 @@
       reg_read(RegDropCount, drops);
       reset_pulse(Ctl, random_range(CtlResetCycles, 3 * CtlResetCycles), longint'(random_range(1, 16000)));
       host_read_access(RegId, 1'b1, result);
-      if (!result.completed || result.response != Okay || result.data != {24'h5053_01, 8'(elements)}) begin
+      if (!result.completed || result.response != Okay || result.data != {IdCodeVersion, 8'(elements)}) begin
         fail($sformatf("ID read in the first cycle after a ctl reset: completed %0d response %0d data %08h",
                        result.completed, result.response, result.data));
       end
