@@ -8,7 +8,8 @@ design itself, the numerics and the latencies are in the plan. N is the
 Release 1.2 changes no port, register, field, reset length or latency of
 release 1.1. Its power recovery in the correlator leaves every record with
 the same bits in the same sample cycle, and every other port with the same
-cycle behaviour, so this document holds for both releases.
+cycle behaviour. Release 1.3 changes only the version that ``ID`` reads
+(section The ID's version), so this document holds for releases 1.1 to 1.3.
 
 
 Ports
@@ -285,8 +286,8 @@ marked core are sampled directly from core registers.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5053_0120
-     - [31:16] 0x5053, [15:8] version 1, [7:0] N (0x20)
+     - 0x5053_0220
+     - [31:16] 0x5053, [15:8] version (2 from release 1.3), [7:0] N (0x20)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -397,6 +398,42 @@ divide 2,048 the last words are not written (2,040 to 2,047 at N = 24).
 
 Host accesses
 -------------
+
+The ID's version
+~~~~~~~~~~~~~~~~
+
+``ID[15:8]`` gives the version of the block's function as software sees
+it. It changes when the behaviour at the registers changes, and not for a
+new layout or a change that keeps every port cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Release
+     - Version
+     - What it means to software
+   * - 1.0
+     - 1
+     - Loop settings apply record by record (the record rule). ``STATUS``
+       bit 5 always reads 0
+   * - 1.1, 1.2
+     - 1
+     - Loop settings apply to whole epochs (the epoch rule), with ``STATUS``
+       bit 5 high while a new setting waits for the next element-0 take
+   * - 1.3
+     - 2
+     - The epoch rule, as in 1.1 and 1.2
+
+Version 1 covers both rules, so a driver that must know the rule on a
+version 1 block tells them apart by ``STATUS`` bit 5. With ``run`` at 0, it
+writes ``LOOP_GAIN`` with a value other than the one it reads, reads
+``STATUS``, and writes the old value back. Bit 5 reads 1 on releases 1.1
+and 1.2, since no take comes to apply the new value, and 0 on release 1.0.
+Writing the old value back leaves bit 5 as it was before the probe. A driver written
+for the epoch rule can also simply wait for bit 5 to fall after each
+setting change: on release 1.0 the bit is already 0, so the wait ends at
+once, and the setting applies record by record as that release documents.
 
 AXI ordering
 ~~~~~~~~~~~~
