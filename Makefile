@@ -29,7 +29,7 @@ REPORTS := $(LAYOUT_DIR)/reports
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl tools/tools.mk $(FUNC_SDC)
 
 .PHONY: ci signoff-function bench-sizes bench-sizes-fails vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
-  clock_tree global_route detail_route corner-reports sources final equivalence-final signoff \
+  clock_tree global_route detail_route sram_lead hold_eco corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
   handoff check-handoff check-sdc-fails bench-latency-fails
 .DELETE_ON_ERROR:
@@ -103,7 +103,31 @@ LATE_COMMON := flow/clocks.tcl flow/steps.tcl $(PNR_HOOKS) $(SHIFT_SDC)
 $(eval $(call layout_stage,8_clock_tree,$(LAYOUT_DIR)/7_detail_place.odb,clock_tree,$(LATE_COMMON),$(LATE_THREADS)))
 $(eval $(call layout_stage,9_global_route,$(LAYOUT_DIR)/8_clock_tree.odb,global_route,$(LATE_COMMON),$(LATE_THREADS)))
 $(eval $(call layout_stage,10_detail_route,$(LAYOUT_DIR)/9_global_route.odb,detail_route,$(LATE_COMMON),$(LATE_THREADS)))
-$(eval $(call layout_stage,11_hold_eco,$(LAYOUT_DIR)/10_detail_route.odb,hold_eco,$(LATE_COMMON),$(LATE_THREADS)))
+
+# SRAM clock leads on the routed block. Each pass is a session of its own
+# that measures the leads and, while one lies outside the window, moves
+# lead buffers and writes a new database. The stage takes the last one.
+LEAD_PASSES ?= 4
+$(LAYOUT_DIR)/11_sram_lead.sha: $(LAYOUT_DIR)/10_detail_route.odb FORCE
+	$(call stamp,$@,$< flow/sram_lead.tcl $(FLOW_COMMON) $(LATE_COMMON),THREADS=$(LATE_THREADS) PASSES=$(LEAD_PASSES))
+
+$(LAYOUT_DIR)/11_sram_lead.odb: $(LAYOUT_DIR)/11_sram_lead.sha
+	@rm -f $(LAYOUT_DIR)/11_sram_lead_pass*.odb $(LAYOUT_DIR)/11_sram_lead_pass*.def $(REPORTS)/sram_lead_pass*.rpt $(REPORTS)/sram_lead_summary_pass*.rpt
+	@input=$(LAYOUT_DIR)/10_detail_route.odb; pass=0; \
+	while :; do \
+	  output=$(LAYOUT_DIR)/11_sram_lead_pass$$pass.odb; \
+	  FLOW_IN=$$input FLOW_OUT=$$output FLOW_PASS=$$pass FLOW_LAST_PASS=$(LEAD_PASSES) FLOW_REPORTS=$(REPORTS) \
+	    $(call layout,flow/sram_lead.tcl,$(LAYOUT_DIR)/11_sram_lead_pass$$pass.log,$(LATE_THREADS)) || exit 1; \
+	  test -f $$output || break; \
+	  input=$$output; pass=$$((pass + 1)); \
+	done; \
+	cat $(REPORTS)/sram_lead_pass*.rpt > $(REPORTS)/sram_lead.rpt; \
+	cp $$input $@; cp $${input%.odb}.def $(LAYOUT_DIR)/11_sram_lead.def
+	@cat $(REPORTS)/sram_lead.rpt
+
+sram_lead: $(LAYOUT_DIR)/11_sram_lead.odb
+
+$(eval $(call layout_stage,12_hold_eco,$(LAYOUT_DIR)/11_sram_lead.odb,hold_eco,$(LATE_COMMON),$(LATE_THREADS)))
 
 # Timing of a late stage in each mode at each corner, each in a session of
 # its own, three at a time. STAGE names the checkpoint, PARASITICS says
@@ -134,7 +158,7 @@ $(PLACED_DEF): $(LAYOUT_DIR)/$(PLACED_STAGE).odb
 placed: $(PLACED_DEF)
 
 # Routed block as sign-off reads it: DEF, netlist and GDS, with a picture
-ROUTED_STAGE ?= 11_hold_eco
+ROUTED_STAGE ?= 12_hold_eco
 FINAL_DIR := $(BUILD)/final
 ROUTED := $(LAYOUT_DIR)/$(ROUTED_STAGE).odb
 SRAM_GDS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
