@@ -1090,7 +1090,10 @@ and is left out.
 The SRAM clock pins are taken off the trees before they are built. Each then
 gets a buffer of its own (sg13g2_buf_8), driven from the tree net whose
 arrival comes nearest the domain's mean register arrival less 0.3 ns, which
-gives the clock lead that the SRAM timing above assumes.
+gives the clock lead that the SRAM timing above assumes. That choice rests
+on placement estimates, so from release 1.3 the lead is set again on the
+routed block with extracted wires (section Release 1.3, SRAM clock leads on
+routed wires).
 
 Clock gates are sg13g2_slgcp_1 behind ``psync_clock_gate``, with their test
 enable on ``scan_en`` (87 in all). They gate each entry of the accumulator
@@ -1555,3 +1558,66 @@ routing the leads were 0.50 and 0.49 ns at the slow corner (baseline, same
 tap choice), while the registers spread by only 0.09 ns. The own check
 counts the SRAM pins as sinks, so skew was about the lead plus the register
 spread.
+
+
+Release 1.3: testbench at any core period, the ID's version and SRAM leads
+--------------------------------------------------------------------------
+
+A faster grade of the block is planned next, with ``core_clk`` at 125 MHz
+(8.0 ns) and ``ctl_clk`` at 62.5 MHz. Release 1.3 prepares it without
+changing a latency, a port's timing or the function in cycles: the
+testbench runs at any core period, ``ID`` reads version 2, and the SRAM clock
+leads are set where the skew check measures them.
+
+SRAM clock leads on routed wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin should lead its domain's registers by about 0.3 ns (see
+SRAM timing). The tree stage taps each lead buffer from placement
+estimates, and after routing the leads came to 0.49 to 0.60 ns in release
+1.1 and the 1.2 baseline, and 0.445 ns in release 1.2, whose core skew was
+0.578 ns of the 0.6 ns allowed. Since the skew check counts SRAM pins as
+sinks, a domain's skew is about its largest lead plus the spread of its
+registers above their mean, so the lead has to be right where it is
+measured.
+
+A stage on the routed block (``11_sram_lead``, ``flow/sram_lead.tcl``) now
+extracts the wires and measures, at the slow corner, each SRAM clock pin's
+arrival against its domain's mean register arrival. A lead outside 0.25
+to 0.35 ns, or within 5 ps of either edge, moves its buffer to another net
+of the same tree: the one whose predicted arrival at the SRAM pin comes
+nearest the mean less 0.3 ns. The prediction is the tap's extracted arrival
+plus a path delay fitted over all lead buffers as routed (about 0.115 ns
+plus 0.13 ps per um from the tap's driver to the pin), and only taps within
+the longest fitted distance are taken, since the fit does not hold beyond
+it. A tap with 8 loads is skipped (the kit's fanout limit), and the lead
+buffer still drives its SRAM pin alone. The buffer is legalised beside its
+new tap's driver with every other cell held, and only the old tap net, the
+new one and the lead net are routed again.
+
+Moving a buffer changes the load on two tree nets that clock registers,
+so the domain's mean and every other lead move too. Each pass therefore
+runs in a session of its own: it extracts, measures all leads, moves
+buffers and routes, and writes its database before anything is extracted
+again (extraction drops the router's patches from the database). The next
+pass measures that database afresh. The stage ends when every lead is
+inside the window, when no tap promises a better lead, or after four
+passes, and it stops with an error that names each pin still outside. A
+lead already inside the window moves only for a predicted gain of 15 ps or
+more, since the predictions came 0.02 ns late to 0.05 ns early. The hold
+repair on extracted wires (``12_hold_eco``) follows as in release 1.2.
+
+On the first layout of release 1.3, five leads of 0.38 to 0.43 ns and one
+of 0.345 ns were found. Five buffers moved in the first pass, one in the
+second, and the third found all leads between 0.29 and 0.35 ns. Smaller
+leads move the SRAM clocks later, so the SRAM input pins need more hold
+padding, which the hold repair adds and the hold report counts.
+
+The ID's version
+~~~~~~~~~~~~~~~~
+
+``ID[15:8]`` read 1 in releases 1.0 to 1.2, although release 1.1 changed
+when loop settings apply. From release 1.3 it reads 2, the version of the
+epoch rule's function (``IdVersion`` in ``psync_host``). The interface
+document gives the versions by release and how software tells the two
+rules apart on a version 1 block.
