@@ -166,8 +166,11 @@ module psync_tb;
   real    core_period_ns = 8.51;
   longint core_period_ps;
   longint ctl_period_ps;
-  longint smp_period_ps = 10000;
-  longint lrx_period_ps = 10001;
+  // The converter and the neighbour's clock are asynchronous to the core and to each other, so
+  // both run a few hundred ppm off 10.0 ns. This also walks the element-0 take across both ctl_clk
+  // phases at any core period.
+  longint smp_period_ps = 9995;
+  longint lrx_period_ps = 10003;
   longint smp_first_ps;
   longint lrx_first_ps;
   longint drive_ps = 1500;
@@ -228,7 +231,7 @@ module psync_tb;
     forever begin
       #((smp_period_ps / 2) * 1ps);
       smp_clk = 1'b1;
-      #((smp_period_ps / 2) * 1ps);
+      #((smp_period_ps - smp_period_ps / 2) * 1ps);
       smp_clk = 1'b0;
     end
   end
