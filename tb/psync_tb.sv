@@ -253,8 +253,13 @@ module psync_tb;
   longint smp_cycles = 0;
   longint lrx_cycles = 0;
 
+  longint ctl_first_rise_ps = -1;
+
   always @(posedge ctl_clk) begin
     ctl_cycles++;
+    if (ctl_first_rise_ps < 0) begin
+      ctl_first_rise_ps = now_ps();
+    end
   end
 
   always @(posedge lrx_clk) begin

@@ -1541,6 +1541,12 @@
   bit           next_write_gains = 1'b1;
   bit           offset_seen [2][2][1024];
   int           offset_target [2];
+  int           phase_epochs [2][2];
+  int           phase_conflicts = 0;
+  longint       free_from_ps = Never;
+  longint       free_until_ps = Never;
+  int           free_shortest = 0;
+  int           free_longest = 0;
 
   // a new LOOP_GAIN and a flip of loop_enable by turns
   task automatic timed_setting_write();
@@ -1577,25 +1583,78 @@
     next_write_gains = !next_write_gains;
   endtask
 
-  // offsets of the writes from the element-0 take of their epoch, for epochs whose length shows
-  // they were taken with the port free, or back to back in a drain
+  // 0 for a take at a core edge on which ctl_clk rises, 1 for one between two ctl edges
+  function automatic int ctl_phase(input longint edge_ps);
+    return int'(((edge_ps - ctl_first_rise_ps + core_period_ps / 2) / core_period_ps) % 2);
+  endfunction
+
+  // Length of epoch `index` in core cycles, from its element-0 take to the next one
+  function automatic int epoch_length(input int index);
+    return int'((epoch_starts[index + 1] - epoch_starts[index] + core_period_ps / 2) / core_period_ps);
+  endfunction
+
+  function automatic bit in_free_sweep(input int index);
+    return epoch_starts[index] >= free_from_ps && epoch_starts[index + 1] <= free_until_ps;
+  endfunction
+
+  // With the port free every epoch of the sweep is timed at the port, and the shortest one sets
+  // how many offsets each epoch is sure to have. Until one has closed, the last epoch before the
+  // sweep stands in.
+  function automatic void measure_free_epochs();
+    free_shortest = 0;
+    free_longest = 0;
+    for (int i = 0; i + 1 < epoch_starts.size(); i++) begin
+      int length;
+      if (!in_free_sweep(i)) begin
+        continue;
+      end
+      length = epoch_length(i);
+      if (free_shortest == 0 || length < free_shortest) begin
+        free_shortest = length;
+      end
+      if (length > free_longest) begin
+        free_longest = length;
+      end
+    end
+    if (free_shortest == 0 && epoch_starts.size() >= 2) begin
+      free_shortest = epoch_length(epoch_starts.size() - 2);
+      free_longest = free_shortest;
+    end
+    offset_target[0] = free_shortest < 1024 ? free_shortest : 1024;
+  endfunction
+
+  // An epoch counts with the port free when both of its takes fall in the free sweep and it is
+  // at most two cycles longer than the shortest, and in a drain when its N records were taken
+  // back to back. A write lands on a ctl edge, so the parity of its offset is the ctl phase of
+  // the take.
+  function automatic bit epoch_counts(input int index, input bit drain);
+    if (drain) begin
+      return epoch_length(index) == RecordSpacing * elements;
+    end
+    return in_free_sweep(index) && epoch_length(index) <= free_shortest + 2;
+  endfunction
+
   function automatic int offsets_missing(input bit drain);
-    real free_cycles;
     int next;
+    int counted;
     int missing;
-    free_cycles = real'(elements * epoch_samples(0)) * real'(smp_period_ps) / real'(core_period_ps);
-    offset_target[0] = int'($floor(free_cycles));
+    if (!drain) begin
+      measure_free_epochs();
+    end
     offset_target[1] = RecordSpacing * elements;
     for (int g = 0; g < 2; g++) begin
+      phase_epochs[drain][g] = 0;
       for (int o = 0; o < 1024; o++) begin
         offset_seen[g][drain][o] = 1'b0;
       end
     end
+    phase_conflicts = 0;
     next = 0;
+    counted = -1;
     foreach (timed_writes[w]) begin
       longint start;
-      longint length;
       int offset;
+      int phase;
       if (timed_writes[w].drain != drain) begin
         continue;
       end
@@ -1605,13 +1664,19 @@
       if (next + 1 >= epoch_starts.size() || epoch_starts[next] > timed_writes[w].edge_ps) begin
         continue;
       end
-      start = epoch_starts[next];
-      length = (epoch_starts[next + 1] - start) / core_period_ps;
-      if (drain ? length != offset_target[1] : (real'(length) < free_cycles - 1.5 || real'(length) > free_cycles + 1.5)) begin
+      if (!epoch_counts(next, drain)) begin
         continue;
       end
+      start = epoch_starts[next];
+      phase = ctl_phase(start);
+      if (counted != next) begin
+        phase_epochs[drain][phase]++;
+        counted = next;
+      end
       offset = int'((timed_writes[w].edge_ps - start) / core_period_ps);
-      if (offset < offset_target[drain]) begin
+      if (offset % 2 != phase) begin
+        phase_conflicts++;
+      end else if (offset < offset_target[drain]) begin
         offset_seen[timed_writes[w].gains][drain][offset] = 1'b1;
       end
     end
@@ -1633,11 +1698,115 @@
     timed_setting_write();
   endtask
 
+  // Port free: a write every three ctl cycles, the two kinds by turns. At each element-0 take
+  // measured at the port the lattice is delayed by 0 to 5 ctl cycles, whichever meets the most
+  // offsets still missing before the next take is measured. That take is predicted from the
+  // takes of the sweep so far, and a prediction one cycle off only wastes a few writes.
+  bit planned [2][1024];
+
+  task automatic free_writes(input int epoch_limit, output int epochs);
+    longint write_ps;
+    int known;
+    int first;
+    bit whole;
+    while (epoch_starts.size() < 2) begin
+      @(posedge core_clk);
+    end
+    first = epoch_starts.size() - 1;
+    free_from_ps = epoch_starts[first];
+    free_until_ps = Never;
+    @(posedge ctl_clk);
+    write_ps = now_ps() + ctl_period_ps;
+    #(drive_ps * 1ps);
+    known = epoch_starts.size();
+    epochs = 0;
+    whole = 1'b0;
+    while (!whole && epochs < epoch_limit) begin
+      if (epoch_starts.size() > known) begin
+        longint take_ps;
+        known = epoch_starts.size();
+        take_ps = epoch_starts[known - 1];
+        whole = offsets_missing(1'b0) == 0;
+        write_ps = free_lattice(write_ps, take_ps, next_take(first, known - 1));
+        epochs++;
+      end
+      if (!whole) begin
+        write_at(write_ps);
+        write_ps += 3 * ctl_period_ps;
+      end
+    end
+    free_until_ps = now_ps();
+  endtask
+
+  // the take after take `last`, on the straight line through the sweep's takes from take `first`
+  function automatic longint next_take(input int first, input int last);
+    longint span_ps;
+    real cycles;
+    if (last == first) begin
+      return 2 * epoch_starts[last] - epoch_starts[last - 1];
+    end
+    span_ps = epoch_starts[last] - epoch_starts[first];
+    cycles = real'(span_ps) * real'(last - first + 1) / real'(last - first) / real'(core_period_ps);
+    return epoch_starts[first] + longint'($floor(cycles + 0.5)) * core_period_ps;
+  endfunction
+
+  function automatic longint free_lattice(input longint earliest_ps, input longint take_ps, input longint next_ps);
+    longint best_ps;
+    int most;
+    for (int g = 0; g < 2; g++) begin
+      for (int o = 0; o < 1024; o++) begin
+        planned[g][o] = 1'b0;
+      end
+    end
+    for (int w = timed_writes.size() - 1; w >= 0 && timed_writes[w].edge_ps >= take_ps; w--) begin
+      longint offset;
+      offset = (timed_writes[w].edge_ps - take_ps) / core_period_ps;
+      if (offset < 1024) begin
+        planned[timed_writes[w].gains][offset] = 1'b1;
+      end
+    end
+    best_ps = earliest_ps;
+    most = -1;
+    for (int delay = 0; delay < 6; delay++) begin
+      int met;
+      met = free_lattice_met(earliest_ps + delay * ctl_period_ps, take_ps, next_ps);
+      if (met > most) begin
+        most = met;
+        best_ps = earliest_ps + delay * ctl_period_ps;
+      end
+    end
+    return best_ps;
+  endfunction
+
+  function automatic int free_lattice_met(input longint first_ps, input longint take_ps, input longint next_ps);
+    bit met_here [2][1024];
+    int met;
+    bit kind;
+    longint until_ps;
+    for (int g = 0; g < 2; g++) begin
+      for (int o = 0; o < 1024; o++) begin
+        met_here[g][o] = 1'b0;
+      end
+    end
+    met = 0;
+    kind = next_write_gains;
+    until_ps = next_ps + longint'(TakeToOffer + 2 * RecordSpacing) * core_period_ps;
+    for (longint write_ps = first_ps; write_ps < until_ps; write_ps += 3 * ctl_period_ps) begin
+      longint offset;
+      offset = (write_ps - (write_ps < next_ps ? take_ps : next_ps)) / core_period_ps;
+      if (offset < offset_target[0] && !offset_seen[kind][0][offset] && !planned[kind][offset]
+          && !met_here[kind][offset]) begin
+        met_here[kind][offset] = 1'b1;
+        met++;
+      end
+      kind = !kind;
+    end
+    return met;
+  endfunction
+
   // In a drain the epochs follow each other RecordSpacing * N cycles apart, so once one element-0
   // take of the drain is known, the first write of each later epoch is placed where the two
   // kinds meet the most offsets still missing. Offsets planned in this drain count as met.
-  bit planned [2][1024];
-
   task automatic drain_writes();
     int known;
     longint write_ps;
@@ -1712,38 +1881,35 @@
     return missing;
   endfunction
 
-  function automatic int offsets_covered(input bit gains, input bit drain);
+  // offsets met, of one ctl phase of the take (0 or 1) or of both (2)
+  function automatic int offsets_covered(input bit gains, input bit drain, input int phase);
     int count;
     count = 0;
     for (int o = 0; o < offset_target[drain]; o++) begin
-      count += offset_seen[gains][drain][o] ? 1 : 0;
+      if (phase == 2 || o % 2 == phase) begin
+        count += offset_seen[gains][drain][o] ? 1 : 0;
+      end
     end
     return count;
+  endfunction
+
+  function automatic int offsets_of_phase(input bit drain, input int phase);
+    return (offset_target[drain] + 1 - phase) / 2;
   endfunction
 
   task automatic run_loop_writes();
     int drains;
     int epochs;
     longint records_before;
+    string state_name [2];
+    string kind_name [2];
     bring_up(0, 32'h0C00_0000 + (random32() & 32'h00FF_FF00), 32'h0001_8000);
     wait_epochs(2);
     host_jitter = 1'b0;
     settings_strict = 1'b1;
     records_before = records_checked_exact;
 
-    // Port free, a write every three ctl cycles. A kind of write comes back every 12 cycles, and
-    // the epoch's length in cycles moves its offsets from one epoch to the next.
-    @(posedge ctl_clk);
-    #(drive_ps * 1ps);
-    epochs = 0;
-    while (offsets_missing(1'b0) > 0 && epochs < 100) begin
-      longint until_ps;
-      until_ps = now_ps() + longint'(offset_target[0]) * core_period_ps;
-      while (now_ps() < until_ps) begin
-        timed_setting_write();
-      end
-      epochs++;
-    end
+    free_writes(60, epochs);
 
     // Drains of a backlog of four epochs, released on either phase of ctl_clk, with a write every
     // four ctl cycles. A record taken in the stall is known only to lie between its write and the
@@ -1751,6 +1917,12 @@
     drains = 0;
     while (offsets_missing(1'b1) > 0 && drains < 24) begin
       core_wait(100);
+
+      // The stall starts between two bursts, so that the takes of the drain follow the ctl phase
+      // of the release. One that cut a burst would shift them by the beams left in it.
+      do begin
+        @(posedge core_clk);
+      end while (out_beam != 0 || wgt_valid !== 1'b0);
       stall_until(4 * elements);
       @(posedge core_clk);
       if (ctl_clk != drains % 2) begin
@@ -1768,29 +1940,63 @@
     settings_strict = 1'b0;
     check_quiet_state("after the timed setting writes");
 
-    void'(offsets_missing(1'b0));
-    void'(offsets_missing(1'b1));
-    $display("LOOP_GAIN writes at %0d of %0d offsets with the port free and %0d of %0d in drains",
-             offsets_covered(1'b1, 1'b0), offset_target[0], offsets_covered(1'b1, 1'b1), offset_target[1]);
-    $display("loop_enable writes at %0d of %0d offsets with the port free and %0d of %0d in drains",
-             offsets_covered(1'b0, 1'b0), offset_target[0], offsets_covered(1'b0, 1'b1), offset_target[1]);
+    // coverage of offsets and ctl phases
+    state_name = '{"with the port free", "in drains"};
+    kind_name = '{"loop_enable", "LOOP_GAIN"};
+    for (int drain = 0; drain < 2; drain++) begin
+      void'(offsets_missing(drain));
+      if (phase_conflicts > 0) begin
+        fail($sformatf("coverage: %0d writes %s met an offset whose parity is not the ctl phase of the take",
+                       phase_conflicts, state_name[drain]));
+      end
+      $display("epochs %s: %0d taken on a ctl edge, %0d between ctl edges%s", state_name[drain],
+               phase_epochs[drain][0], phase_epochs[drain][1],
+               drain ? "" : $sformatf(", %0d to %0d core cycles long", free_shortest, free_longest));
+      for (int g = 1; g >= 0; g--) begin
+        $display("%s writes %s: %0d of %0d offsets, %0d of %0d with the take on a ctl edge and %0d of %0d between",
+                 kind_name[g], state_name[drain], offsets_covered(g, drain, 2), offset_target[drain],
+                 offsets_covered(g, drain, 0), offsets_of_phase(drain, 0),
+                 offsets_covered(g, drain, 1), offsets_of_phase(drain, 1));
+      end
+    end
     $display("%0d writes in %0d epochs with the port free and %0d drains, %0d records checked, %0d of them told apart by a write near their take",
              timed_writes.size(), epochs, drains, strict_records, strict_told_apart);
-    $display("FIGURE loop_write_offsets %0d", offsets_covered(1'b1, 1'b0) + offsets_covered(1'b1, 1'b1)
-             + offsets_covered(1'b0, 1'b0) + offsets_covered(1'b0, 1'b1));
+    void'(offsets_missing(1'b0));
+    void'(offsets_missing(1'b1));
+    $display("FIGURE loop_write_offsets %0d", offsets_covered(1'b1, 1'b0, 2) + offsets_covered(1'b1, 1'b1, 2)
+             + offsets_covered(1'b0, 1'b0, 2) + offsets_covered(1'b0, 1'b1, 2));
     $display("FIGURE loop_write_records %0d", strict_records);
+
+    // A take held on one ctl phase reaches only one parity of offsets, so the phases are
+    // reported before the offsets that they leave out.
     for (int drain = 0; drain < 2; drain++) begin
-      if (offsets_missing(drain) > 0) begin
+      void'(offsets_missing(drain));
+      for (int phase = 0; phase < 2; phase++) begin
+        if (phase_epochs[drain][phase] == 0) begin
+          fail($sformatf("coverage: no epoch %s was taken %s", state_name[drain],
+                         phase ? "between ctl edges" : "on a ctl edge"));
+        end
+      end
+    end
+    for (int drain = 0; drain < 2; drain++) begin
+      void'(offsets_missing(drain));
+      for (int g = 1; g >= 0; g--) begin
         string missed;
+        int count;
         missed = "";
-        for (int g = 0; g < 2; g++) begin
-          for (int o = 0; o < offset_target[drain]; o++) begin
-            if (!offset_seen[g][drain][o]) begin
-              missed = {missed, $sformatf(" %s %0d", g ? "gain" : "enable", o)};
+        count = 0;
+        for (int o = 0; o < offset_target[drain]; o++) begin
+          if (!offset_seen[g][drain][o]) begin
+            if (count < 12) begin
+              missed = {missed, $sformatf(" %0d", o)};
             end
+            count++;
           end
         end
-        fail($sformatf("the writes missed offsets of the epoch%s:%s", drain ? " in drains" : "", missed));
+        if (count > 0) begin
+          fail($sformatf("coverage: %s writes %s missed %0d of %0d offsets:%s%s", kind_name[g], state_name[drain],
+                         count, offset_target[drain], missed, count > 12 ? " ..." : ""));
+        end
       end
     end
     if (strict_records != records_checked_exact - records_before || strict_told_apart < 3 * strict_records / 4) begin
