@@ -31,7 +31,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl t
 .PHONY: ci signoff-function bench-sizes bench-sizes-fails vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
   clock_tree global_route detail_route corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
-  handoff check-handoff check-sdc-fails bench-latency-fails
+  handoff check-handoff check-sdc-fails bench-latency-fails bench-fast-grade bench-phase-fails
 .DELETE_ON_ERROR:
 
 all: detail_place check-floorplan pictures
@@ -423,13 +423,19 @@ signoff-function:
 vectors:
 	python3 model/vectors.py
 
-# The testbench at other sizes: the bench can't override ELEMENTS, so the
-# top is copied with another default. RTL, BENCH_FILES, BENCH_INC and
-# BENCH_TESTS may name another copy of the sources. A run passes when its log ends in BENCH PASS and the
-# simulator exits with 0, which it does not after a failed assertion. A
-# run that fails and is listed in signoff/pending as psync-bench-nN-TEST is
-# reported as a miss, and one that is listed and passes fails the target.
+# The testbench at other sizes and core periods: the bench can't override
+# ELEMENTS, so the top is copied with another default, and each size runs
+# at each period of BENCH_PERIODS, with ctl_clk at twice it. RTL,
+# BENCH_FILES, BENCH_INC and BENCH_TESTS may name another copy of the
+# sources. A run passes when its log ends in BENCH PASS and the simulator
+# exits with 0, which it does not after a failed assertion. A run that
+# fails and is listed in signoff/pending is reported as a miss, and one
+# that is listed and passes fails the target. Its key is
+# psync-bench-nN-TEST at the sign-off period and psync-bench-nN-pPERIOD-TEST
+# at any other.
 BENCH_SIZES ?= 16 24
+SIGNOFF_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+BENCH_PERIODS ?= $(SIGNOFF_PERIOD)
 BENCH_TESTS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_INC ?= tb
@@ -440,20 +446,31 @@ bench-sizes:
 	  folder=$(BUILD)/bench/n$$n; mkdir -p $$folder; \
 	  sed 's/parameter int ELEMENTS = [0-9]*/parameter int ELEMENTS = '$$n'/' $(BENCH_TOP_RTL) > $$folder/$(TOP).sv; \
 	  printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(filter-out $(BENCH_TOP_RTL),$(RTL)) $$folder/$(TOP).sv +incdir+$(BENCH_INC) $(BENCH_FILES) > $$folder/files.f; \
-	  for test in $(BENCH_TESTS); do \
-	    passed=0; \
-	    if $(call simulate,$$folder/files.f,psync_tb,$$folder/$$test.log,+test=$$test) \
-	      && [ "$$(tail -n 1 $$folder/$$test.log)" = "BENCH PASS" ]; then passed=1; fi; \
-	    key=psync-bench-n$$n-$$test; \
-	    listed=$$(grep -c "^$$key " signoff/pending); \
-	    if [ $$passed -eq 1 ]; then \
-	      if [ $$listed -gt 0 ]; then echo "FAIL bench N=$$n test=$$test passes: remove $$key from signoff/pending"; status=1; \
-	      else echo "PASS bench N=$$n test=$$test"; fi; \
-	    elif [ $$listed -gt 0 ]; then echo "MISS bench N=$$n test=$$test, listed as $$key in signoff/pending"; \
-	    else echo "FAIL bench N=$$n test=$$test: $$(grep -m1 'BENCH FAIL\|ERROR' $$folder/$$test.log)"; status=1; fi; \
+	  for period in $(BENCH_PERIODS); do \
+	    mkdir -p $$folder/p$$period; \
+	    if [ "$$period" = "$(SIGNOFF_PERIOD)" ]; then prefix=psync-bench-n$$n; else prefix=psync-bench-n$$n-p$$period; fi; \
+	    for test in $(BENCH_TESTS); do \
+	      log=$$folder/p$$period/$$test.log; \
+	      passed=0; \
+	      if $(call simulate,$$folder/files.f,psync_tb,$$log,+test=$$test +period_ns=$$period) \
+	        && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then passed=1; fi; \
+	      key=$$prefix-$$test; \
+	      run="N=$$n period=$$period test=$$test"; \
+	      listed=$$(grep -c "^$$key " signoff/pending); \
+	      if [ $$passed -eq 1 ]; then \
+	        if [ $$listed -gt 0 ]; then echo "FAIL bench $$run passes: remove $$key from signoff/pending"; status=1; \
+	        else echo "PASS bench $$run"; fi; \
+	      elif [ $$listed -gt 0 ]; then echo "MISS bench $$run, listed as $$key in signoff/pending"; \
+	      else echo "FAIL bench $$run: $$(grep -m1 'BENCH FAIL\|ERROR' $$log)"; status=1; fi; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status
+
+# CI runs the core period of the faster grade at one size.
+FAST_PERIOD := 8.0
+bench-fast-grade:
+	@$(MAKE) --no-print-directory bench-sizes BENCH_SIZES=24 BENCH_PERIODS=$(FAST_PERIOD)
 
 # The target must refuse two bad inputs at N = 24: a record writer that
 # leaves dropped epochs out of the gap, which the testbench's model must
@@ -469,11 +486,11 @@ bench-sizes-fails:
 	@! cmp -s rtl/psync_weights.sv $(BAD_BENCH)/assertion/psync_weights.sv
 	@! $(MAKE) --no-print-directory bench-sizes BUILD=$(BAD_BENCH)/gap BENCH_SIZES=24 BENCH_TESTS=stall \
 	  RTL="$(subst rtl/psync_record_writer.sv,$(BAD_BENCH)/gap/psync_record_writer.sv,$(RTL))" > $(BAD_BENCH)/gap.txt 2>&1
-	grep "^FAIL bench N=24 test=stall: .*weights differ from the model" $(BAD_BENCH)/gap.txt
+	grep "^FAIL bench N=24 period=$(SIGNOFF_PERIOD) test=stall: .*weights differ from the model" $(BAD_BENCH)/gap.txt
 	@! $(MAKE) --no-print-directory bench-sizes BUILD=$(BAD_BENCH)/assertion BENCH_SIZES=24 BENCH_TESTS=stall \
 	  RTL="$(subst rtl/psync_weights.sv,$(BAD_BENCH)/assertion/psync_weights.sv,$(RTL))" > $(BAD_BENCH)/assertion.txt 2>&1
-	grep "^FAIL bench N=24 test=stall: .*psync_weights.sv" $(BAD_BENCH)/assertion.txt
-	@test "$$(tail -n 1 $(BAD_BENCH)/assertion/bench/n24/stall.log)" = "BENCH PASS"
+	grep "^FAIL bench N=24 period=$(SIGNOFF_PERIOD) test=stall: .*psync_weights.sv" $(BAD_BENCH)/assertion.txt
+	@test "$$(tail -n 1 $(BAD_BENCH)/assertion/bench/n24/p$(SIGNOFF_PERIOD)/stall.log)" = "BENCH PASS"
 	@echo "bench-sizes refused both bad inputs, as it must"
 
 # The testbench's transmit timestamp check must refuse frames whose T1 is
@@ -490,8 +507,25 @@ bench-latency-fails:
 	fi; \
 	echo "refused, as it must: $$(grep -m1 'strobe at the pins' $$folder/workload.log)"
 
+# The coverage check of loop_writes must refuse a sweep whose element-0
+# takes all fall on one ctl phase: a copy of the testbench with smp_clk at
+# exactly 10.0 ns, run at N = 24 against the faster grade's core period.
+PHASE_BAD := tests/cases/loop_writes_phase_bad.sed
+PHASE_BENCH := $(BUILD)/bench_phase_bad
+bench-phase-fails:
+	@rm -rf $(PHASE_BENCH); mkdir -p $(PHASE_BENCH)/tb
+	cp tb/*.sv tb/*.svh $(PHASE_BENCH)/tb/
+	sed -f $(PHASE_BAD) tb/psync_tb.sv > $(PHASE_BENCH)/tb/psync_tb.sv
+	@! cmp -s tb/psync_tb.sv $(PHASE_BENCH)/tb/psync_tb.sv
+	@! $(MAKE) --no-print-directory bench-sizes BUILD=$(PHASE_BENCH) BENCH_SIZES=24 BENCH_PERIODS=$(FAST_PERIOD) \
+	  BENCH_TESTS=loop_writes BENCH_INC=$(PHASE_BENCH)/tb BENCH_FILES="$(patsubst tb/%,$(PHASE_BENCH)/tb/%,$(BENCH_FILES))" \
+	  > $(PHASE_BENCH)/result.txt 2>&1
+	grep "^FAIL bench N=24 period=$(FAST_PERIOD) test=loop_writes: .*coverage: no epoch with the port free was taken" \
+	  $(PHASE_BENCH)/result.txt
+	@echo "loop_writes refused the sweep with its takes on one ctl phase, as it must"
+
 # The README's test command
-ci: signoff-function bench-sizes bench-sizes-fails bench-latency-fails ci-flow
+ci: signoff-function bench-sizes bench-fast-grade bench-sizes-fails bench-latency-fails bench-phase-fails ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts
