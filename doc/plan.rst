@@ -690,7 +690,9 @@ a tone into every element, runs a neighbouring panel on the link and a host
 on AXI, and checks every output against bit-exact copies of the models: each
 weight, the loop state and history that the host reads back, the registers,
 and every link frame with its echo and timestamps. A run is chosen with
-``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. Each run
+``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. The core
+period comes from ``+period_ns`` (8.51 ns unless given), and ``ctl_clk``
+runs at twice it, rising with every second core edge. Each run
 starts from the power-up state, drives random inputs for a while and then
 applies all four resets together at their minimum length.
 
@@ -729,7 +731,8 @@ applies all four resets together at their minimum length.
        after core resets released at either phase of ``ctl_clk``
    * - ``loop_writes``
      - ``LOOP_GAIN`` and ``loop_enable`` writes at every core-cycle offset of
-       an epoch, with the weight port free and in drains after a stall
+       an epoch, with takes on both phases of ``ctl_clk``, with the weight
+       port free and in drains after a stall
 
 The ``history_reads`` run relies on the two answer times of the windows. A
 ``HIST`` read is answered 3 core cycles after its issue and a ``LOOP_HI``
@@ -752,16 +755,118 @@ that its take lies between its write and the end of the stall. A write to
 at which the master sees its ready, and a core register that samples at that
 edge still sees the old value.
 
-The ``loop_writes`` run writes the two registers by turns, one write every
-three ctl cycles with the port free and every four in a drain, and keeps
-writes away from each stall. At N = 32 with the shortest epoch (L = 16), an
-epoch lasts 601.6 core cycles with the port free, of which 601 offsets are
-counted, and 256 in a drain. The run goes on until each kind of write has
-landed at every offset from an epoch's element-0 take, and prints the
-offsets met (``FIGURE loop_write_offsets``, 2 · (601 + 256) when the sweep
-is whole) and the records checked (``FIGURE loop_write_records``). A record
-whose setting the model cannot decide, or that it cannot check exactly,
-fails the run.
+A write lands on a ctl edge, which is every second core edge, so its offset
+from an element-0 take is even when the take falls on a ctl edge and odd
+when it falls between two. Every offset of an epoch can therefore be met
+only if the takes come on both ctl phases. From one element-0 take to the
+next there are N·L sample cycles, and each epoch moves the take against
+``ctl_clk`` by N·L·Tsmp/Tcore core cycles modulo 2. With ``smp_clk`` at
+exactly 10.0 ns and an 8.0 ns core, an epoch at N = 24 and L = 16 is 480
+core cycles, so every take falls on the same phase and half of the offsets
+are never met. The testbench therefore runs the sample clocks as the
+asynchronous clocks that they are: ``smp_clk`` at 9.995 ns and ``lrx_clk``
+at 10.003 ns, 500 and 300 ppm off 10.0 ns and 800 ppm apart. At 8.0 ns an
+epoch is then 319.84, 479.76 and 639.68 core cycles at N = 16, 24 and 32, so
+the take moves by 0.16 to 0.32 of a core cycle per epoch and changes phase
+at least every seventh epoch. At 8.51 ns it moves by 0.67, 1.00 and 1.34
+cycles modulo 2 and changes phase every epoch or two. An idle sample between
+the sweep's epochs would also move the take, by one sample period, but we
+preferred the frequency offset: it is what the panel sees, it reaches every
+crossing in every run, and the sample stream that the models follow stays as
+it was.
+
+The ``loop_writes`` run writes the two registers by turns. With the port
+free it writes every three ctl cycles, so each kind of write comes back
+every 12 core cycles. The writes are placed from the element-0 takes that
+the run measures at the port, not from an epoch length derived from the
+clocks. At each take the next write is delayed by 0 to 5 ctl cycles,
+whichever meets the most offsets still missing before the next take is
+measured, and that take is predicted from the sweep's takes so far. An
+epoch on one phase can reach the six residues of its parity modulo 12, so
+the sweep needs at least six epochs on each phase. The number of offsets
+counted is the shortest epoch measured in the sweep. In a drain the records
+are taken back to back, so an epoch is 8N core cycles whatever the clocks.
+There the run writes every four ctl cycles, places the first write of each
+epoch the same way, and releases successive drains on alternate ctl phases.
+Each stall starts between two bursts, because a stall that cut a burst
+would shift the drain's takes by the beams left in it, and the takes would
+no longer follow the phase of the release. Writes are kept away from each
+stall, since a record taken in a stall is known only to lie between its
+write and the release.
+
+Every offset was met with both kinds of write, with the port free and in
+drains, at each size and core period of this run on the sources of commit
+103ce2b:
+
+::
+
+    make bench-sizes BENCH_SIZES="16 24 32" BENCH_PERIODS="8.51 8.0"
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - core period (ns)
+     - epoch, port free (core cycles)
+     - epochs, port free (on / between ctl edges)
+     - drains
+     - offsets per kind (port free + drain)
+     - records checked
+   * - 16
+     - 8.51
+     - 300 to 301
+     - 23 (15 / 8)
+     - 6
+     - 300 + 128
+     - 1,056
+   * - 16
+     - 8.0
+     - 319 to 320
+     - 24 (12 / 12)
+     - 5
+     - 319 + 128
+     - 944
+   * - 24
+     - 8.51
+     - 451
+     - 13 (6 / 7)
+     - 4
+     - 451 + 192
+     - 1,008
+   * - 24
+     - 8.0
+     - 479 to 480
+     - 24 (12 / 12)
+     - 6
+     - 479 + 192
+     - 1,584
+   * - 32
+     - 8.51
+     - 601 to 602
+     - 19 (7 / 12)
+     - 5
+     - 601 + 256
+     - 1,760
+   * - 32
+     - 8.0
+     - 639 to 640
+     - 18 (9 / 9)
+     - 6
+     - 639 + 256
+     - 1,824
+
+For each kind of write, with the port free and in drains, the run prints
+the offsets met out of the epoch's offsets, split into the even ones (take
+on a ctl edge) and the odd ones (take between ctl edges), and the number of
+epochs taken on each phase. ``FIGURE loop_write_offsets`` is the sum of the
+four counts, 2 · (601 + 256) at N = 32 and 8.51 ns, and ``FIGURE
+loop_write_records`` is the number of records checked. The run fails when
+any offset is missed, when no epoch with the port free or in a drain was
+taken on one of the phases, and when a record's setting cannot be decided
+or checked exactly. ``make bench-phase-fails`` shows the check failing: it
+runs a copy of the testbench with ``smp_clk`` at exactly 10.0 ns at N = 24
+and 8.0 ns, and requires the run to fail with the message that no epoch
+with the port free was taken on one of the phases.
 
 Timestamps
 ~~~~~~~~~~
