@@ -47,3 +47,22 @@ if {$mode eq "func"} {
   report_checks -to $entries -path_delay max >> $bank_out
   report_checks -to $entries -path_delay min -group_path_count 5 -format end >> $bank_out
 }
+
+# SRAM read paths from each macro, and hold into their input pins
+if {$mode eq "func"} {
+  set sram_out ${stem}_sram.rpt
+  set macros [get_cells -quiet u_*.u_macro]
+  if {[llength $macros] != 8} {
+    error "corner_report: [llength $macros] SRAMs found, not 8"
+  }
+  set out [open $sram_out w]
+  puts $out [format "%-18s %12s %12s" sram read_setup_ns input_hold_ns]
+  foreach macro $macros {
+    set name [get_full_name $macro]
+    set read [lindex [find_timing_paths -from $macro -path_delay max] 0]
+    set hold [lindex [find_timing_paths -to $macro -path_delay min] 0]
+    puts $out [format "%-18s %12.3f %12.3f" $name [sta::time_sta_ui [$read slack]] [sta::time_sta_ui [$hold slack]]]
+  }
+  close $out
+  report_checks -from $macros -path_delay max >> $sram_out
+}
