@@ -783,44 +783,43 @@ and fail above 4 and 6 cycles.
 Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Mutants of the sign-off draw that pass every run are listed here, and none
-of them can change a port. Release 1.0's draw left all four below, and
-release 1.2's draw leaves three (all but ``mixed_dump``). We also ran each
-of the four beside the original design (release 1.0's RTL) through every run at N = 32 from an
-all-ones start, comparing all outputs 0.2 ns after every
-clock edge. In each of them the mutated register held another value than
-the original's at some edges, and no output ever differed. The reader's
-take was also run through a sweep of smp resets that meet the reader's
-restart after a core reset, which the runs themselves do not reach. The
-reasons, cycle by cycle:
+Three mutants of the sign-off draw pass every run. Release 1.2's draw left
+them, and so does the draw of release 1.3 (29 of 30 and 18 of 20 caught).
+Release 1.0's draw also left ``u_correlator.mixed_dump`` without reset,
+which is not among the survivors of later draws. None of the three can change a port, so no test
+can show them, and they stay listed in ``signoff/pending``. The reasons,
+cycle by cycle:
 
-* ``u_smp_bridge.status_seen`` without reset (``psync_smp_bridge.sv``) and
-  ``u_correlator.mixed_dump`` without reset (``psync_correlator.sv``). The
-  mutant loses only the asynchronous clear, so in a reset the register still
-  loads its input at every edge. Both inputs are registers that the same
-  reset clears (the second stage of ``u_status_toggle_sync``, and
-  ``product_dump``). Say ``rst_n`` falls at edge e0. Until the next edge e1
-  the register may keep its old value, and everything that reads it is held
-  in reset meanwhile: the ctl status registers and ``u_status_ack_sync``,
-  which the ctl reset clears too, or ``record_valid`` and the accumulator
-  bank. ``rst_n`` stays low for as many edges as the raw reset is sampled
-  low, so at e1 it is still low and the register loads 0, as the original
-  holds it. From e1 on the two designs have the same state. The clock runs
-  through every reset (interface, section Resets), so e1 always comes.
+* ``u_smp_bridge.status_seen`` without reset (``psync_smp_bridge.sv``). The
+  mutant loses only the asynchronous clear, so in a ctl reset the register
+  still loads ``status_toggle_sync`` at every ctl edge, and the same reset
+  clears that synchronizer. Say the ctl ``rst_n`` falls at edge e0. Until
+  the next ctl edge e1 the mutant may hold a 1 where the original holds 0,
+  and everything that reads the register is held in reset meanwhile: the
+  ctl status registers and ``u_status_ack_sync``, which the ctl reset clears
+  too. ``rst_n`` stays low for as many edges as the raw reset is sampled
+  low, so at e1 it is still low and the register loads 0. From e1 on the two
+  designs have the same state. The clock runs through every reset
+  (interface document, section Resets), so e1 always comes. A random start
+  makes no difference, since the first reset ends the same way.
 * ``!writer_down`` stuck at 1 in ``u_record_fifo.u_read.take``
-  (``psync_record_fifo_read.sv``). The reader's phase restarts at 0 whenever
-  ``writer_down`` is high, so phase 2 meets a high ``writer_down`` only in the
-  cycle c in which it has just risen, two cycles after the phase started
-  from 0. In c the mutant copies the writer's pointer into ``read_count``
-  and ``read_pointer``. From c+1 the phase stays at 0 while ``writer_down``
-  is high, so nothing is read (reading needs a phase above 2) and
+  (``psync_record_fifo_read.sv``). The reader's phase restarts at 0
+  whenever ``writer_down`` is high, so phase 2 meets a high ``writer_down``
+  only in the cycle c in which it has just risen. That happens two cycles
+  after the phase started from 0, or after a core reset, when the
+  synchronizer leaves its reset value while smp is still down. In c the
+  mutant copies the writer's pointer into ``read_count`` and
+  ``read_pointer``. From c+1 the phase stays at 0 while ``writer_down`` is
+  high, so nothing is read (reading needs a phase above 2) and
   ``reader_ready`` stays low. The writer is in reset or just leaving it, and
   without ``fifo_ready`` it neither writes nor uses its free count. When
   ``writer_down`` falls, phases 0, 1 and 2 follow, and the take at phase 2
   sets both pointers in the original and the mutant alike. ``reader_ready``
-  rises 5 cycles after that take and ``fifo_ready`` two smp edges later, when
-  the writer's copy of the read pointer has settled. What remains is the
-  read address pin of ``u_rec_i`` and ``u_rec_q`` while their enable is low.
+  rises 5 cycles after that take and ``fifo_ready`` two smp edges later,
+  when the writer's copy of the read pointer has settled. A core reset
+  before that take clears both pointers in both designs. What remains is
+  the read address pin of ``u_rec_i`` and ``u_rec_q`` while their enable is
+  low.
 * ``~ack_q`` stuck at 1 in ``u_estimator.u_history_writer.host_start``
   (``psync_history_writer.sv``). A host history read issued in cycle t is
   answered by ``ack_q`` in t+3, and ``hist_req`` is still high in t+3,
@@ -829,17 +828,99 @@ reasons, cycle by cycle:
   takes that cycle), which is answered in t+6 and registered at the edge
   ending it. The ctl side takes its answer at the first ctl edge after the
   edge that ends t+3, which is the end of t+4 or of t+5, from the read data
-  registered at the end of t+3, so the second answer comes too late to change
-  it. The next window request needs a ctl cycle with ``rvalid`` high and one
-  in IDLE, so it is taken in t+10 at the earliest, and the second answer
-  finds ``done_toggle`` already equal to ``taken_toggle`` and ``hist_req``
-  low. A history write is refused in t+1, and the mutant refuses it once
-  more in t+2 with the same SLVERR. A ctl reset brings no request nearer,
-  since the ctl logic stays in reset for at least 8 core cycles after the
-  take and the old request is answered twice within 8 cycles of it. A core
-  reset blocks the second read with ``quiesce``.
+  registered at the end of t+3, so the second answer comes too late to
+  change it. The next window request needs a ctl cycle with ``rvalid`` high
+  and one in IDLE, so the core takes it at the edge that ends t+9 at the
+  earliest. By then ``host_wait_q`` of the second read has fallen, and its
+  answer has found ``done_toggle`` already equal to ``taken_toggle`` and
+  ``hist_req`` low. A history write is refused in t+1, and the mutant
+  refuses it once more in t+2 with the same SLVERR. A ctl reset brings no
+  request nearer. The old request was taken no later than the edge at which
+  the ctl reset takes effect, the ctl logic then stays in reset for at least
+  8 core cycles and in ``quiesce`` for 2 more, so the next take comes 13
+  cycles after the old one at the earliest, and the old request is answered
+  twice within 8 cycles of its take. A core reset blocks the second read
+  with ``quiesce``, or clears it.
 
-These mutants stay listed in ``signoff/pending``.
+Once the testbench was free to change we probed all three beyond what the
+runs reach, to look for a case that these arguments miss. A harness outside
+the testbench ran the original design and one mutant on the same inputs from
+the same start, and compared every output of the block at every change,
+valid or not, from the end of the first reset on. ``ltx_clk`` was left out,
+since it is ``smp_clk`` through a buffer in both. Each probe ran from two
+all-zero starts and from eight random starts, in which every register, SRAM
+output latch and SRAM word held random values (seeds 1 to 8) until the first
+reset acted, at N = 16, 24 and 32. Resets were at their minimum length or a
+few cycles more, released at a random point of the last cycle. Records
+flowed throughout with ``wgt_ready`` low in 10% of the cycles, and in the
+status and reader probes the host read registers and all three windows
+between the sweep's own accesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Probe
+     - Resets
+     - Asserted at
+   * - status
+     - ctl, smp, ctl with smp, and all four
+     - each of 64 points 1.7 ns apart after a flip of ``status_toggle``,
+       which spans its synchronizer, ``status_seen`` and the acknowledge,
+       followed by reads of ``TIME_LO``, ``LINK_RTT`` and ``STATUS`` from the
+       first cycle after the release
+   * - reader
+     - smp, core, and both
+     - each of 52 half core cycles after a record write
+   * -
+     - core with smp
+     - smp asserted with a core reset or at 140 points 1.3 ns apart after
+       its start (160 cases), across the reader's restart, and core asserted
+       with smp or up to 90 ns after it (120 cases)
+   * -
+     - two smp resets
+     - 0 to 176 ns apart (160 cases), so that the second meets the restart
+       after the first
+   * - history
+     - ctl, core, and both
+     - each of 48 half core cycles from the start of a history read or a
+       history write on AXI, followed by a history read from the first cycle
+       after the release and one more access. Before the sweep, 400
+       history accesses back to back with no reset while records wrote the
+       history
+
+Each mutant went through all three probes, 90 runs in all, with 11.9
+million core cycles and 4.78 million output changes compared, and 19,200
+core, 11,520 ctl, 26,880 smp and 1,920 lrx resets. No output differed in
+any run. The table counts how often each mutant's expression actually took
+another value than the original's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Mutant
+     - Cases in which the mutated expression differed
+     - Outputs that differed
+   * - ``status_seen`` without reset
+     - 5,932 ctl resets asserted with ``status_toggle_sync`` at 1
+     - none
+   * - ``!writer_down`` stuck at 1
+     - 4,809 cycles with phase 2 and ``writer_down`` high, 199 of them moving
+       the read pointers
+     - none
+   * - ``~ack_q`` stuck at 1
+     - 138,005 second history reads and 11,482 second refusals of a
+       history write
+     - none
+
+The nearest window take after a second history read came 6 cycles after
+it, in t+9 as counted above. To check that the harness sees a change at the
+port, a history writer that answers refused writes with OKAY was compared
+the same way in 4 runs of the history probe, and it differed in each. The
+probes ran on the RTL of release 1.3 with the mutants written into copies of
+the sources as the sign-off command describes them, and were not run on the
+sign-off command's own mutated netlist.
 
 
 Floorplan
