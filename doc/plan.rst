@@ -914,13 +914,18 @@ another value than the original's.
        history write
      - none
 
-The nearest window take after a second history read came 6 cycles after
-it, in t+9 as counted above. To check that the harness sees a change at the
-port, a history writer that answers refused writes with OKAY was compared
-the same way in 4 runs of the history probe, and it differed in each. The
-probes ran on the RTL of release 1.3 with the mutants written into copies of
-the sources as the sign-off command describes them, and were not run on the
-sign-off command's own mutated netlist.
+The nearest window take after a second history read came 6 cycles after it,
+in t+9 as counted above. Three more runs per mutant from an all-ones start
+at N = 32 gave the same result. These probes ran on the RTL of release 1.3
+with each mutant written into a copy of the sources. We then ran the same
+probes on the sign-off command's own mutated netlist (N = 32), the unmutated
+netlist against each of mutants 27, 95 and 97 of its draw, from a zero, an
+all-ones and four random starts (18 runs and 2.45 million core cycles per
+mutant), and no output differed there either. To check that the harness sees
+a change at the port, a history writer that answers refused writes with OKAY
+differed in all 4 of its runs of the history probe, and the netlist's
+mutants 101 (history writer) and 12 (reader phase), which the testbench
+catches, differed in the history and reader probes.
 
 
 Floorplan
