@@ -120,3 +120,12 @@ with ideal clocks before the clock tree. Area is standard-cell area
      - 0
      - 0 router, 0 DRC
      - 782,623
+   * - ``release-1.3.rst``: release 1.3 (N = 32)
+     - 3c11b0d
+     - clean clone to GDS with the SRAM lead stage and the hold stage on the routed block, SIGNOFF PASS with the power goal (26.45 mW), every own check
+     - +0.127 (func, fast corner, transmit window), +0.141 at slow
+     - 0
+     - +0.061 (func and shift, fast)
+     - 0
+     - 0 router, 0 DRC
+     - 779,519
