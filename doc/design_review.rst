@@ -340,3 +340,74 @@ area, cell count and chain balance.
        configuration, frozen table and make targets. Releases 1.0 and 1.1
        are rebuilt from their release commits.
      - A clean ``make signoff`` after the fold. The README's releases table
+
+Release 1.3
+-----------
+
+The plan for release 1.3 (plan, section Release 1.3: testbench at any core
+period, the ID's version and SRAM leads) was worked through with cases at
+both core periods (8.51 and 8.0 ns) and at N = 16, 24 and 32, and against
+the SRAM timing budgets. Four findings follow. The budgets were then
+measured where a run could do so: with every lead inside 0.25 to 0.35 ns
+the skew at the slow corner is 0.360 ns (core) and 0.379 ns (smp), the
+SRAM read paths keep 1.32 ns or more of setup at 8.51 ns (1.32 - 0.51 =
+0.81 ns at 8.0 ns on the same layout, by arithmetic), the hold repair covers the SRAM input
+pins, and the ``resets`` run passes at 8.0 ns with the 8-cycle core reset.
+No layout was timed at 8.0 ns. The SRAM read setup of about +0.7 ns there
+with a 0.25 ns lead is an estimate from the SRAM timing section, not a
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-32
+     - serious
+     - At a core period of 8.0 ns with ``smp_clk`` at exactly 10.0 ns, an
+       epoch is a whole, even number of core cycles (480 at N = 24,
+       L = 16), so every element-0 take falls on one ``ctl_clk`` phase.
+       Host writes land on ctl edges, so they reach only one parity of
+       offsets, and ``loop_writes`` fails with offsets missed even when its
+       epoch length is computed from the periods.
+     - The sample clocks run 500 and 300 ppm off 10.0 ns (9.995 and
+       10.003 ns), ``loop_writes`` places its writes from the takes that it
+       measures at the weight port and counts offsets by the take's ctl
+       phase, and its coverage check fails the run on a missed offset or a
+       phase with no take.
+     - ``loop_writes`` at N = 16, 24 and 32 and core periods of 8.51 and
+       8.0 ns (``make bench-sizes``). ``make bench-phase-fails`` (the take's
+       phase held) and CI's ``make bench-fast-grade``
+   * - DR-33
+     - minor
+     - Version 1 of ``ID`` covers both the record rule (release 1.0) and
+       the epoch rule (1.1 and 1.2), so a driver cannot rely on it.
+     - ``ID[15:8]`` reads 2 from release 1.3. The interface document's
+       version table says what each version means and how software tells
+       the two rules apart on a version 1 block, or waits for ``STATUS``
+       bit 5 to fall, which is harmless on 1.0.
+     - Every run reads ``ID`` and checks code, version and N
+   * - DR-34
+     - minor
+     - Moving a lead buffer to another tree net changes the load on two
+       tree nets and reroutes a net that clocks registers, so the domain's
+       mean and the other leads move after they were measured.
+     - Each pass of the lead stage is a session of its own that extracts
+       and measures every lead and mean afresh, and moves any lead outside
+       the window again. The run record quotes the last pass.
+     - Stage ``11_sram_lead`` (report ``sram_lead.rpt``), the own clock
+       tree check at every corner, runs/release-1.3.rst
+   * - DR-35
+     - minor
+     - The mutant item expected a survivor that a port can show, although
+       the plan argues that none can.
+     - The outcome of each of the three survivors is stated with the
+       probes that were run (plan, section Mutants that no port shows).
+     - Each mutant beside the original design in 90 runs (zero and random
+       starts, N = 16, 24 and 32, resets in each cycle of its crossings)
+       and on the sign-off command's own netlists, listed in the plan. The
+       mutant check of every sign-off run

@@ -1758,7 +1758,11 @@ A faster grade of the block is planned next, with ``core_clk`` at 125 MHz
 (8.0 ns) and ``ctl_clk`` at 62.5 MHz. Release 1.3 prepares it without
 changing a latency, a port's timing or the function in cycles: the
 testbench runs at any core period, ``ID`` reads version 2, and the SRAM clock
-leads are set where the skew check measures them.
+leads are set where the skew check measures them. The testbench's clocks
+and the ``loop_writes`` sweep are given in section Testbench (Loop settings
+against records), and the three mutants that survive the sign-off draw,
+with the probes run on them in this release, in section Mutants that no
+port shows.
 
 SRAM clock leads on routed wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1798,9 +1802,11 @@ lead already inside the window moves only for a predicted gain of 15 ps or
 more, since the predictions came 0.02 ns late to 0.05 ns early. The hold
 repair on extracted wires (``12_hold_eco``) follows as in release 1.2.
 
-On the first layout of release 1.3, five leads of 0.38 to 0.43 ns and one
-of 0.345 ns were found. Five buffers moved in the first pass, one in the
-second, and the third found all leads between 0.29 and 0.35 ns. Smaller
+On the layout of release 1.3, the first pass found five leads of 0.38 to
+0.43 ns and one of 0.345 ns, within the guard of the window's edge, which
+kept its tap since no other promised 15 ps. Five buffers moved in the first
+pass and one in the second, and the third found every lead between 0.289
+and 0.344 ns. The run record Release 1.3 lists each lead. Smaller
 leads move the SRAM clocks later, so the SRAM input pins need more hold
 padding, which the hold repair adds and the hold report counts.
 
