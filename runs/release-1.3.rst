@@ -150,6 +150,16 @@ sweep at 8.0 ns and N = 24 missed 440 of 480 offsets (testbench commit
 f24b880). CI now adds the twelve runs at N = 24 and 8.0 ns (``make
 bench-fast-grade``, about 32 s) and the bad input above.
 
+The ID's version
+----------------
+
+``ID`` reads 0x5053_0220 at N = 32, and every run checks its code, version
+and N. The check was seen to refuse the old value: ``make bench-sizes
+BENCH_SIZES=24 BENCH_TESTS=resets`` on a copy of the sources with
+``IdVersion`` at 1 gave::
+
+    FAIL bench N=24 period=8.51 test=resets: ERROR at 1741.795 ns: ID reads 50530118
+
 Mutants
 -------
 

@@ -112,8 +112,8 @@ T1, then synthesis, floorplan, power grid, scan
 insertion, placement and scan stitching, the floorplan and scan check (and
 its refusal of a bad placement), the equivalence check of the placed
 netlist against the RTL, and the early sign-off of the constraints on the
-placed design. On a clean clone of 3f909ca with an empty HOME, `.ci/run`
-passed in 20 minutes, beside a full sign-off run on the same machine.
+placed design. On a clean clone of ac1a0ba with an empty HOME, `.ci/run`
+passed in 16 minutes.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (51 minutes
 on 8 threads at 3c11b0d, with other runs sharing the machine) and runs
