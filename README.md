@@ -30,8 +30,9 @@ that it measures, so all twelve runs pass at core periods of 8.51 and
 8.0 ns at N = 16, 24 and 32. `ID[15:8]` reads 2 from this release, and the
 interface document says what each version means to software. A new layout
 stage measures each SRAM clock pin's lead with extracted wires after
-routing and moves any lead buffer outside 0.25 to 0.35 ns, which took the
-core skew from 0.578 ns (release 1.2) to 0.360 ns at the slow corner.
+routing and moves any lead buffer outside 0.25 to 0.35 ns. On this layout
+it took the core skew at the slow corner from 0.460 to 0.360 ns (release
+1.2: 0.578 ns).
 
 Release 1.3 is signed off. A clean clone of commit 3c11b0d with an empty
 build folder gave SIGNOFF PASS in `make signoff`, with the power goal met
