@@ -10,6 +10,11 @@ FUNC_SDC ?= constraints/psync_func.sdc
 SHIFT_SDC ?= constraints/psync_shift.sdc
 SIGNOFF_DIR ?= /opt/signoff
 
+# The layout is made at the 125 MHz grade's core period and signed off at
+# both grades. Every SDC reads the period from the environment.
+CORE_PERIOD ?= 8.0
+export CORE_PERIOD
+
 # Views at the slow corner: cells from the open flow's platform, as
 # sign-off reads them, and SRAMs from the kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -31,7 +36,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl t
 .PHONY: ci signoff-function bench-sizes bench-sizes-fails vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
   clock_tree global_route detail_route sram_lead hold_eco corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
-  handoff check-handoff check-sdc-fails bench-latency-fails bench-fast-grade bench-phase-fails
+  handoff check-handoff check-sdc-fails design-grades design-grades-fails grade-check-bad bench-latency-fails bench-fast-grade bench-phase-fails
 .DELETE_ON_ERROR:
 
 all: detail_place check-floorplan pictures
@@ -49,7 +54,7 @@ endef
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$@,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,ELEMENTS=$(ELEMENTS) THREADS=$(THREADS))
+	$(call stamp,$@,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,ELEMENTS=$(ELEMENTS) THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	@rm -rf $(SYNTH_DIR)/stages
@@ -73,7 +78,7 @@ counts:
 # inputs, $(5) threads if not THREADS
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha: $(2) FORCE
-	$$(call stamp,$$@,$(2) flow/$(3).tcl $(FLOW_COMMON) $(4),THREADS=$(or $(5),$(THREADS)))
+	$$(call stamp,$$@,$(2) flow/$(3).tcl $(FLOW_COMMON) $(4),THREADS=$(or $(5),$(THREADS)) CORE_PERIOD=$(CORE_PERIOD))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
 	FLOW_IN=$(2) FLOW_OUT=$$@ FLOW_REPORTS=$(REPORTS) $$(call layout,flow/$(3).tcl,$(LAYOUT_DIR)/$(1).log,$(5))
@@ -82,7 +87,7 @@ $(3): $(LAYOUT_DIR)/$(1).odb
 endef
 
 $(LAYOUT_DIR)/2_floorplan.sha: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call stamp,$@,$< flow/floorplan.tcl $(FLOW_COMMON),THREADS=$(THREADS))
+	$(call stamp,$@,$< flow/floorplan.tcl $(FLOW_COMMON),THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_floorplan.sha
 	FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_OUT=$@ FLOW_REPORTS=$(REPORTS) \

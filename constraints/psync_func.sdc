@@ -9,10 +9,16 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Clocks
-create_clock -name core_clk -period 8.51 -waveform {0 4.255} [get_ports core_clk]
-create_clock -name ctl_clk -period 17.02 -waveform {0 8.51} [get_ports ctl_clk]
-create_clock -name smp_clk -period 10.0 -waveform {0 5.0} [get_ports smp_clk]
-create_clock -name lrx_clk -period 10.0 -waveform {0 5.0} [get_ports lrx_clk]
+# The grade sets the core period (8.51 ns at 117.5 MHz, 8.0 ns at 125 MHz). ctl_clk is core_clk divided by
+# two at the chip's clock generator, and every bound below that follows from a period is derived here.
+set core_period $::env(CORE_PERIOD)
+set ctl_period [expr {2.0 * $core_period}]
+set smp_period 10.0
+set lrx_period 10.0
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
+create_clock -name ctl_clk -period $ctl_period -waveform [list 0 [expr {$ctl_period / 2.0}]] [get_ports ctl_clk]
+create_clock -name smp_clk -period $smp_period -waveform [list 0 [expr {$smp_period / 2.0}]] [get_ports smp_clk]
+create_clock -name lrx_clk -period $lrx_period -waveform [list 0 [expr {$lrx_period / 2.0}]] [get_ports lrx_clk]
 
 # ltx_clk is smp_clk after the smp tree and the forwarding cell, defined on the output port so that the
 # transmit window below is measured at the pins.
@@ -96,7 +102,8 @@ set_output_delay {*}$ctl_mean -min 0.0 $host_outputs
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set scan_add {}
-foreach {scan_clock scan_quarter} {smp_clk 2.5 lrx_clk 2.5 core_clk 2.1275 ctl_clk 4.255} {
+foreach {scan_clock scan_period} [list smp_clk $smp_period lrx_clk $lrx_period core_clk $core_period ctl_clk $ctl_period] {
+    set scan_quarter [expr {$scan_period / 4.0}]
     set scan_mean [at_mean_arrival $scan_clock]
     set_input_delay {*}$scan_mean -max $scan_quarter {*}$scan_add $scan_inputs
     set_input_delay {*}$scan_mean -min 0.0 {*}$scan_add $scan_inputs
@@ -108,15 +115,15 @@ foreach {scan_clock scan_quarter} {smp_clk 2.5 lrx_clk 2.5 core_clk 2.1275 ctl_c
 # Crossings between smp and core/ctl
 # smp_clk to core_clk is asynchronous. Every path ends in a synchronizer or in held data that a synchronized
 # toggle qualifies, so it needs a bound of one core_clk period and no hold check.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
 # core_clk to smp_clk is asynchronous (read pointer, reset flags), bounded by the core_clk period.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
 # smp_clk to ctl_clk is asynchronous (status handshake, and smp's reset clearing the held configuration),
-# bounded by the smp_clk period, the shorter one.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks ctl_clk]
+# bounded by the shorter of the two periods.
+set_max_delay [expr {min($smp_period, $ctl_period)}] -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks ctl_clk]
 # ctl_clk to smp_clk is asynchronous (configuration handshake, and ctl's reset clearing the held status),
-# bounded by the smp_clk period.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks smp_clk]
+# bounded the same way.
+set_max_delay [expr {min($smp_period, $ctl_period)}] -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks smp_clk]
 # Asynchronous clocks have no edge pair to hold against. The synchronizers take care of it.
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks {core_clk ctl_clk}]
 # No hold check into smp either, for the same reason.
@@ -125,10 +132,10 @@ set_false_path -hold -from [get_clocks {core_clk ctl_clk}] -to [get_clocks smp_c
 # Crossings with lrx
 # lrx_clk is asynchronous to every other clock. Its frame handshake and strobe enter smp through
 # synchronizers, and the scan chains' lockup latches may join it to core or ctl registers. The core_clk
-# period bounds all of them.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks lrx_clk] -to [get_clocks {smp_clk core_clk ctl_clk}]
+# period, the shortest of the four, bounds all of them.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks lrx_clk] -to [get_clocks {smp_clk core_clk ctl_clk}]
 # Into lrx (the frame acknowledge), asynchronous and synchronized there, bounded the same way.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks {smp_clk core_clk ctl_clk}] -to [get_clocks lrx_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {smp_clk core_clk ctl_clk}] -to [get_clocks lrx_clk]
 # No hold check out of lrx, which is asynchronous to the capturing clocks.
 set_false_path -hold -from [get_clocks lrx_clk] -to [get_clocks {smp_clk core_clk ctl_clk}]
 # No hold check into lrx either.
@@ -142,12 +149,12 @@ set_input_delay -clock ctl_clk 0.0 [get_ports ctl_rst_n]
 set_input_delay -clock smp_clk 0.0 [get_ports smp_rst_n]
 set_input_delay -clock lrx_clk 0.0 [get_ports lrx_rst_n]
 # core_rst_n is asynchronous, bounded by one core_clk period to its synchronizer.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_core_reset_sync.chain_q[0]*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_core_reset_sync.chain_q[0]*/D}]
 # ctl_rst_n is asynchronous, bounded by one ctl_clk period to its synchronizer.
-set_max_delay 17.02 -ignore_clock_latency -from [get_ports ctl_rst_n] -to [get_pins {u_ctl_reset_sync.chain_q[0]*/D}]
+set_max_delay $ctl_period -ignore_clock_latency -from [get_ports ctl_rst_n] -to [get_pins {u_ctl_reset_sync.chain_q[0]*/D}]
 # smp_rst_n is asynchronous, bounded by one smp_clk period to its synchronizer.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports smp_rst_n] -to [get_pins {u_smp_reset_sync.chain_q[0]*/D}]
+set_max_delay $smp_period -ignore_clock_latency -from [get_ports smp_rst_n] -to [get_pins {u_smp_reset_sync.chain_q[0]*/D}]
 # lrx_rst_n is asynchronous, bounded by one lrx_clk period to its synchronizer.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports lrx_rst_n] -to [get_pins {u_lrx_reset_sync.chain_q[0]*/D}]
+set_max_delay $lrx_period -ignore_clock_latency -from [get_ports lrx_rst_n] -to [get_pins {u_lrx_reset_sync.chain_q[0]*/D}]
 # No hold check on the raw resets, which are asynchronous to every clock.
 set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n smp_rst_n lrx_rst_n}]
