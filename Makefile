@@ -114,7 +114,7 @@ $(eval $(call layout_stage,10_detail_route,$(LAYOUT_DIR)/9_global_route.odb,deta
 # lead buffers and writes a new database. The stage takes the last one.
 LEAD_PASSES ?= 4
 $(LAYOUT_DIR)/11_sram_lead.sha: $(LAYOUT_DIR)/10_detail_route.odb FORCE
-	$(call stamp,$@,$< flow/sram_lead.tcl $(FLOW_COMMON) $(LATE_COMMON),THREADS=$(LATE_THREADS) PASSES=$(LEAD_PASSES))
+	$(call stamp,$@,$< flow/sram_lead.tcl $(FLOW_COMMON) $(LATE_COMMON),THREADS=$(LATE_THREADS) PASSES=$(LEAD_PASSES) CORE_PERIOD=$(CORE_PERIOD))
 
 $(LAYOUT_DIR)/11_sram_lead.odb: $(LAYOUT_DIR)/11_sram_lead.sha
 	@rm -f $(LAYOUT_DIR)/11_sram_lead_pass*.odb $(LAYOUT_DIR)/11_sram_lead_pass*.def $(REPORTS)/sram_lead_pass*.rpt $(REPORTS)/sram_lead_summary_pass*.rpt
@@ -376,12 +376,19 @@ handoff:
 # even when the command fails, and any failure fails the target.
 # The layout repeats exactly only at a fixed thread count, so every step
 # of the run is pinned to it.
+# Both grades are signed off on the one layout, each under its own
+# configuration. The command takes the core period from each mode's
+# variables, so the one that make exports is taken out of its way.
 SIGNOFF_THREADS := 8
+GRADES := $(TOP) $(TOP)_125
+SIGNOFF_RUN := env -u CORE_PERIOD signoff run
 signoff:
 	$(MAKE) clean
 	$(MAKE) final sources THREADS=$(SIGNOFF_THREADS)
 	@status=0; \
-	signoff run signoff/$(TOP).toml --record || status=1; \
+	for grade in $(GRADES); do \
+	  $(SIGNOFF_RUN) signoff/$$grade.toml --record || status=1; \
+	done; \
 	$(MAKE) own-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
 	exit $$status
 
@@ -430,7 +437,11 @@ regions: $(PLACED_DEF)
 
 # Constraints and taps of the placed design, before routing
 signoff-early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	@status=0; \
+	for grade in $(GRADES); do \
+	  $(SIGNOFF_RUN) signoff/$$grade.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early_$$grade || status=1; \
+	done; \
+	exit $$status
 
 # Continuous integration: the flow through placement and stitching, the
 # floorplan check and its refusal of a bad placement, equivalence and the
@@ -442,11 +453,44 @@ ci-flow:
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
 
-# Function checks on the sources: the lock, design.json, every run of
-# the testbench, its coverage and mutants
+# Function checks on the sources: the lock, the design file, every run of
+# the testbench, its coverage and mutants at 117.5 MHz, and the design file
+# and every run of the testbench at 125 MHz
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_125 ?= design,bench
 signoff-function:
-	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+	$(SIGNOFF_RUN) signoff/$(TOP)_125.toml --only $(FUNCTION_CHECKS_125) --out $(BUILD)/signoff/function_125
+
+# Design file of the 125 MHz grade: design.json with core_clk and ctl_clk
+# at the periods of the grade's limits, written by flow/design_grade.py.
+# The committed copy must equal what the script writes.
+GRADE_LIMITS_125 := signoff/$(TOP)_125.limits.toml
+# $(1) committed copy, $(2) folder
+define grade_check
+	@mkdir -p $(2)
+	python3 flow/design_grade.py design.json $(GRADE_LIMITS_125) $(2)/design_125.json
+	@if cmp -s $(2)/design_125.json $(1); then \
+	  echo "PASS design-grades: $(1) is design.json at the periods of $(GRADE_LIMITS_125)"; \
+	else \
+	  echo "FAIL design-grades: $(1) differs from design.json at the periods of $(GRADE_LIMITS_125)"; \
+	  diff $(2)/design_125.json $(1) | head -20; exit 1; \
+	fi
+endef
+
+design-grades:
+	$(call grade_check,design_125.json,$(BUILD)/grades)
+
+design-grades-fails:
+	@mkdir -p $(BUILD)/grades/bad
+	sed -f tests/cases/design_grade_bad.sed design_125.json > $(BUILD)/grades/bad/committed.json
+	@if $(MAKE) --no-print-directory grade-check-bad > $(BUILD)/grades/bad/check.log 2>&1; then \
+	  echo "the grade check passed a bad design file"; exit 1; \
+	fi
+	grep "^FAIL design-grades:" $(BUILD)/grades/bad/check.log
+
+grade-check-bad:
+	$(call grade_check,$(BUILD)/grades/bad/committed.json,$(BUILD)/grades/bad)
 
 # Reference vectors of the testbench, from the models
 vectors:
@@ -554,7 +598,7 @@ bench-phase-fails:
 	@echo "loop_writes refused the sweep with its takes on one ctl phase, as it must"
 
 # The README's test command
-ci: signoff-function bench-sizes bench-fast-grade bench-sizes-fails bench-latency-fails bench-phase-fails ci-flow
+ci: design-grades design-grades-fails signoff-function bench-sizes bench-fast-grade bench-sizes-fails bench-latency-fails bench-phase-fails ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts

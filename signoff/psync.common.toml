@@ -1,13 +1,5 @@
-# Modes, macros, scan, crossings and netlist structure
+# Macros, scan, crossings and netlist structure, the same at both grades
 related_clocks = [["core_clk", "ctl_clk"]]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/psync_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/psync_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
