@@ -10,6 +10,11 @@ CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
 UNTREED_DEF ?= $(LAYOUT_DIR)/7_detail_place.def
 CHECK_CORNERS ?= slow typ fast
 CHECK_RTL ?= $(RTL)
+# Core periods of the two grades, from their design files. The simulations
+# run at each.
+GRADE_DESIGNS := design.json design_125.json
+GRADE_PERIODS := $(foreach design,$(GRADE_DESIGNS),$(shell python3 -c \
+  "import json; print(json.load(open('$(design)'))['clocks'][0]['period_ns'])"))
 
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -38,42 +43,46 @@ define refused
 endef
 
 # Scan shift through every chain of the stitched netlist
-# $(1) folder, $(2) netlist
+# $(1) folder, $(2) netlist, $(3) core period
 define scan_shift_run
 	@mkdir -p $(1)
 	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2) checks/scan_shift_tb.sv > $(1)/scan_shift.f
-	-$(call simulate,$(1)/scan_shift.f,scan_shift_tb,$(1)/scan_shift.log)
+	-$(call simulate,$(1)/scan_shift.f,scan_shift_tb,$(1)/scan_shift.log,+period_ns=$(3))
 endef
 
-scan-shift: $(CHECK_NETLIST) $(CHAIN_REPORT)
-	$(call scan_shift_run,$(CHECKS),$(CHECK_NETLIST))
-	@$(CHECK_SHELL) checks/scan_shift.tcl $(CHECKS)/scan_shift.log $(CHAIN_REPORT) > $(CHECKS)/scan_shift.rpt; \
-	  status=$$?; cat $(CHECKS)/scan_shift.rpt; exit $$status
+scan-shift: $(foreach period,$(GRADE_PERIODS),scan-shift-p$(period))
+
+scan-shift-p%: $(CHECK_NETLIST) $(CHAIN_REPORT)
+	$(call scan_shift_run,$(CHECKS)/p$*,$(CHECK_NETLIST),$*)
+	@$(CHECK_SHELL) checks/scan_shift.tcl $(CHECKS)/p$*/scan_shift.log $(CHAIN_REPORT) > $(CHECKS)/p$*/scan_shift.rpt; \
+	  status=$$?; echo "core_clk at $* ns:"; cat $(CHECKS)/p$*/scan_shift.rpt; exit $$status
 
 scan-shift-fails: $(CHECK_NETLIST) $(CHAIN_REPORT)
 	@mkdir -p $(CHECKS)/bad
 	sed -f tests/cases/scan_shift_bad.sed $(CHECK_NETLIST) > $(CHECKS)/bad/$(TOP).v
-	$(call scan_shift_run,$(CHECKS)/bad,$(CHECKS)/bad/$(TOP).v)
+	$(call scan_shift_run,$(CHECKS)/bad,$(CHECKS)/bad/$(TOP).v,$(firstword $(GRADE_PERIODS)))
 	-@$(CHECK_SHELL) checks/scan_shift.tcl $(CHECKS)/bad/scan_shift.log $(CHAIN_REPORT) > $(CHECKS)/bad/scan_shift.rpt
 	$(call refused,psync-own-scan-shift: chain 3,$(CHECKS)/bad/scan_shift.rpt)
 
 # Control outputs known after the minimum resets, on the RTL
-# $(1) folder, $(2) sources
+# $(1) folder, $(2) sources, $(3) core period
 define reset_known_run
 	@mkdir -p $(1)
 	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2) checks/reset_known_tb.sv > $(1)/reset_known.f
-	-$(call simulate,$(1)/reset_known.f,reset_known_tb,$(1)/reset_known.log)
+	-$(call simulate,$(1)/reset_known.f,reset_known_tb,$(1)/reset_known.log,+period_ns=$(3))
 endef
 
-reset-known: $(CHECK_RTL) checks/reset_known_tb.sv
-	$(call reset_known_run,$(CHECKS),$(CHECK_RTL))
-	@$(CHECK_SHELL) checks/reset_known.tcl $(CHECKS)/reset_known.log > $(CHECKS)/reset_known.rpt; \
-	  status=$$?; cat $(CHECKS)/reset_known.rpt; exit $$status
+reset-known: $(foreach period,$(GRADE_PERIODS),reset-known-p$(period))
+
+reset-known-p%: $(CHECK_RTL) checks/reset_known_tb.sv
+	$(call reset_known_run,$(CHECKS)/p$*,$(CHECK_RTL),$*)
+	@$(CHECK_SHELL) checks/reset_known.tcl $(CHECKS)/p$*/reset_known.log > $(CHECKS)/p$*/reset_known.rpt; \
+	  status=$$?; echo "core_clk at $* ns:"; cat $(CHECKS)/p$*/reset_known.rpt; exit $$status
 
 reset-known-fails: $(RTL) checks/reset_known_tb.sv
 	@mkdir -p $(CHECKS)/bad
 	sed -f tests/cases/reset_known_bad.sed rtl/psync_host.sv > $(CHECKS)/bad/psync_host.sv
-	$(call reset_known_run,$(CHECKS)/bad,$(subst rtl/psync_host.sv,$(CHECKS)/bad/psync_host.sv,$(RTL)))
+	$(call reset_known_run,$(CHECKS)/bad,$(subst rtl/psync_host.sv,$(CHECKS)/bad/psync_host.sv,$(RTL)),$(firstword $(GRADE_PERIODS)))
 	-@$(CHECK_SHELL) checks/reset_known.tcl $(CHECKS)/bad/reset_known.log > $(CHECKS)/bad/reset_known.rpt
 	$(call refused,psync-own-reset-known,$(CHECKS)/bad/reset_known.rpt)
 

@@ -3,7 +3,7 @@
 // Control outputs after the minimum-length resets, from an unknown start
 module reset_known_tb;
 
-  localparam real CorePeriod = 8.51;
+  real core_period = 0.0;
   localparam real SmpPeriod = 10.0;
   localparam real LrxPeriod = 10.0;
 
@@ -116,15 +116,19 @@ module reset_known_tb;
     void'($value$plusargs("settle_cycles=%d", settle_cycles));
     void'($value$plusargs("run_cycles=%d", run_cycles));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $fatal(1, "no +period_ns for core_clk");
+    end
+    $display("core_clk period %0.3f ns", core_period);
     smp_offset = ($urandom(seed) % 1000) / 100.0;
     lrx_offset = ($urandom % 1000) / 100.0;
     fork
-      forever #(CorePeriod / 2) core_clk = !core_clk;
+      forever #(core_period / 2) core_clk = !core_clk;
       begin
-        #(CorePeriod / 2);
+        #(core_period / 2);
         forever begin
           ctl_clk = !ctl_clk;
-          #(CorePeriod);
+          #(core_period);
         end
       end
       begin

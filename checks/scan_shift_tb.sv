@@ -92,7 +92,14 @@ module scan_shift_tb;
   // Functional clocks
   // They keep running through the shift, so that a root mux that lets
   // one through shows as a broken pattern.
-  always #4.255 core_clk = !core_clk;
+  real core_period = 0.0;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $fatal(1, "no +period_ns for core_clk");
+    end
+    $display("core_clk period %0.3f ns", core_period);
+    forever #(core_period / 2) core_clk = !core_clk;
+  end
   always @(posedge core_clk) ctl_clk <= !ctl_clk;
   always #5.0 smp_clk = !smp_clk;
   initial begin
