@@ -4,7 +4,8 @@
 
 set timing_corners [list $::env(FLOW_CORNER)]
 set timing_modes [list $::env(FLOW_MODE)]
-set clock_tree_built 1
+# Checkpoints before the clock tree (stages 2 to 7) are timed on ideal clocks.
+set clock_tree_built [expr {[scan $::env(FLOW_STAGE) %d] >= 8}]
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing.tcl
 
@@ -46,6 +47,54 @@ if {$mode eq "func"} {
   report_checks -to $operand -path_delay max >> $bank_out
   report_checks -to $entries -path_delay max >> $bank_out
   report_checks -to $entries -path_delay min -group_path_count 5 -format end >> $bank_out
+}
+
+# Endpoints within 0.3 ns of failing, counted by unit, then the paths from
+# wgt_ready and into the clock-gate enables, which see an earlier clock
+# than the registers they gate
+if {$mode eq "func"} {
+  set near_out [open ${stem}_near.rpt w]
+  set units [dict create]
+  puts $near_out [format "%8s  %-10s %-60s %s" slack_ns clock endpoint startpoint]
+  foreach path [find_timing_paths -path_delay max -slack_max 0.3 -group_path_count 100000 -endpoint_path_count 1 \
+                  -sort_by_slack] {
+    set slack [sta::time_sta_ui [$path slack]]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set startpoint [get_full_name [get_property $path startpoint]]
+    set clock [get_name [get_property $path endpoint_clock]]
+    puts $near_out [format "%8.3f  %-10s %-60s %s" $slack $clock $endpoint $startpoint]
+    set unit {}
+    foreach part [split [lindex [split $endpoint /] 0] .] {
+      if {![string match u_* $part]} {
+        break
+      }
+      lappend unit $part
+    }
+    set unit [expr {[llength $unit] ? [join $unit .] : "top"}]
+    if {![dict exists $units $unit]} {
+      dict set units $unit [list 0 $slack]
+    }
+    lassign [dict get $units $unit] count worst
+    dict set units $unit [list [incr count] [expr {min($worst, $slack)}]]
+  }
+  puts $near_out ""
+  puts $near_out [format "%-40s %9s %10s" unit endpoints worst_ns]
+  foreach unit [lsort [dict keys $units]] {
+    lassign [dict get $units $unit] count worst
+    puts $near_out [format "%-40s %9d %10.3f" $unit $count $worst]
+  }
+  close $near_out
+
+  report_checks -from [get_ports wgt_ready] -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end \
+    >> ${stem}_near.rpt
+  report_checks -from [get_ports wgt_ready] -path_delay max >> ${stem}_near.rpt
+  set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp_*" *] -filter "name == GATE"]
+  if {[llength $gate_enables] == 0} {
+    error "corner_report: no clock-gate enables found"
+  }
+  report_checks -to $gate_enables -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end \
+    >> ${stem}_near.rpt
+  report_checks -to $gate_enables -path_delay max >> ${stem}_near.rpt
 }
 
 # SRAM read paths from each macro, and hold into their input pins
