@@ -31,7 +31,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl t
 .PHONY: ci signoff-function bench-sizes bench-sizes-fails vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
   clock_tree global_route detail_route sram_lead hold_eco corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
-  handoff check-handoff check-sdc-fails bench-latency-fails bench-fast-grade bench-phase-fails
+  handoff check-handoff check-sdc-fails bench-latency-fails bench-fast-grade bench-phase-fails docs docs-fails
 .DELETE_ON_ERROR:
 
 all: detail_place check-floorplan pictures
@@ -548,8 +548,37 @@ bench-phase-fails:
 	  $(PHASE_BENCH)/result.txt
 	@echo "loop_writes refused the sweep with its takes on one ctl phase, as it must"
 
+# Documents
+# Debian's docutils and MyST parser sit under the system interpreter, which
+# another python3 on the PATH would hide.
+DOCS_PYTHON ?= /usr/bin/python3
+DOCS_DIR := $(BUILD)/docs
+docutils = $(DOCS_PYTHON) -m docutils --halt=warning --report=warning
+# The README's links name files of the checkout, not targets in the page.
+MARKDOWN_ARGS := --parser=myst --myst-all-links-external=true
+
+docs:
+	@mkdir -p $(DOCS_DIR)/doc $(DOCS_DIR)/runs
+	@status=0; \
+	$(docutils) $(MARKDOWN_ARGS) README.md $(DOCS_DIR)/README.html || status=1; \
+	for document in doc/*.rst runs/*.rst; do \
+	  $(docutils) $$document $(DOCS_DIR)/$${document%.rst}.html || status=1; \
+	done; \
+	test $$status = 0 || { echo "FAIL docs: a document did not build without warnings"; exit 1; }
+	@echo "PASS docs: README.md, $$(ls doc/*.rst runs/*.rst | wc -l) documents in doc/ and runs/, no warning"
+
+# The check must refuse the corrupted copy of the integration notes with
+# the parser's own warning, not for want of a tool.
+DOCS_BAD := tests/cases/integration_corrupt.rst
+docs-fails:
+	@mkdir -p $(DOCS_DIR)/bad
+	@! $(docutils) $(DOCS_BAD) $(DOCS_DIR)/bad/integration_corrupt.html > $(DOCS_DIR)/bad/result.txt 2>&1
+	@grep -q '(WARNING/2) Block quote ends without a blank line' $(DOCS_DIR)/bad/result.txt || \
+	  { cat $(DOCS_DIR)/bad/result.txt; echo "FAIL docs-fails: no block quote warning on $(DOCS_BAD)"; exit 1; }
+	@echo "refused, as it must: $$(grep -m1 'WARNING/2' $(DOCS_DIR)/bad/result.txt)"
+
 # The README's test command
-ci: signoff-function bench-sizes bench-fast-grade bench-sizes-fails bench-latency-fails bench-phase-fails ci-flow
+ci: docs docs-fails signoff-function bench-sizes bench-fast-grade bench-sizes-fails bench-latency-fails bench-phase-fails ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts
