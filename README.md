@@ -105,16 +105,18 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design, testbench, coverage and
-mutant checks on the sources, the testbench at N = 16 and 24 in the
-simulator and at N = 24 with an 8.0 ns core (and its refusal of three bad
-inputs), the refusal by the transmit timestamp check of frames with an old
-T1, then synthesis, floorplan, power grid, scan
-insertion, placement and scan stitching, the floorplan and scan check (and
-its refusal of a bad placement), the equivalence check of the placed
-netlist against the RTL, and the early sign-off of the constraints on the
-placed design. On a clean clone of ac1a0ba with an empty HOME, `.ci/run`
-passed in 16 minutes.
+It first builds this README, the documents and the run records with
+docutils, where a warning fails the build, and requires that build to
+refuse a corrupted copy of the integration notes. Then it runs the
+sign-off command's lock, design, testbench, coverage and mutant checks on
+the sources, the testbench at N = 16 and 24 in the simulator and at N = 24
+with an 8.0 ns core (and its refusal of three bad inputs), the refusal by
+the transmit timestamp check of frames with an old T1, then synthesis,
+floorplan, power grid, scan insertion, placement and scan stitching, the
+floorplan and scan check (and its refusal of a bad placement), the
+equivalence check of the placed netlist against the RTL, and the early
+sign-off of the constraints on the placed design. On a clean clone of
+ac1a0ba with an empty HOME, `.ci/run` passed in 16 minutes.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (51 minutes
 on 8 threads at 3c11b0d, with other runs sharing the machine) and runs
@@ -133,7 +135,8 @@ only a run that ends in SIGNOFF PASS signs the block off. The synthesis,
 place-and-route, simulation and equivalence tools, their versions, and
 which of them runs each step are listed in [tools/README.rst](tools/README.rst).
 It also needs OpenROAD, Verilator, KLayout and the IHP SG13G2 kit under
-`$PDK_ROOT`.
+`$PDK_ROOT`, and for the document check Debian's `python3-docutils` and
+`python3-myst-parser`, which `.ci/run` installs.
 
 ## Layout of the repository
 
