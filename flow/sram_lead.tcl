@@ -140,6 +140,9 @@ set lead_guard 0.005
 # ns late to 0.05 ns early, and a lead of 0.345 ns moved for 7 ps of
 # promised gain landed at 0.255 ns.
 set lead_gain 0.015
+
+# Sizes that a lead buffer may take, from the clock tree's sg13g2_buf_8
+set lead_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 lassign $lead_window lead_low lead_high
 set aim_low [expr {$lead_low + $lead_guard}]
 set aim_high [expr {$lead_high - $lead_guard}]
@@ -210,6 +213,40 @@ foreach buffer $outside {
   set inst [$block findInst $buffer]
   set input [$inst findITerm A]
   set old_net [$input getNet]
+
+  # Size on the same tap
+  # The buffer's size moves its pin by tens of picoseconds without another
+  # wire, and the timer gives that exactly on the extracted nets. The first
+  # 8.0 ns layout had a lead with no tap inside the window: one tap gave
+  # 0.205 ns and the next 0.378 ns, and the pass went back and forth
+  # between them. So each size is timed first, and the tap moves only when
+  # no size brings the lead inside the aim.
+  set size_now [[$inst getMaster] getName]
+  set best_size [list $size_now [dict get $row lead]]
+  $inst setDoNotTouch 0
+  foreach size $lead_sizes {
+    replace_cell $buffer $size
+    set lead [expr {[dict get $row mean] - [pin_latency $pin_name slow ${domain}_clk]}]
+    if {abs($lead - $sram_lead) < abs([lindex $best_size 1] - $sram_lead)} {
+      set best_size [list $size $lead]
+    }
+  }
+  lassign $best_size size lead
+  if {$lead >= $aim_low && $lead <= $aim_high} {
+    replace_cell $buffer $size
+    $inst setDoNotTouch 1
+    if {$size ne $size_now} {
+      lappend moved $inst
+      foreach changed [list $old_net [[$inst findITerm X] getNet]] {
+        dict set touched [$changed getName] $changed
+      }
+    }
+    puts $report [format "pass %d: %s keeps its tap, %s to %s gives a lead of %.3f ns" $pass $pin_name \
+      $size_now $size $lead]
+    continue
+  }
+  replace_cell $buffer $size_now
+  $inst setDoNotTouch 1
   set best ""
   foreach tap [tree_taps [dict get $roots $domain]] {
     lassign $tap net driver_pin
