@@ -11,8 +11,11 @@ SHIFT_SDC ?= constraints/psync_shift.sdc
 SIGNOFF_DIR ?= /opt/signoff
 
 # The layout is made at the 125 MHz grade's core period and signed off at
-# both grades. Every SDC reads the period from the environment.
-CORE_PERIOD ?= 8.0
+# both grades. Every SDC reads the core period from CORE_PERIOD. The own
+# checks set it to each grade's period in turn, and the layout's stamps
+# follow LAYOUT_PERIOD.
+LAYOUT_PERIOD := 8.0
+CORE_PERIOD := $(LAYOUT_PERIOD)
 export CORE_PERIOD
 
 # Views at the slow corner: cells from the open flow's platform, as
@@ -55,7 +58,7 @@ endef
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$@,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,ELEMENTS=$(ELEMENTS) THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
+	$(call stamp,$@,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,ELEMENTS=$(ELEMENTS) THREADS=$(THREADS) CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	@rm -rf $(SYNTH_DIR)/stages
@@ -79,7 +82,7 @@ counts:
 # inputs, $(5) threads if not THREADS
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha: $(2) FORCE
-	$$(call stamp,$$@,$(2) flow/$(3).tcl $(FLOW_COMMON) $(4),THREADS=$(or $(5),$(THREADS)) CORE_PERIOD=$(CORE_PERIOD))
+	$$(call stamp,$$@,$(2) flow/$(3).tcl $(FLOW_COMMON) $(4),THREADS=$(or $(5),$(THREADS)) CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
 	FLOW_IN=$(2) FLOW_OUT=$$@ FLOW_REPORTS=$(REPORTS) $$(call layout,flow/$(3).tcl,$(LAYOUT_DIR)/$(1).log,$(5))
@@ -88,7 +91,7 @@ $(3): $(LAYOUT_DIR)/$(1).odb
 endef
 
 $(LAYOUT_DIR)/2_floorplan.sha: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call stamp,$@,$< flow/floorplan.tcl $(FLOW_COMMON),THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
+	$(call stamp,$@,$< flow/floorplan.tcl $(FLOW_COMMON),THREADS=$(THREADS) CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_floorplan.sha
 	FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_OUT=$@ FLOW_REPORTS=$(REPORTS) \
@@ -115,7 +118,7 @@ $(eval $(call layout_stage,10_detail_route,$(LAYOUT_DIR)/9_global_route.odb,deta
 # lead buffers and writes a new database. The stage takes the last one.
 LEAD_PASSES ?= 4
 $(LAYOUT_DIR)/11_sram_lead.sha: $(LAYOUT_DIR)/10_detail_route.odb FORCE
-	$(call stamp,$@,$< flow/sram_lead.tcl $(FLOW_COMMON) $(LATE_COMMON),THREADS=$(LATE_THREADS) PASSES=$(LEAD_PASSES) CORE_PERIOD=$(CORE_PERIOD))
+	$(call stamp,$@,$< flow/sram_lead.tcl $(FLOW_COMMON) $(LATE_COMMON),THREADS=$(LATE_THREADS) PASSES=$(LEAD_PASSES) CORE_PERIOD=$(LAYOUT_PERIOD))
 
 $(LAYOUT_DIR)/11_sram_lead.odb: $(LAYOUT_DIR)/11_sram_lead.sha
 	@rm -f $(LAYOUT_DIR)/11_sram_lead_pass*.odb $(LAYOUT_DIR)/11_sram_lead_pass*.def $(REPORTS)/sram_lead_pass*.rpt $(REPORTS)/sram_lead_summary_pass*.rpt

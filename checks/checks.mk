@@ -10,11 +10,12 @@ CHAIN_REPORT ?= $(REPORTS)/scan_chains.rpt
 UNTREED_DEF ?= $(LAYOUT_DIR)/7_detail_place.def
 CHECK_CORNERS ?= slow typ fast
 CHECK_RTL ?= $(RTL)
-# Core periods of the two grades, from their design files. The simulations
-# run at each.
+# Core periods of the two grades, from their design files. own-checks runs
+# every check at each, with GRADE_PERIOD set and its own folder.
 GRADE_DESIGNS := design.json design_125.json
 GRADE_PERIODS := $(foreach design,$(GRADE_DESIGNS),$(shell python3 -c \
   "import json; print(json.load(open('$(design)'))['clocks'][0]['period_ns'])"))
+GRADE_PERIOD ?= $(LAYOUT_PERIOD)
 
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -24,15 +25,19 @@ SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.
 .PHONY: own-checks own-checks-fail scan-shift scan-shift-fails reset-known reset-known-fails chain-lengths \
   chain-lengths-fails clock-trees clock-trees-fails transmit-skew transmit-skew-fails hold-area hold-area-fails
 
+OWN_CHECKS := scan-shift reset-known chain-lengths clock-trees transmit-skew hold-area
 own-checks:
 	@status=0; \
-	for check in scan-shift reset-known chain-lengths clock-trees transmit-skew hold-area; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	for period in $(GRADE_PERIODS); do \
+	  echo "== own checks with core_clk at $$period ns"; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check GRADE_PERIOD=$$period CHECKS=$(CHECKS)/p$$period || status=1; \
+	  done; \
 	done; \
 	exit $$status
 
 own-checks-fail:
-	@for check in scan-shift reset-known chain-lengths clock-trees transmit-skew hold-area; do \
+	@for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check-fails || exit 1; \
 	done
 
@@ -50,17 +55,15 @@ define scan_shift_run
 	-$(call simulate,$(1)/scan_shift.f,scan_shift_tb,$(1)/scan_shift.log,+period_ns=$(3))
 endef
 
-scan-shift: $(foreach period,$(GRADE_PERIODS),scan-shift-p$(period))
-
-scan-shift-p%: $(CHECK_NETLIST) $(CHAIN_REPORT)
-	$(call scan_shift_run,$(CHECKS)/p$*,$(CHECK_NETLIST),$*)
-	@$(CHECK_SHELL) checks/scan_shift.tcl $(CHECKS)/p$*/scan_shift.log $(CHAIN_REPORT) > $(CHECKS)/p$*/scan_shift.rpt; \
-	  status=$$?; echo "core_clk at $* ns:"; cat $(CHECKS)/p$*/scan_shift.rpt; exit $$status
+scan-shift: $(CHECK_NETLIST) $(CHAIN_REPORT)
+	$(call scan_shift_run,$(CHECKS),$(CHECK_NETLIST),$(GRADE_PERIOD))
+	@$(CHECK_SHELL) checks/scan_shift.tcl $(CHECKS)/scan_shift.log $(CHAIN_REPORT) > $(CHECKS)/scan_shift.rpt; \
+	  status=$$?; cat $(CHECKS)/scan_shift.rpt; exit $$status
 
 scan-shift-fails: $(CHECK_NETLIST) $(CHAIN_REPORT)
 	@mkdir -p $(CHECKS)/bad
 	sed -f tests/cases/scan_shift_bad.sed $(CHECK_NETLIST) > $(CHECKS)/bad/$(TOP).v
-	$(call scan_shift_run,$(CHECKS)/bad,$(CHECKS)/bad/$(TOP).v,$(firstword $(GRADE_PERIODS)))
+	$(call scan_shift_run,$(CHECKS)/bad,$(CHECKS)/bad/$(TOP).v,$(GRADE_PERIOD))
 	-@$(CHECK_SHELL) checks/scan_shift.tcl $(CHECKS)/bad/scan_shift.log $(CHAIN_REPORT) > $(CHECKS)/bad/scan_shift.rpt
 	$(call refused,psync-own-scan-shift: chain 3,$(CHECKS)/bad/scan_shift.rpt)
 
@@ -72,23 +75,21 @@ define reset_known_run
 	-$(call simulate,$(1)/reset_known.f,reset_known_tb,$(1)/reset_known.log,+period_ns=$(3))
 endef
 
-reset-known: $(foreach period,$(GRADE_PERIODS),reset-known-p$(period))
-
-reset-known-p%: $(CHECK_RTL) checks/reset_known_tb.sv
-	$(call reset_known_run,$(CHECKS)/p$*,$(CHECK_RTL),$*)
-	@$(CHECK_SHELL) checks/reset_known.tcl $(CHECKS)/p$*/reset_known.log > $(CHECKS)/p$*/reset_known.rpt; \
-	  status=$$?; echo "core_clk at $* ns:"; cat $(CHECKS)/p$*/reset_known.rpt; exit $$status
+reset-known: $(CHECK_RTL) checks/reset_known_tb.sv
+	$(call reset_known_run,$(CHECKS),$(CHECK_RTL),$(GRADE_PERIOD))
+	@$(CHECK_SHELL) checks/reset_known.tcl $(CHECKS)/reset_known.log > $(CHECKS)/reset_known.rpt; \
+	  status=$$?; cat $(CHECKS)/reset_known.rpt; exit $$status
 
 reset-known-fails: $(RTL) checks/reset_known_tb.sv
 	@mkdir -p $(CHECKS)/bad
 	sed -f tests/cases/reset_known_bad.sed rtl/psync_host.sv > $(CHECKS)/bad/psync_host.sv
-	$(call reset_known_run,$(CHECKS)/bad,$(subst rtl/psync_host.sv,$(CHECKS)/bad/psync_host.sv,$(RTL)),$(firstword $(GRADE_PERIODS)))
+	$(call reset_known_run,$(CHECKS)/bad,$(subst rtl/psync_host.sv,$(CHECKS)/bad/psync_host.sv,$(RTL)),$(GRADE_PERIOD))
 	-@$(CHECK_SHELL) checks/reset_known.tcl $(CHECKS)/bad/reset_known.log > $(CHECKS)/bad/reset_known.rpt
 	$(call refused,psync-own-reset-known,$(CHECKS)/bad/reset_known.rpt)
 
 # Layout checks
 # $(1) script, $(2) DEF, $(3) corner, $(4) report and log name
-layout_check = CHECK_DEF=$(2) CHECK_CORNER=$(3) CHECK_REPORT=$(4).rpt $(call check_layout,$(1),$(4).log)
+layout_check = CORE_PERIOD=$(GRADE_PERIOD) CHECK_DEF=$(2) CHECK_CORNER=$(3) CHECK_REPORT=$(4).rpt $(call check_layout,$(1),$(4).log)
 # The same at every corner, printing each session's verdicts
 # $(1) script, $(2) DEF, $(3) report and log name
 define corner_checks
