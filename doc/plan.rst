@@ -15,7 +15,9 @@ between the two panels. The host reaches configuration, loop state, weights
 and a per-element phase history over AXI4-Lite.
 
 psync is one flat block (top module ``psync``) in IHP SG13G2 with eight
-SRAM macros, four functional clocks and full scan. The number of elements N
+SRAM macros, four functional clocks and full scan. It comes in two grades,
+with the core clock at 117.5 MHz or at 125 MHz, and both are signed off on
+one layout (section Release 1.4). The number of elements N
 (parameter ``ELEMENTS``, 16 to 32) sets its size. Each element gets 100/N
 MS/s of the 100 MS/s sample stream, and the history ring holds
 floor(2048/N) epochs. N is fixed at the first synthesis, as the value that
@@ -104,12 +106,13 @@ where N is a multiple of 3, so S and N share no factor and the N dumps visit
 each element once. All dumps fall in the first S rounds, and an element
 is dumped at the same slot in each epoch, so it integrates L samples.
 
-Consecutive dumps are S counted samples apart, at least 90 ns at S = 9, or
-10.58 core cycles. The last dump of an epoch, at (N-1)S, is followed by the
-first of the next at N·L, at least 16N - S(N-1) samples later (121 at
-N = 16, 131 at N = 24), which is more than S. Without backpressure, records
-therefore reach the core at least 10.5 core cycles apart, and the 8 weights
-of one record leave before the next record arrives.
+Consecutive dumps are S counted samples apart, at least 90 ns at S = 9.
+That is 10.58 core cycles at 117.5 MHz and 11.25 at 125 MHz. The last dump
+of an epoch, at (N-1)S, is followed by the first of the next at N·L, at
+least 16N - S(N-1) samples later (121 at N = 16, 131 at N = 24), which is
+more than S. Without backpressure, records therefore reach the core more
+than 10.5 core cycles apart at either grade, and the 8 weights of one
+record leave before the next record arrives.
 
 Example at N = 24 (S = 11). The dumps fall at c = 0, 11, 22 up to 253, in
 the first 11 rounds of the epoch (c = 253 is round 10, element 13):
@@ -171,7 +174,8 @@ the first 11 rounds of the epoch (c = 253 is round 10, element 13):
      - 13
 
 The 24 elements appear once each. Records leave the correlator at least 11
-sample cycles (110 ns, 12.9 core cycles) apart within the epoch. With the
+sample cycles (110 ns) apart within the epoch, which is 12.9 core cycles at
+117.5 MHz and 13.75 at 125 MHz. With the
 shortest epoch (L = 16, 384 samples), 131 samples pass between element 13's
 dump and element 0's dump in the next epoch. At N = 16 the order ends on
 element 7 and at N = 32 on element 23.
@@ -219,8 +223,8 @@ backpressure. The units meet this with the first weight at cycle 24 and the
 eighth at 31. Cycle k below ends at the k-th core edge after the write
 edge, with the pointer caught by the first synchronizer stage at the first
 core edge. A late capture (metastability, or a pointer that arrives late
-within its 8.51 ns crossing bound) moves these figures one cycle later, which
-still leaves the eighth weight at 32.
+within its crossing bound of one core period, 8.51 or 8.0 ns) moves these
+figures one cycle later, which still leaves the eighth weight at 32.
 
 .. list-table::
    :header-rows: 1
@@ -574,10 +578,13 @@ SRAM timing
 
 At the slow corner these macros take 5.2 to 6.7 ns from clock to output and
 need 0.85 to 1.05 ns of input hold. Their clock pins are clocked about
-0.3 ns ahead of their domain's registers. On a core read this leaves
-8.51 + 0.3 - 6.7 - 0.25 = 1.86 ns for the wire and the register's setup, and
-1.52 ns once the 5% late derate (0.34 ns) is taken on the macro. That is why
-the output register sits at the pins with nothing in between.
+0.3 ns ahead of their domain's registers. A core read from the slowest
+macro leaves the wire and the output register's setup the core period plus
+the lead, less the clock to output, the 0.25 ns uncertainty and the 5% late
+derate on the macro (0.34 ns). That is 8.51 + 0.3 - 6.7 - 0.25 - 0.34 =
+1.52 ns at 117.5 MHz and 8.0 + 0.3 - 6.7 - 0.25 - 0.34 = 1.01 ns at
+125 MHz, which is why the output register sits at the pins with nothing in
+between.
 
 The same lead costs hold on the inputs. Data launched by a pin register
 must reach the macro at least 1.05 - 0.3 + 0.05 = 0.8 ns (0.6 ns at the
@@ -592,39 +599,49 @@ Clocks, resets and modes
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 14 42
+   :widths: 14 28 14 14 30
 
    * - Clock
      - Source
-     - Period (ns)
+     - 117.5 MHz grade, period (ns)
+     - 125 MHz grade, period (ns)
      - Notes
    * - ``core_clk``
      - chip clock generator
      - 8.51
-     - main clock, 117.5 MHz
+     - 8.0
+     - main clock
    * - ``ctl_clk``
      - chip clock generator
      - 17.02
+     - 16.0
      - ``core_clk``/2, rising edges aligned at the pins
    * - ``smp_clk``
      - converter clock
+     - 10.0
      - 10.0
      - asynchronous to the others
    * - ``lrx_clk``
      - neighbouring panel
      - 10.0
+     - 10.0
      - asynchronous, arrives with the link data
    * - ``ltx_clk``
      - output port, ``smp_clk`` forwarded
+     - 10.0
      - 10.0
      - goes out with the transmit data
    * - ``scan_clk``
      - tester
      - 40.0
+     - 40.0
      - shift mode only
 
-``core_clk`` and ``ctl_clk`` are timed as one synchronous pair. All paths
-between them are timed in one core period, with no exception. A ctl-to-core request is
+``core_clk`` and ``ctl_clk`` are timed as one synchronous pair. A
+core-to-ctl path launched at the core edge between two ctl edges has one
+core period to the next ctl edge, and every ctl-to-core path has one core
+period too, so all paths between the two clocks are timed in one core
+period and the SDC sets no exception on them. A ctl-to-core request is
 a toggle that the core detects by an edge, so a ctl value held for two core
 cycles counts once. smp, lrx and the core and ctl pair are asynchronous to
 each other, and the crossings between them go through ``psync_sync``
@@ -681,6 +698,71 @@ with four insertions, and the ``rst_n`` outputs are held high and the
 ``quiesce`` outputs low. ``scan_mode`` may change only while all four
 domains are in reset.
 
+Budgets by grade
+~~~~~~~~~~~~~~~~
+
+The functional SDC takes the core period T from ``CORE_PERIOD``, which
+each sign-off configuration sets in its modes, and derives from it every
+bound that follows from a period. The budgets inside the block follow from
+T, the port's external delay and the clock's uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Path or budget
+     - Rule
+     - 117.5 MHz (ns)
+     - 125 MHz (ns)
+   * - ``core_clk`` to ``ctl_clk`` and back
+     - one core period, no exception
+     - 8.51
+     - 8.0
+   * - smp to core and core to smp
+     - maximum delay of T
+     - 8.51
+     - 8.0
+   * - smp to ctl and ctl to smp
+     - maximum delay of the shorter of the two periods
+     - 10.0
+     - 10.0
+   * - lrx to or from smp, core and ctl
+     - maximum delay of T, the shortest period
+     - 8.51
+     - 8.0
+   * - raw reset to the first stage of its synchronizer
+     - one period of its own domain
+     - core 8.51, ctl 17.02, smp and lrx 10.0
+     - core 8.0, ctl 16.0, smp and lrx 10.0
+   * - scan ports in func, against each functional clock
+     - a quarter of that clock's period
+     - smp and lrx 2.5, core 2.1275, ctl 4.255
+     - smp and lrx 2.5, core 2.0, ctl 4.0
+   * - weight port inside the block, each way
+     - T - 4.3 - 0.25, from the clock's mean arrival
+     - 3.96
+     - 3.45
+   * - AXI4-Lite inside the block, each way
+     - 2T - 7.7 - 0.5, from the clock's mean arrival
+     - 8.82
+     - 7.8
+   * - resolution time of a synchronizer's first stage in core
+     - about T - 1.0
+     - about 7.5
+     - about 7.0
+
+The weight port's figure is what is left for ``wgt_ready`` to reach its
+endpoints, and for a weight output's clock to output and wire to the pin.
+``wgt_ready`` runs through the pipeline's advance (``stage_take``) into the
+line buffer's reservation, space compare and word and record counts, and
+into clock-gate enables. A gate enable sees an earlier clock than the
+registers, so the enables are its tightest endpoints. The host port registers its
+inputs and outputs, so 7.8 ns is ample. A synchronizer's first stage gets
+the core period less the uncertainty (0.25 ns), its own clock to output and
+the second stage's setup, together about 1 ns at the slow corner in the
+kit's table for the scan flop. The core read from an SRAM is given in
+section SRAM timing.
+
 
 Testbench
 ---------
@@ -691,8 +773,12 @@ on AXI, and checks every output against bit-exact copies of the models: each
 weight, the loop state and history that the host reads back, the registers,
 and every link frame with its echo and timestamps. A run is chosen with
 ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. The core
-period comes from ``+period_ns`` (8.51 ns unless given), and ``ctl_clk``
-runs at twice it, rising with every second core edge. Each run
+period comes from ``+period_ns``, and ``ctl_clk`` runs at twice it, rising
+with every second core edge. The sign-off command gives each grade's bench
+the core period of that grade's design file (8.51 ns in ``design.json``,
+8.0 ns in ``design_125.json``), and without the plusarg the testbench runs
+at 8.51 ns. The project's own scan shift and reset simulations run once at
+each of those two periods and stop when ``+period_ns`` is missing. Each run
 starts from the power-up state, drives random inputs for a while and then
 applies all four resets together at their minimum length.
 
@@ -1755,7 +1841,7 @@ Release 1.3: testbench at any core period, the ID's version and SRAM leads
 --------------------------------------------------------------------------
 
 A faster grade of the block is planned next, with ``core_clk`` at 125 MHz
-(8.0 ns) and ``ctl_clk`` at 62.5 MHz. Release 1.3 prepares it without
+(8.0 ns) and ``ctl_clk`` at 62.5 MHz (section Release 1.4). Release 1.3 prepares it without
 changing a latency, a port's timing or the function in cycles: the
 testbench runs at any core period, ``ID`` reads version 2, and the SRAM clock
 leads are set where the skew check measures them. The testbench's clocks
@@ -1818,3 +1904,95 @@ when loop settings apply. From release 1.3 it reads 2, the version of the
 epoch rule's function (``IdVersion`` in ``psync_host``). The interface
 document gives the versions by release and how software tells the two
 rules apart on a version 1 block.
+
+
+Release 1.4: a 125 MHz grade
+----------------------------
+
+Release 1.3 is signed off at 117.5 MHz. Release 1.4 adds a grade with
+``core_clk`` at 125 MHz (8.0 ns) and ``ctl_clk`` at 62.5 MHz (16.0 ns),
+which is still ``core_clk`` divided by two at the chip's clock generator and
+synchronous to it. ``smp_clk``, ``lrx_clk`` and ``ltx_clk`` stay at
+10.0 ns and ``scan_clk`` at 40 ns. Nothing else in the specification
+changes: the uncertainties, the 5% OCV, the port budgets in nanoseconds,
+both latencies in cycles, one weight per core cycle, the function in cycles
+and every port and register. ``ID`` stays at version 2, because software
+sees no change but the rate. The RTL and the testbench are those of
+release 1.3.
+
+One layout, two configurations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is laid out once, at 8.0 ns, and that one build is signed off
+twice. ``signoff/psync.toml`` takes the 117.5 MHz limits (8.51 and
+17.02 ns) and ``signoff/psync_125.toml`` the 125 MHz limits (8.0 and
+16.0 ns, everything else as at 117.5 MHz). A chip at either rate takes the
+same GDS, netlist and timing models, with the SDC of its grade.
+
+The sign-off bench takes ``+period_ns`` from the first clock of the
+configuration's design file, so each configuration names its own. With one
+shared file the faster grade's bench, its gate-level runs, its throughput
+figure and its power would all run at 8.51 ns and still pass.
+``design_125.json`` is ``design.json`` with ``core_clk`` and ``ctl_clk`` at
+the periods of the 125 MHz limits, written by ``flow/design_grade.py``, and
+``make design-grades`` requires the committed copy to equal what the script
+writes. Each configuration also has its own modes, whose ``CORE_PERIOD``
+sets the SDC.
+
+The SDC derives everything that follows from the core period. ``ctl_clk``
+runs at twice it. The crossings between smp and core, and every crossing
+with lrx, are bounded by one core period, and those between smp and ctl by
+the shorter of the two periods, which is 10.0 ns at both grades. Each raw
+reset is bounded by its own domain's period, and the scan ports in func by
+a quarter of each functional clock's period. Section Budgets by grade gives
+the figures, and the interface document gives the reset lengths in
+nanoseconds at each grade (section Resets).
+
+What changes with the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 125 MHz every core register-to-register path has 0.51 ns less and every
+ctl path 1.02 ns less. The worst setup slack of release 1.3 at the slow
+corner, +0.141 ns, belongs to the transmit window in the smp domain, which
+the core period does not touch. It was the worst of the whole block, so the
+core's own worst slack at slow was at least that.
+
+These figures follow the period and are given for both grades in the
+sections named:
+
+* the crossing bounds, and with them the Gray record pointer's bound of one
+  core period, which still leaves the eighth weight at 32 after a late
+  capture (Record to weight latency)
+* the core SRAM reads (SRAM timing)
+* the weight port's and the host port's budgets inside the block and the
+  synchronizers' resolution time (Budgets by grade)
+* the spacing of records in core cycles, still well above the 8 that a
+  record needs (Staggered dumps)
+* the reset lengths in nanoseconds (interface document, section Resets).
+  The core reset stays 8 core cycles, which at 8.0 ns still lets the record
+  FIFO's reader take the writer's frozen pointer, as the ``reset_record``
+  run at 8.0 ns shows
+
+The core-to-ctl paths stay timed in one core period without an exception,
+now 8.0 ns.
+
+Hold does not depend on the period. Every hold check compares edges that
+coincide at both grades, within one clock or at the aligned rising edges of
+``core_clk`` and ``ctl_clk``, and the asynchronous crossings have none. The
+clock trees' skew and insertion, the scan chains and the hold repair belong
+to the one layout and are the same under both configurations. The static IR
+drop follows the power, which each grade measures for itself (below), and
+release 1.3's drop of under 0.05% per rail leaves it far from the 3% limit.
+
+Power and tests
+~~~~~~~~~~~~~~~
+
+The power goal of release 1.2, at most 30.0 mW over the workload run at the
+typical corner, stands in both configurations, and each measures it from
+its own workload run at its own periods. Each configuration runs all twelve
+runs of its sign-off bench at N = 32 on the RTL and at gate level at its
+own periods, and ``make signoff`` runs both with ``--record``. CI runs the
+125 MHz configuration's design and bench checks and the early check of
+both configurations on the placed design, so the 8.0 ns SDC and bench are
+read on every change. The project's own scan shift and reset simulations
+run at both core periods.
