@@ -9,7 +9,9 @@ Release 1.2 changes no port, register, field, reset length or latency of
 release 1.1. Its power recovery in the correlator leaves every record with
 the same bits in the same sample cycle, and every other port with the same
 cycle behaviour. Release 1.3 changes only the version that ``ID`` reads
-(section The ID's version), so this document holds for releases 1.1 to 1.3.
+(section The ID's version), and release 1.4 adds a grade at a faster core
+clock, so this document holds for releases 1.1 to 1.4. Where a figure in
+nanoseconds depends on the grade, both are given.
 
 
 Ports
@@ -35,13 +37,14 @@ registers, and "pin" budgets from the clock at its own pin. A port on
      - 1
      -
      -
-     - 117.5 MHz core clock
+     - core clock, 117.5 MHz (8.51 ns) or 125 MHz (8.0 ns) by grade
    * - ``ctl_clk``
      - in
      - 1
      -
      -
-     - ``core_clk``/2, rising edges aligned with ``core_clk`` at the pins
+     - ``core_clk``/2 (58.75 or 62.5 MHz), rising edges aligned with
+       ``core_clk`` at the pins
    * - ``smp_clk``
      - in
      - 1
@@ -421,7 +424,7 @@ new layout or a change that keeps every port cycle for cycle.
      - 1
      - Loop settings apply to whole epochs (the epoch rule), with ``STATUS``
        bit 5 high while a new setting waits for the next element-0 take
-   * - 1.3
+   * - 1.3, 1.4
      - 2
      - The epoch rule, as in 1.1 and 1.2
 
@@ -722,40 +725,75 @@ Each raw reset must stay low for at least the length below, with its clock
 running. The record FIFO sets the core figure, because the writer must
 freeze its pointer and the reader's synchronizers must hold that value
 before the reader takes it. The others are the synchronizer's four
-cycles, which cover the crossings that the reset touches.
+cycles, which cover the crossings that the reset touches. The minimum is
+set in cycles of the reset's own clock at both grades, so its length in
+nanoseconds and in other clocks' cycles depends on the grade.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Minimum
+     - Grade (MHz)
      - ns
      - core cycles
      - ctl cycles
      - smp or lrx cycles
    * - ``core_rst_n``
      - 8 core cycles
-     - 68.1
+     - 117.5
+     - 68.08
      - 8
      - 4
      - 6.8
+   * -
+     -
+     - 125
+     - 64.0
+     - 8
+     - 4
+     - 6.4
    * - ``ctl_rst_n``
      - 4 ctl cycles
-     - 68.1
+     - 117.5
+     - 68.08
      - 8
      - 4
      - 6.8
+   * -
+     -
+     - 125
+     - 64.0
+     - 8
+     - 4
+     - 6.4
    * - ``smp_rst_n``
      - 4 smp cycles
+     - 117.5
      - 40.0
      - 4.7
-     - 2.4
+     - 2.35
+     - 4
+   * -
+     -
+     - 125
+     - 40.0
+     - 5.0
+     - 2.5
      - 4
    * - ``lrx_rst_n``
      - 4 lrx cycles
+     - 117.5
      - 40.0
      - 4.7
-     - 2.4
+     - 2.35
+     - 4
+   * -
+     -
+     - 125
+     - 40.0
+     - 5.0
+     - 2.5
      - 4
 
 A reset takes effect at the registers at the fourth of its own edges that
