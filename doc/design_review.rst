@@ -411,3 +411,116 @@ run.
        starts, N = 16, 24 and 32, resets in each cycle of its crossings)
        and on the sign-off command's own netlists, listed in the plan. The
        mutant check of every sign-off run
+
+Release 1.4
+-----------
+
+The plan for the 125 MHz grade (plan, section Release 1.4: a 125 MHz grade)
+was read against the requirements, the whole plan, the specification and
+constraints of release 1.3 as they landed, and the sign-off command's help
+on benches and timing. Cases were worked at 8.0 ns in ordinary operation,
+at resets, at N = 16 to 32 and under backpressure, and against the budgets.
+Seven findings follow. The rest held: records reach the core at least
+11.25 core cycles apart at 8.0 ns against the 8 that a record needs, the
+Gray pointer's bound of one core period still leaves the eighth weight at
+32 after a late capture, the 8-cycle core reset still restarts the record
+writer and reader, the synchronizers keep about 7 ns of resolution time,
+and hold, skew, insertion and the chains do not depend on the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-36
+     - serious
+     - The sign-off bench adds ``+period_ns`` from the first clock of the
+       design file, ``core_clk`` at 8.51 ns, and both configurations read
+       the same design file and modes. The 125 MHz configuration's bench,
+       gate-level runs, throughput figure and power would all have run at
+       8.51 and 17.02 ns, and its design check, which asks only that some
+       run applies the file's period, would have passed.
+     - Each configuration names its own design file and modes.
+       ``design_125.json`` is ``design.json`` with ``core_clk`` at 8.0 and
+       ``ctl_clk`` at 16.0 ns, written from the 125 MHz limits by
+       ``flow/design_grade.py``, and each mode's ``CORE_PERIOD`` sets the
+       SDC.
+     - ``make design-grades``, and ``make design-grades-fails`` (a copy with
+       ``ctl_clk`` at 17.02 ns). CI's ``signoff-function`` running the
+       design and bench checks of ``signoff/psync_125.toml``. ``make
+       signoff`` running ``signoff/psync_125.toml``
+   * - DR-37
+     - serious
+     - The integration notes at the head of the main line were 222,219
+       lines long, with a copy of their last paragraph before every
+       character, so the notes that the hand-off must extend with an SDC by
+       grade could not be read. Nothing in CI built the documents.
+     - The release 1.3 text was recovered from the corrupted file by
+       removing the copies of the closing paragraph, and read whole. The
+       README, every document and every run record are built with warnings
+       as errors.
+     - ``make docs`` and ``make docs-fails`` (the corrupted copy, refused
+       with the parser's block quote warning), the first two steps of
+       ``make ci``
+   * - DR-38
+     - minor
+     - The weight port's budget at 8.0 ns was taken less the tree's
+       insertion, although port budgets count from the clock's mean
+       arrival. The plan also held ``wgt_ready`` to one level of logic,
+       while it already runs through the pipeline's advance into the line
+       buffer's counts and into clock-gate enables.
+     - The budget is 8.0 - 4.3 - 0.25 = 3.45 ns (3.96 ns at 8.51 ns) and
+       the one-level rule is dropped. The corner reports list
+       ``wgt_ready``'s worst paths and the paths into the clock-gate
+       enables.
+     - ``make corner-reports STAGE=7_detail_place`` at 8.0 ns. The port
+       budgets in ``make signoff``'s runs of ``signoff/psync.toml`` and
+       ``signoff/psync_125.toml``
+   * - DR-39
+     - minor
+     - The plan quoted +0.141 ns as the core's worst slack at slow, but
+       that is the transmit window's, in the smp domain. It also kept the
+       AXI budget as it was, although 2 x 8.0 - 7.7 - 0.5 leaves 7.8 ns
+       inside the block where 17.02 ns left 8.82.
+     - Both restated (plan, sections Budgets by grade and Release 1.4).
+     - Setup of every clock and the port budgets in ``make signoff``'s runs
+       of ``signoff/psync.toml`` and ``signoff/psync_125.toml``
+   * - DR-40
+     - minor
+     - Figures typed for 8.51 ns remained in the specification (clock
+       table, crossing bound, SRAM reads), in the interface document (clock
+       rate, reset lengths in ns and cycles) and in the benches of the own
+       scan shift and reset checks, which would have run at 8.51 ns for
+       both grades.
+     - Each figure is given for both grades or derived from the period.
+       The SDC derives every bound from ``CORE_PERIOD``, and the own
+       checks' benches require ``+period_ns`` and run at the core period
+       of each grade's design file.
+     - ``make own-checks`` in ``make signoff``, whose scan shift and reset
+       simulations run at 8.51 and 8.0 ns. ``make docs``
+   * - DR-41
+     - minor
+     - The plan spoke of a 2:1 multicycle between ``core_clk`` and
+       ``ctl_clk``, which the constraints do not have. A multicycle added
+       on that wording would have given the paths launched at the core
+       edge between two ctl edges 16.0 ns where they have 8.0 ns.
+     - The wording is removed. Every path between the two clocks is timed
+       in one core period without an exception (plan, section Clocks,
+       resets and modes).
+     - The functional SDC, whose only multicycles are the transmit
+       window's, in ``make signoff-early`` in CI and in ``make signoff``
+       for both configurations
+   * - DR-42
+     - minor
+     - The plan bounded the faster grade's power by scaling the core and
+       ctl shares of release 1.3's 26.45 mW by 8.51/8.0, to 28.1 mW, which
+       holds only for release 1.3's netlist and not for a layout made at
+       8.0 ns.
+     - Each configuration measures its power from its own workload run at
+       its own periods against the 30.0 mW goal, which both carry.
+     - The ``power_mw`` goal in ``make signoff``'s runs of
+       ``signoff/psync.toml`` and ``signoff/psync_125.toml``
