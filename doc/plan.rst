@@ -756,12 +756,12 @@ endpoints, and for a weight output's clock to output and wire to the pin.
 ``wgt_ready`` runs through the pipeline's advance (``stage_take``) into the
 line buffer's reservation, space compare and word and record counts, and
 into clock-gate enables. A gate enable sees an earlier clock than the
-registers, so the enables are its tightest endpoints. The host port registers its
-inputs and outputs, so 7.8 ns is ample. A synchronizer's first stage gets
-the core period less the uncertainty (0.25 ns), its own clock to output and
-the second stage's setup, together about 1 ns at the slow corner in the
-kit's table for the scan flop. The core read from an SRAM is given in
-section SRAM timing.
+registers, so the enables are its tightest endpoints. The host port
+registers its inputs and outputs, so 7.8 ns is ample. A synchronizer's
+first stage gets the core period less the uncertainty (0.25 ns), its own
+clock to output and the second stage's setup, about 1 ns together in the
+kit's slow table for ``sg13g2_sdfrbpq_1``. The core read from an SRAM is
+given in section SRAM timing.
 
 
 Testbench
@@ -1926,8 +1926,9 @@ One layout, two configurations
 The block is laid out once, at 8.0 ns, and that one build is signed off
 twice. ``signoff/psync.toml`` takes the 117.5 MHz limits (8.51 and
 17.02 ns) and ``signoff/psync_125.toml`` the 125 MHz limits (8.0 and
-16.0 ns, everything else as at 117.5 MHz). A chip at either rate takes the
-same GDS, netlist and timing models, with the SDC of its grade.
+16.0 ns, everything else as at 117.5 MHz). The GDS and the netlist are the
+same at both rates, and the constraints differ only through the core
+period.
 
 The sign-off bench takes ``+period_ns`` from the first clock of the
 configuration's design file, so each configuration names its own. With one
