@@ -18,6 +18,15 @@ LAYOUT_PERIOD := 8.0
 CORE_PERIOD := $(LAYOUT_PERIOD)
 export CORE_PERIOD
 
+# Grades, named after their sign-off configurations, each with the core
+# period of the design file that its configuration names
+GRADES := $(TOP) $(TOP)_125
+grade_design = $(shell sed -n 's/^design *= *"\(.*\)"/\1/p' signoff/$(1).toml)
+grade_period = $(shell python3 -c "import json; print(json.load(open('$(1)'))['clocks'][0]['period_ns'])")
+$(foreach grade,$(GRADES),$(eval DESIGN_$(grade) := $(call grade_design,$(grade))))
+$(foreach grade,$(GRADES),$(eval PERIOD_$(grade) := $(call grade_period,$(DESIGN_$(grade)))))
+$(foreach grade,$(GRADES),$(if $(PERIOD_$(grade)),,$(error no core period for the grade $(grade) in signoff/$(grade).toml)))
+
 # Views at the slow corner: cells from the open flow's platform, as
 # sign-off reads them, and SRAMs from the kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -209,7 +218,9 @@ equivalence-final: $(FINAL_DIR)/$(TOP).v
 # slow and fast corners, with the netlist, constraints and GDS beside them.
 # They are made from the routed files as they stand, whose content the
 # stamp follows, so that the layout is built again only where those files
-# are missing.
+# are missing. Every grade gets its own SDCs, named after its configuration
+# (psync_func_slow.sdc at 117.5 MHz, psync_125_func_slow.sdc at 125 MHz),
+# and shares every other view.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(LAYOUT_DIR)/handoff
 ROUTED_FILES := $(ROUTED) $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).gds
@@ -218,7 +229,8 @@ MODEL_CORNERS := slow fast
 mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
 HANDOFF_SPEFS := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_MODELS := $(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
-HANDOFF_SDCS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_SDCS := $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+  $(HANDOFF_DIR)/$(grade)_$(mode)_$(corner).sdc)))
 HANDOFF_REPORTS := $(foreach report,hold models integration,$(HANDOFF_DIR)/$(TOP)_$(report).rpt)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(TOP).v \
   $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_REPORTS)
@@ -237,16 +249,27 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SPEFS) &: $(HANDOFF_WORK)/inputs.sha $(HANDO
 	  FLOW_SPEF=$(HANDOFF_WORK)/$(TOP)_nominal.spef $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/handoff.log)
 
 # Constraints with every value resolved, and the figures that the reports
-# quote, from the mode's SDC on the routed block at each corner
-# $(1) mode, $(2) corner
+# quote, from the mode's SDC on the routed block at each corner, with the
+# grade's core period
+# $(1) grade, $(2) mode, $(3) corner
 define handoff_timing
-$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)_$(2).tsv &: $(HANDOFF_DIR)/$(TOP)_$(2).spef \
-  flow/handoff_timing.tcl checks/hold_causes.tcl $(HANDOFF_SESSION)
-	FLOW_IN=$(ROUTED) FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_MODE_SDC=$(call mode_sdc,$(1)) \
-	  FLOW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef FLOW_OUT=$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc \
-	  FLOW_FIGURES=$(HANDOFF_WORK)/$(1)_$(2).tsv $$(call layout,flow/handoff_timing.tcl,$(HANDOFF_WORK)/$(1)_$(2)_timing.log,1)
+$(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc $(HANDOFF_WORK)/$(1)_$(2)_$(3).tsv &: $(HANDOFF_DIR)/$(TOP)_$(3).spef \
+  signoff/$(1).toml $(DESIGN_$(1)) flow/handoff_timing.tcl checks/hold_causes.tcl $(HANDOFF_SESSION)
+	CORE_PERIOD=$(PERIOD_$(1)) FLOW_IN=$(ROUTED) FLOW_GRADE=$(1) FLOW_MODE=$(2) FLOW_CORNER=$(3) \
+	  FLOW_MODE_SDC=$(call mode_sdc,$(2)) FLOW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(3).spef \
+	  FLOW_OUT=$(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc FLOW_FIGURES=$(HANDOFF_WORK)/$(1)_$(2)_$(3).tsv \
+	  $$(call layout,flow/handoff_timing.tcl,$(HANDOFF_WORK)/$(1)_$(2)_$(3)_timing.log,1)
 endef
-$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(call handoff_timing,$(grade),$(mode),$(corner))))))
+grade_figures = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$(1)_$(mode)_$(corner).tsv))
+HANDOFF_FIGURES := $(foreach grade,$(GRADES),$(call grade_figures,$(grade)))
+
+# Nothing in a Liberty model or in the hold repair depends on the core
+# period, so the models, their comparison with the block and the hold
+# report are taken once, at the grade of the layout.
+LAYOUT_GRADE := $(TOP)_125
+LAYOUT_SDC = $(HANDOFF_DIR)/$(LAYOUT_GRADE)_$(1)_$(2).sdc
 
 # The models' constraints drop the driving cells, which the model would
 # count into every arc from an input.
@@ -268,16 +291,17 @@ fit_pins = FIT_SIDE=$(1) FIT_CORNER=$(3) FIT_TOP=$(TOP) FIT_NETLIST=$(HANDOFF_DI
 # $(1) mode, $(2) corner
 define timing_model
 $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_WORK)/$(1)_model.sdc $(HANDOFF_DIR)/$(TOP)_$(2).spef \
-  $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc $(HANDOFF_DIR)/$(TOP).v flow/timing_model.tcl flow/model_pins.tcl flow/model_pins.py \
+  $(call LAYOUT_SDC,$(1),$(2)) $(HANDOFF_DIR)/$(TOP).v flow/timing_model.tcl flow/model_pins.tcl flow/model_pins.py \
   $(MODEL_HOOKS) $(HANDOFF_SESSION)
-	FLOW_IN=$(ROUTED) FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_MODEL_SDC=$(HANDOFF_WORK)/$(1)_model.sdc FLOW_MODEL_HOOKS=$(MODEL_HOOKS) \
+	CORE_PERIOD=$(PERIOD_$(LAYOUT_GRADE)) FLOW_IN=$(ROUTED) FLOW_MODE=$(1) FLOW_CORNER=$(2) \
+	  FLOW_MODEL_SDC=$(HANDOFF_WORK)/$(1)_model.sdc FLOW_MODEL_HOOKS=$(MODEL_HOOKS) \
 	  FLOW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(2).spef FLOW_OUT=$(HANDOFF_WORK)/$(1)_$(2)_tables.lib FLOW_REPORTS=$(REPORTS) \
 	  $$(call layout,flow/timing_model.tcl,$(HANDOFF_WORK)/$(1)_$(2).log,1)
 	python3 flow/model_pins.py zero $(HANDOFF_WORK)/$(1)_$(2)_tables.lib $(HANDOFF_WORK)/$(1)_$(2)_unloaded.lib
-	sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc > $(HANDOFF_WORK)/$(1)_$(2)_ramp.sdc
-	$$(call fit_pins,drive,$(1),$(2),$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc)
+	sed '/^[[:space:]]*set_driving_cell/d' $(call LAYOUT_SDC,$(1),$(2)) > $(HANDOFF_WORK)/$(1)_$(2)_ramp.sdc
+	$$(call fit_pins,drive,$(1),$(2),$(call LAYOUT_SDC,$(1),$(2)))
 	$$(call fit_pins,ramp,$(1),$(2),$(HANDOFF_WORK)/$(1)_$(2)_ramp.sdc)
-	$$(call fit_pins,lumped,$(1),$(2),$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc,$(HANDOFF_WORK)/$(1)_$(2)_unloaded.lib)
+	$$(call fit_pins,lumped,$(1),$(2),$(call LAYOUT_SDC,$(1),$(2)),$(HANDOFF_WORK)/$(1)_$(2)_unloaded.lib)
 	python3 flow/model_pins.py fit $(HANDOFF_WORK)/$(1)_$(2)_tables.lib $$@ --report $(HANDOFF_WORK)/pins_$(1)_$(2).tsv \
 	  $$(foreach side,drive ramp lumped,--$$(side) $(HANDOFF_WORK)/pins_$$(side)_$(1)_$(2).tsv)
 endef
@@ -295,24 +319,23 @@ READ_BACK := sta
 read_back = FLOW_HOME=$(FLOW_HOME) $(READ_BACK) -no_init -no_splash -threads 1 -exit $(1) > $(2) 2>&1
 # $(1) side, $(2) mode, $(3) corner
 define model_side
-$(HANDOFF_WORK)/compare_$(1)_$(2)_$(3).tsv: $(HANDOFF_DIR)/$(TOP)_$(2)_$(3).sdc $(HANDOFF_DIR)/$(TOP).v \
+$(HANDOFF_WORK)/compare_$(1)_$(2)_$(3).tsv: $(call LAYOUT_SDC,$(2),$(3)) $(HANDOFF_DIR)/$(TOP).v \
   $(if $(filter model,$(1)),$(HANDOFF_DIR)/$(TOP)_$(2)_$(3).lib,$(HANDOFF_DIR)/$(TOP)_$(3).spef) flow/model_timing.tcl
 	COMPARE_SIDE=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_TOP=$(TOP) COMPARE_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
 	  COMPARE_MODEL=$(HANDOFF_DIR)/$(TOP)_$(2)_$(3).lib COMPARE_SPEF=$(HANDOFF_DIR)/$(TOP)_$(3).spef \
-	  COMPARE_SDC=$(HANDOFF_DIR)/$(TOP)_$(2)_$(3).sdc COMPARE_OUT=$$@ \
+	  COMPARE_SDC=$(call LAYOUT_SDC,$(2),$(3)) COMPARE_OUT=$$@ \
 	  $$(call read_back,flow/model_timing.tcl,$(HANDOFF_WORK)/compare_$(1)_$(2)_$(3).log)
 endef
 $(foreach side,block model,$(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),\
   $(eval $(call model_side,$(side),$(mode),$(corner))))))
 COMPARE_TABLES := $(foreach side,block model,$(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),\
   $(HANDOFF_WORK)/compare_$(side)_$(mode)_$(corner).tsv)))
-HANDOFF_FIGURES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$(mode)_$(corner).tsv))
 
 $(HANDOFF_DIR)/$(TOP)_models.rpt: $(COMPARE_TABLES) flow/handoff_report.py
 	python3 flow/handoff_report.py models $@ $(COMPARE_TABLES)
 
-$(HANDOFF_DIR)/$(TOP)_hold.rpt: $(HANDOFF_FIGURES) flow/handoff_report.py
-	python3 flow/handoff_report.py hold $@ $(HANDOFF_FIGURES)
+$(HANDOFF_DIR)/$(TOP)_hold.rpt: $(call grade_figures,$(LAYOUT_GRADE)) flow/handoff_report.py
+	python3 flow/handoff_report.py hold $@ $(call grade_figures,$(LAYOUT_GRADE))
 
 # Integration figures
 # Clock trees and the transmit skew come from the own checks' scripts at
@@ -331,13 +354,13 @@ $(HANDOFF_DIR)/$(TOP)_integration.rpt: $(HANDOFF_FIGURES) $(HANDOFF_CHECKS) $(HA
 	python3 flow/supply_sources.py $(FINAL_DIR)/$(TOP).def $(HANDOFF_WORK)/sources.toml
 	python3 flow/handoff_report.py integration $@ --def $(FINAL_DIR)/$(TOP).def --lef $(HANDOFF_DIR)/$(TOP).lef \
 	  --sources $(HANDOFF_WORK)/sources.toml --signoff-sources signoff/$(TOP).sources.toml \
-	  --checks $(HANDOFF_WORK) $(HANDOFF_FIGURES)
+	  --checks $(HANDOFF_WORK) $(foreach grade,$(GRADES),--grade $(grade) $(call grade_figures,$(grade)))
 
 # Every view present and not empty, then read back against the netlist,
-# and each hand-off SDC alone in a fresh timer
-# $(1) SDC, $(2) corner, $(3) figures of the implementation's session, $(4) report
-check_sdc = CHECK_SDC=$(1) CHECK_CORNER=$(2) CHECK_FIGURES=$(3) CHECK_REPORT=$(4) CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
-  CHECK_TOP=$(TOP) $(call read_back,flow/check_sdc.tcl,$(4:.rpt=.log))
+# and each grade's hand-off SDCs alone in a fresh timer
+# $(1) SDC, $(2) corner, $(3) figures of the implementation's session, $(4) report, $(5) core period of the grade
+check_sdc = CHECK_SDC=$(1) CHECK_CORNER=$(2) CHECK_FIGURES=$(3) CHECK_REPORT=$(4) CHECK_PERIOD=$(5) \
+  CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v CHECK_TOP=$(TOP) $(call read_back,flow/check_sdc.tcl,$(4:.rpt=.log))
 
 check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_FIGURES)
 	@for view in $(HANDOFF_VIEWS); do \
@@ -349,23 +372,35 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_FIGURES)
 	  FLOW_MODELS="$(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(mode)_$(corner)))" \
 	  $(call check_layout,flow/check_handoff.tcl,$(HANDOFF_WORK)/check_handoff.log) || status=1; \
 	cat $(REPORTS)/check_handoff.rpt; \
-	for mode in $(MODES); do \
-	  for corner in $(CORNERS); do \
-	    report=$(HANDOFF_WORK)/check_sdc_$${mode}_$$corner.rpt; \
-	    $(call check_sdc,$(HANDOFF_DIR)/$(TOP)_$${mode}_$$corner.sdc,$$corner,$(HANDOFF_WORK)/$${mode}_$$corner.tsv,$$report) \
-	      || status=1; \
-	    cat $$report; \
+	for entry in $(foreach grade,$(GRADES),$(grade)=$(PERIOD_$(grade))); do \
+	  grade=$${entry%=*}; period=$${entry#*=}; \
+	  for mode in $(MODES); do \
+	    for corner in $(CORNERS); do \
+	      name=$${grade}_$${mode}_$$corner; \
+	      $(call check_sdc,$(HANDOFF_DIR)/$$name.sdc,$$corner,$(HANDOFF_WORK)/$$name.tsv,$(HANDOFF_WORK)/check_sdc_$$name.rpt,$$period) \
+	        || status=1; \
+	      cat $(HANDOFF_WORK)/check_sdc_$$name.rpt || status=1; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status
 
 # The SDC check must refuse a hand-off SDC with a port that the netlist
-# lacks.
-check-sdc-fails: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_WORK)/func_slow.tsv
-	@if $(call check_sdc,tests/cases/handoff_sdc_bad.sdc,slow,$(HANDOFF_WORK)/func_slow.tsv,$(HANDOFF_WORK)/check_sdc_bad.rpt); then \
+# lacks, and one whose core_clk runs at another grade's period.
+BAD_SDC := $(HANDOFF_WORK)/bad
+PERIOD_BAD := $(BAD_SDC)/$(LAYOUT_GRADE)_func_slow.sdc
+check-sdc-fails: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_WORK)/$(TOP)_func_slow.tsv $(HANDOFF_WORK)/$(LAYOUT_GRADE)_func_slow.tsv
+	@mkdir -p $(BAD_SDC)
+	@if $(call check_sdc,tests/cases/handoff_sdc_bad.sdc,slow,$(HANDOFF_WORK)/$(TOP)_func_slow.tsv,$(BAD_SDC)/ports.rpt,$(PERIOD_$(TOP))); then \
 	  echo "the SDC check passed a bad SDC"; exit 1; \
 	fi
-	$(call refused,handoff_sdc_bad.sdc: 1 queries match nothing,$(HANDOFF_WORK)/check_sdc_bad.rpt)
+	$(call refused,handoff_sdc_bad.sdc: 1 queries match nothing,$(BAD_SDC)/ports.rpt)
+	sed -f tests/cases/handoff_sdc_period_bad.sed $(call LAYOUT_SDC,func,slow) > $(PERIOD_BAD)
+	@! cmp -s $(call LAYOUT_SDC,func,slow) $(PERIOD_BAD)
+	@if $(call check_sdc,$(PERIOD_BAD),slow,$(HANDOFF_WORK)/$(LAYOUT_GRADE)_func_slow.tsv,$(BAD_SDC)/period.rpt,$(PERIOD_$(LAYOUT_GRADE))); then \
+	  echo "the SDC check passed an SDC at another grade's period"; exit 1; \
+	fi
+	$(call refused,$(notdir $(PERIOD_BAD)): core_clk has a period of,$(BAD_SDC)/period.rpt)
 
 handoff:
 	@for file in $(ROUTED_FILES); do \
@@ -384,7 +419,6 @@ handoff:
 # configuration. The command takes the core period from each mode's
 # variables, so the one that make exports is taken out of its way.
 SIGNOFF_THREADS := 8
-GRADES := $(TOP) $(TOP)_125
 SIGNOFF_RUN := env -u CORE_PERIOD signoff run
 signoff:
 	$(MAKE) clean

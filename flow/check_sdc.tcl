@@ -5,6 +5,9 @@ source [file dirname [info script]]/settings.tcl
 
 set sdc $::env(CHECK_SDC)
 set corner $::env(CHECK_CORNER)
+if {![string is double -strict $::env(CHECK_PERIOD)]} {
+  error "check_sdc: CHECK_PERIOD is '$::env(CHECK_PERIOD)', not a core period"
+}
 set name [file tail $sdc]
 set failures 0
 set report [open $::env(CHECK_REPORT) w]
@@ -96,8 +99,20 @@ foreach {figure found} [list clocks $clocks written_exceptions $exceptions] {
   }
 }
 
+# core_clk at the period of the grade that the file is for
+set core_clocks [get_clocks -quiet core_clk]
+set period_text ""
+if {[llength $core_clocks]} {
+  set period [get_property $core_clocks period]
+  if {abs($period - $::env(CHECK_PERIOD)) > 1e-6} {
+    verdict FAIL "core_clk has a period of $period ns where its grade has $::env(CHECK_PERIOD) ns"
+  }
+  set period_text ", core_clk at $period ns"
+}
+
 if {$failures == 0} {
-  verdict PASS "reads alone with $clocks clocks and $exceptions exceptions, as the implementation's session, no warning"
+  verdict PASS "reads alone with $clocks clocks and $exceptions exceptions, as the implementation's session$period_text,\
+    no warning"
 }
 close $report
 exit [expr {$failures > 0}]

@@ -202,7 +202,6 @@ def interface_of(name):
 
 
 def integration(out, args):
-    figures = read_figures(args.figures)
     lines = ["Integration figures of the routed block", ""]
 
     # Clock trees
@@ -222,22 +221,29 @@ def integration(out, args):
             lines.append(f"{domain:<7} {corner:<6} {sinks:>6} {low:>9.3f} {high:>9.3f} {high - low:>7.3f}")
 
     # core_clk and ctl_clk pin skew
+    # Setup on these paths follows the core period, so each grade has its own table.
     lines += ["", "Paths between core_clk and ctl_clk, func mode, worst slack (ns), and the skew",
-              "between the two clock pins that they leave room for (ctl_clk later is positive).", "",
-              f"{'corner':<6} {'setup c>t':>10} {'hold c>t':>9} {'setup t>c':>10} {'hold t>c':>9} "
-              f"{'ctl later':>10} {'ctl earlier':>12}"]
-    later_all, earlier_all = [], []
-    for corner in CORNERS:
-        value = {name: float(figures[("func", corner, name)])
-                 for name in ("setup_core_ctl", "hold_core_ctl", "setup_ctl_core", "hold_ctl_core")}
-        later = min(value["hold_core_ctl"], value["setup_ctl_core"])
-        earlier = min(value["setup_core_ctl"], value["hold_ctl_core"])
-        later_all.append(later)
-        earlier_all.append(earlier)
-        lines.append(f"{corner:<6} {value['setup_core_ctl']:>10.3f} {value['hold_core_ctl']:>9.3f} "
-                     f"{value['setup_ctl_core']:>10.3f} {value['hold_ctl_core']:>9.3f} {later:>10.3f} {earlier:>12.3f}")
-    lines.append(f"tolerated pin skew over every corner: ctl_clk up to {min(later_all):.3f} ns later "
-                 f"and up to {min(earlier_all):.3f} ns earlier than core_clk")
+              "between the two clock pins that they leave room for (ctl_clk later is positive),",
+              "for each grade with its own hand-off SDCs."]
+    for grade, *paths in args.grade:
+        figures = read_figures(paths)
+        core_period = float(figures[("func", "slow", "core_period")])
+        ctl_period = float(figures[("func", "slow", "ctl_period")])
+        lines += ["", f"grade {grade}, core_clk {core_period:g} ns, ctl_clk {ctl_period:g} ns", "",
+                  f"{'corner':<6} {'setup c>t':>10} {'hold c>t':>9} {'setup t>c':>10} {'hold t>c':>9} "
+                  f"{'ctl later':>10} {'ctl earlier':>12}"]
+        later_all, earlier_all = [], []
+        for corner in CORNERS:
+            value = {name: float(figures[("func", corner, name)])
+                     for name in ("setup_core_ctl", "hold_core_ctl", "setup_ctl_core", "hold_ctl_core")}
+            later = min(value["hold_core_ctl"], value["setup_ctl_core"])
+            earlier = min(value["setup_core_ctl"], value["hold_ctl_core"])
+            later_all.append(later)
+            earlier_all.append(earlier)
+            lines.append(f"{corner:<6} {value['setup_core_ctl']:>10.3f} {value['hold_core_ctl']:>9.3f} "
+                         f"{value['setup_ctl_core']:>10.3f} {value['hold_ctl_core']:>9.3f} {later:>10.3f} {earlier:>12.3f}")
+        lines.append(f"tolerated pin skew at {grade} over every corner: ctl_clk up to {min(later_all):.3f} ns later "
+                     f"and up to {min(earlier_all):.3f} ns earlier than core_clk")
 
     # Transmit window
     lines += ["", "Link transmit pins against ltx_clk, func mode, extracted, no derates (ns).",
@@ -345,13 +351,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", choices=["hold", "models", "integration"])
     parser.add_argument("out")
-    parser.add_argument("figures", nargs="+")
+    parser.add_argument("figures", nargs="*")
+    parser.add_argument("--grade", nargs="+", action="append", default=[],
+                        help="a grade's name and its figures, for the integration report")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef")
     parser.add_argument("--sources")
     parser.add_argument("--signoff-sources")
     parser.add_argument("--checks")
     args = parser.parse_args()
+    if args.report == "integration" and not args.grade:
+        parser.error("the integration report needs the figures of at least one grade")
+    if args.report != "integration" and not args.figures:
+        parser.error(f"the {args.report} report needs figures")
     if args.report == "hold":
         hold(args.out, args.figures)
     elif args.report == "models":

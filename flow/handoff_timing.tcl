@@ -172,7 +172,7 @@ foreach call $noted::calls {
 }
 
 set out [open $::env(FLOW_OUT) w]
-puts $out "# psync, $mode mode, routed block at the $corner corner"
+puts $out "# psync, grade $::env(FLOW_GRADE) (core_clk $::env(CORE_PERIOD) ns), $mode mode, routed block at the $corner corner"
 puts $out "# Written from the routed database by the hand-off flow. Port budgets that the"
 puts $out "# implementation counts from a clock's mean arrival at its registers carry that"
 puts $out "# arrival at this corner as a number (ns, late and early, at the reference register):"
@@ -192,6 +192,10 @@ proc figure {name value} {
   puts $figures [join [list $mode $corner $name $value] \t]
 }
 figure clocks [llength [all_clocks]]
+if {$mode eq "func"} {
+  figure core_period [get_property [get_clocks core_clk] period]
+  figure ctl_period [get_property [get_clocks ctl_clk] period]
+}
 figure exceptions $exceptions
 write_sdc $::env(FLOW_OUT).session
 set file [open $::env(FLOW_OUT).session]
