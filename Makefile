@@ -265,9 +265,9 @@ $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 grade_figures = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$(1)_$(mode)_$(corner).tsv))
 HANDOFF_FIGURES := $(foreach grade,$(GRADES),$(call grade_figures,$(grade)))
 
-# Nothing in a Liberty model or in the hold repair depends on the core
+# The models' arcs and every hold figure come out the same at either core
 # period, so the models, their comparison with the block and the hold
-# report are taken once, at the grade of the layout.
+# report are made once, at the grade of the layout.
 LAYOUT_GRADE := $(TOP)_125
 LAYOUT_SDC = $(HANDOFF_DIR)/$(LAYOUT_GRADE)_$(1)_$(2).sdc
 

@@ -229,7 +229,7 @@ def integration(out, args):
         figures = read_figures(paths)
         core_period = float(figures[("func", "slow", "core_period")])
         ctl_period = float(figures[("func", "slow", "ctl_period")])
-        lines += ["", f"grade {grade}, core_clk {core_period:g} ns, ctl_clk {ctl_period:g} ns", "",
+        lines += ["", f"grade {grade}, core_clk {core_period} ns, ctl_clk {ctl_period} ns", "",
                   f"{'corner':<6} {'setup c>t':>10} {'hold c>t':>9} {'setup t>c':>10} {'hold t>c':>9} "
                   f"{'ctl later':>10} {'ctl earlier':>12}"]
         later_all, earlier_all = [], []
