@@ -103,7 +103,7 @@ foreach {figure found} [list clocks $clocks written_exceptions $exceptions] {
 set core_clocks [get_clocks -quiet core_clk]
 set period_text ""
 if {[llength $core_clocks]} {
-  set period [format %g [get_property $core_clocks period]]
+  set period [expr {double([get_property $core_clocks period])}]
   if {abs($period - $::env(CHECK_PERIOD)) > 1e-6} {
     verdict FAIL "core_clk has a period of $period ns where its grade has $::env(CHECK_PERIOD) ns"
   }
