@@ -125,10 +125,10 @@ checks (`make own-checks`: scan shift through every chain, a four-state
 reset run, chain balance, clock skew and insertion, link transmit skew and
 hold-repair area by cause). `make handoff` writes the hand-off views
 (abstract LEF, Liberty for both modes at the slow and fast corners, SPEF,
-netlist, an SDC for each mode and corner with every value resolved, and
-GDS) into build/handoff/, with reports of the hold repair by cause, of the
-models against the block and of the figures in the integration notes, and
-reads the views back.
+netlist, an SDC for each grade, mode and corner with every value resolved,
+and GDS) into build/handoff/, with reports of the hold repair by cause, of
+the models against the block and of the figures in the integration notes,
+and reads the views back.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only a run that ends in SIGNOFF PASS signs the block off. The synthesis,
