@@ -1918,7 +1918,9 @@ changes: the uncertainties, the 5% OCV, the port budgets in nanoseconds,
 both latencies in cycles, one weight per core cycle, the function in cycles
 and every port and register. ``ID`` stays at version 2, because software
 sees no change but the rate. The RTL and the testbench are those of
-release 1.3.
+release 1.3. Placed at 8.0 ns, the core's worst setup slack at slow was
++0.036 ns on ideal clocks and +0.309 ns after the tree at global route,
+and no path called for a change (runs/release-1.4.rst).
 
 One layout, two configurations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1955,8 +1957,11 @@ What changes with the period
 At 125 MHz every core register-to-register path has 0.51 ns less and every
 ctl path 1.02 ns less. The worst setup slack of release 1.3 at the slow
 corner, +0.141 ns, belongs to the transmit window in the smp domain, which
-the core period does not touch. It was the worst of the whole block, so the
-core's own worst slack at slow was at least that.
+the core period does not touch. The core's own worst was +0.283 ns, from
+the weight line's ``record_count[0]`` into stage 0 of the rotation CORDIC,
+so release 1.3's gates would miss 8.0 ns by about 0.23 ns there. A layout
+whose repair aims at 8.0 ns sizes that path for it: release 1.4 has
++0.202 ns on the core's worst path at 8.0 ns.
 
 These figures follow the period and are given for both grades in the
 sections named:

@@ -129,3 +129,30 @@ with ideal clocks before the clock tree. Area is standard-cell area
      - 0
      - 0 router, 0 DRC
      - 779,519
+   * - ``release-1.4.rst``: first placement at 8.0 ns (N = 32)
+     - c0e2584
+     - placed and globally routed at 8.0 ns: core +0.036 ns placed on ideal clocks, +0.309 ns at global route
+     - +0.167 (func, slow, transmit window) at global route
+     - 0
+     - +0.064 (func, fast) at global route
+     - 0
+     -
+     - 779,239
+   * - ``release-1.4.rst``: lead stage without sizes (N = 32)
+     - c0e2584
+     - routed at 8.0 ns; the SRAM lead stage stopped after four passes with ``u_hist3``'s lead outside 0.25 to 0.35 ns
+     -
+     -
+     -
+     - 0
+     - 0 router
+     - 779,239
+   * - ``release-1.4.rst``: release 1.4 (N = 32, both grades on one layout)
+     - 30773b4
+     - clean clone to GDS at 8.0 ns, lead stage with sizes, SIGNOFF PASS under ``psync`` (26.31 mW) and ``psync_125`` (26.86 mW), every own check at both periods
+     - +0.129 (func, fast corner, transmit window), +0.153 at slow; core +0.202 at 8.0 ns, +0.712 at 8.51 ns
+     - 0
+     - +0.066 (func and shift, fast)
+     - 0
+     - 0 router, 0 DRC
+     - 780,756
