@@ -558,3 +558,6 @@ FORCE:
 
 # Own checks
 include checks/checks.mk
+
+# Mutant probes, outside CI
+include tests/mutants/mutants.mk
