@@ -14,6 +14,7 @@ MUTANT_SEEDS ?= 1 2 3 4 5 6 7 8
 MUTANT_NETLIST_SEEDS ?= 1 2 3 4
 MUTANT_TIMEOUT ?= 1800
 MUTANT_JOBS ?= 4
+MUTANT_RESULT ?= $(MUTANT_DIR)/result.txt
 
 .PHONY: mutant-probes mutant-probes-fails mutant-netlists mutant-runs
 
@@ -114,8 +115,9 @@ mutant-runs: $(foreach run,$(MUTANT_RUNS),$(MUTANT_DIR)/runs/$(run).log)
 mutant-probes:
 	$(if $(filter netlist,$(MUTANT_LAYERS)),$(MAKE) --no-print-directory mutant-netlists)
 	-@$(MAKE) --no-print-directory -k -j $(MUTANT_JOBS) mutant-runs
-	@python3 tests/mutants/probes.py $(MUTANT_DIR)/runs $(MUTANT_RUNS) > $(MUTANT_DIR)/result.txt; \
-	  status=$$?; grep -v '^same ' $(MUTANT_DIR)/result.txt; exit $$status
+	@mkdir -p $(dir $(MUTANT_RESULT))
+	@python3 tests/mutants/probes.py $(MUTANT_DIR)/runs $(MUTANT_RUNS) > $(MUTANT_RESULT); \
+	  status=$$?; grep -v '^same ' $(MUTANT_RESULT); exit $$status
 
 # The probes must show a mutant that the testbench catches (a history
 # writer that answers a refused write with OKAY), and must fail on a run
@@ -124,7 +126,8 @@ MUTANT_BAD_DIR := $(BUILD)/mutants_bad
 mutant-probes-fails:
 	@mkdir -p $(MUTANT_BAD_DIR)
 	@! $(MAKE) --no-print-directory mutant-probes MUTANTS=refused_okay_bad MUTANT_PROBES=history \
-	  MUTANT_SIZES=$(ELEMENTS) MUTANT_SEEDS=1 MUTANT_NETLIST_SEEDS= > $(MUTANT_BAD_DIR)/visible.txt 2>&1
+	  MUTANT_SIZES=$(ELEMENTS) MUTANT_SEEDS=1 MUTANT_NETLIST_SEEDS= MUTANT_RESULT=$(MUTANT_BAD_DIR)/visible_result.txt \
+	  > $(MUTANT_BAD_DIR)/visible.txt 2>&1
 	grep "^DIFFER rtl-refused_okay_bad-history-n$(ELEMENTS)-zero1 .*host_bresp" $(MUTANT_BAD_DIR)/visible.txt
 	grep "^DIFFER netlist-refused_okay_bad-history-n$(ELEMENTS)-zero1 .*host_bresp" $(MUTANT_BAD_DIR)/visible.txt
 	@! $(MAKE) --no-print-directory mutant-probes MUTANT_DIR=$(MUTANT_BAD_DIR)/timeout MUTANT_TIMEOUT=2 MUTANT_LAYERS=rtl \
