@@ -907,6 +907,12 @@ cycle by cycle:
   designs have the same state. The clock runs through every reset
   (interface document, section Resets), so e1 always comes. A random start
   makes no difference, since the first reset ends the same way.
+  ``scan_mode`` may change only while every domain is in reset (interface
+  document, section Ports). Raised between e0 and e1, it releases the ctl
+  reset and hands the ctl clock to ``scan_clk``, so at the first
+  ``scan_clk`` edge the mutant's 1 loads the held status into the ctl
+  status registers. When ``scan_mode`` falls, the ctl reset's synchronizer,
+  which has held 0 since e0, clears them again before any host access.
 * ``!writer_down`` stuck at 1 in ``u_record_fifo.u_read.take``
   (``psync_record_fifo_read.sv``). The reader's phase restarts at 0
   whenever ``writer_down`` is high, so phase 2 meets a high ``writer_down``
@@ -947,19 +953,35 @@ cycle by cycle:
   twice within 8 cycles of its take. A core reset blocks the second read
   with ``quiesce``, or clears it.
 
-Once the testbench was free to change we probed all three beyond what the
-runs reach, to look for a case that these arguments miss. A harness outside
-the testbench ran the original design and one mutant on the same inputs from
-the same start, and compared every output of the block at every change,
-valid or not, from the end of the first reset on. ``ltx_clk`` was left out,
-since it is ``smp_clk`` through a buffer in both. Each probe ran from two
-all-zero starts and from eight random starts, in which every register, SRAM
-output latch and SRAM word held random values (seeds 1 to 8) until the first
-reset acted, at N = 16, 24 and 32. Resets were at their minimum length or a
-few cycles more, released at a random point of the last cycle. Records
-flowed throughout with ``wgt_ready`` low in 10% of the cycles, and in the
-status and reader probes the host read registers and all three windows
-between the sweep's own accesses.
+Probes
+^^^^^^
+
+``make mutant-probes`` tests the three arguments beyond what the testbench
+reaches. It runs each mutant beside the original design on the same inputs
+from the same start, and compares every output of the block at every
+change, valid or not, from the end of the first reset on. ``ltx_clk`` is
+left out, since it is ``smp_clk`` through a buffer in both. The bench is
+``tests/mutants/probe_tb.sv``, and each mutant is a sed script in
+``tests/cases`` whose first line names the file it changes
+(``mutant_status_seen.sed``, ``mutant_writer_down.sed`` and
+``mutant_ack_q.sed``).
+
+The mutants run on the RTL at N = 16, 24 and 32, and at N = 32 on netlists,
+the one of ``make synth`` against one that the same synthesis makes from the
+mutated RTL. On a netlist the sweeps are timed and counted by a copy of the
+original RTL that sees the same inputs. The RTL runs start from all zeros
+with stimulus seeds 1 and 2, from random starts with seeds 1 to 8, and at N
+= 32 from all ones, and the netlist runs from zeros, ones and random starts
+with seeds 1 to 4. A random start gives every register, latch and SRAM word
+a value drawn from its name, so the mutant and the original start alike.
+From the zero and all-ones starts the RTL and the netlist of the original
+design are compared too, since both then hold the same state once the first
+reset has acted.
+
+Records flow throughout with ``wgt_ready`` low in 10% of the cycles, and in
+the status, reader and scan probes the host reads registers and all three
+windows between the sweep's own accesses. Resets are at their minimum length
+or a few cycles more, released at a random point of the last cycle.
 
 .. list-table::
    :header-rows: 1
@@ -993,45 +1015,133 @@ between the sweep's own accesses.
        after the release and one more access. Before the sweep, 400
        history accesses back to back with no reset while records wrote the
        history
+   * - scan
+     - ctl with the three others asserted just before ``scan_mode``
+       rises, or ctl alone, which the interface does not allow
+     - ``scan_mode`` and ``scan_en`` raised in one of the six ctl cycles from
+       the second edge after the ctl reset's assertion (the reset acts at
+       the fourth), the cycle after the reset acts taken 16 times and the
+       others 4 times, at a point where every clock is low. Then 0, 1 or 2
+       ``scan_clk`` cycles, ``scan_mode`` falling before any reset is
+       released, and reads of ``TIME_LO``, ``LINK_RTT``, ``STATUS`` and
+       ``IRQ_STATUS`` from the first cycle after the release (216 cases)
 
-Each mutant went through all three probes, 90 runs in all, with 11.9
-million core cycles and 4.78 million output changes compared, and 19,200
-core, 11,520 ctl, 26,880 smp and 1,920 lrx resets. No output differed in
-any run. The table counts how often each mutant's expression actually took
-another value than the original's.
+The bench changes each input 1.5 ns after an edge of its clock and reads
+the outputs there, and it asserts and releases the resets and switches
+``scan_mode`` and ``scan_clk`` off every edge, so that no result depends on
+the order of events within a time step. ``scan_mode`` changes only while
+every clock is low, so the clock muxes make no edge of their own. The raw
+resets start high and are asserted after five edges of each domain. In
+simulation a register with an asynchronous reset takes its reset value only
+when the reset falls, so a start whose synchronizer output is already low
+would leave registers behind a stopped clock gate at their start values.
+The accumulator bank's one-hot pointer is such a register, and the netlist
+holds its bit 0 inverted, so the same all-zero start meant pointer 0 in the
+RTL and 1 in the netlist. With the resets asserted from the start, the
+first weights of the reader and history probes differed between the two for
+this reason.
+
+A run fails when it exits with an error, ends without its summary line or
+runs longer than ``MUTANT_TIMEOUT`` (1,800 s), and the target then fails as
+it does when an output differs. ``MUTANT_SIZES``, ``MUTANT_SEEDS``,
+``MUTANT_NETLIST_SEEDS``, ``MUTANT_PROBES`` and ``MUTANT_LAYERS`` give fewer
+runs for a quick pass, such as ``make mutant-probes MUTANT_SIZES=32
+MUTANT_SEEDS=1 MUTANT_NETLIST_SEEDS=`` (96 runs). ``make
+mutant-probes-fails`` shows the target failing. A history writer that
+answers a refused write with OKAY
+(``tests/cases/mutant_refused_okay_bad.sed``) must differ in the history
+probe on the RTL and on its netlist, and a run cut off after 2 s must be
+reported as timed out.
+
+Results
+^^^^^^^
+
+``make mutant-probes THREADS=4`` on commit ec3ebb9, from an empty build
+folder, ran 592 runs in 41 minutes with 4 runs side by side on a shared
+machine, and passed. No output differed in any of 452 comparisons, neither
+between a mutant and the original design nor between the RTL and the netlist
+of the original. The quick pass above took 11 minutes, and ``make
+mutant-probes-fails`` one. Each mutant ran in 148 runs, 124 on the RTL and
+24 on netlists, with 16.8 million core cycles and 6.36 million output
+changes compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Runs of one mutant
+     - Runs
+     - Core cycles
+     - Core resets
+     - ctl resets
+     - smp resets
+     - lrx resets
+   * - RTL
+     - 124
+     - 14,004,316
+     - 23,188
+     - 18,600
+     - 31,124
+     - 5,332
+   * - netlist
+     - 24
+     - 2,801,461
+     - 4,488
+     - 3,600
+     - 6,024
+     - 1,032
+
+The next table counts how often each mutant's expression took another value
+than the original's, on the RTL and, through the RTL copy, on the netlist.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 46 20
 
    * - Mutant
-     - Cases in which the mutated expression differed
+     - Cases in which the mutated expression differed (RTL, netlist)
      - Outputs that differed
    * - ``status_seen`` without reset
-     - 5,932 ctl resets asserted with ``status_toggle_sync`` at 1
+     - 9,312 and 1,851 ctl resets acting with ``status_toggle_sync`` at 1,
+       of which 1,089 and 231 were followed by ``scan_mode`` rising before
+       the next ctl edge
      - none
    * - ``!writer_down`` stuck at 1
-     - 4,809 cycles with phase 2 and ``writer_down`` high, 199 of them moving
-       the read pointers
+     - 5,011 and 960 cycles with phase 2 and ``writer_down`` high, 203 and 0
+       of them moving the read pointers
      - none
    * - ``~ack_q`` stuck at 1
-     - 138,005 second history reads and 11,482 second refusals of a
-       history write
+     - 149,470 and 29,922 second history reads, 11,848 and 2,322 second
+       refusals of a history write
      - none
 
 The nearest window take after a second history read came 6 cycles after it,
-in t+9 as counted above. Three more runs per mutant from an all-ones start
-at N = 32 gave the same result. These probes ran on the RTL of release 1.3
-with each mutant written into a copy of the sources. We then ran the same
-probes on the sign-off command's own mutated netlist (N = 32), the unmutated
-netlist against each of mutants 27, 95 and 97 of its draw, from a zero, an
-all-ones and four random starts (18 runs and 2.45 million core cycles per
-mutant), and no output differed there either. To check that the harness sees
-a change at the port, a history writer that answers refused writes with OKAY
-differed in all 4 of its runs of the history probe, and the netlist's
-mutants 101 (history writer) and 12 (reader phase), which the testbench
-catches, differed in the history and reader probes.
+in t+9 as counted above. In the scan probe ``scan_mode`` rose 1,320 times in
+the cycle after a ctl reset had acted with the mutant's ``status_seen`` at
+1, with every domain in reset or with the ctl reset alone, and no output
+differed, so the argument holds there too. In the status and scan probes at
+N = 24 and 32 the resets come sooner than the first weights after a reset,
+so no weight leaves the block there. The reader and history probes, and both
+at N = 16, cover the weight port.
 
+These runs replace the probes of release 1.3, which ran in a harness outside
+the repository (90 runs per mutant on the RTL with 11.9 million core cycles,
+and 18 on the sign-off command's mutated netlist). Under that harness the
+RTL and the sign-off command's unmutated netlist differed in the history
+probe from the zero and the all-ones start, at 16 places in each run with
+seed 1, and only in ``host_rvalid`` and ``host_bvalid``. At the first,
+92,678 ns into the run, ``host_rvalid`` rose and stayed high for one ctl
+cycle in the netlist and for four in the RTL. The harness was wrong. When
+its AXI master saw the raw ctl reset asserted, it dropped ``host_rready``
+and ``host_bready`` at the ctl edge itself, although it drove the host
+inputs 1.5 ns after the edge everywhere else. Whether the response register
+saw the ready high or low at that edge then depended on the order in which
+the simulator took the two paths from the pins. The RTL's register saw it
+low and held the response until the ctl reset acted, and the netlist's saw
+it high and ended the transfer. With the drop moved 1.5 ns after the edge,
+the same harness gave identical traces for the RTL and that netlist from
+both starts, equal to the netlist's trace before. The bench of ``make
+mutant-probes`` drives every input off the edges in this way.
 
 Floorplan
 ---------

@@ -70,18 +70,19 @@ bench-sizes` and the CI run.
 ## What is closed and what is open
 
 Open, and listed in signoff/pending as a row of the project's own: three
-mutants of the sign-off draw survive that no port can show. Each was run
-beside the original design from zero and random starts, at N = 16, 24 and
-32, with resets in each cycle of its crossings, and no output ever
-differed (plan, section Mutants that no port shows). Both mutant bars are
-met.
+mutants of the sign-off draw survive that no port can show. `make
+mutant-probes` runs each beside the original design from zero, ones and
+random starts, on the RTL at N = 16, 24 and 32 and on synthesized netlists,
+with resets in each cycle of its crossings and `scan_mode` raised around a
+ctl reset, and no output differed in its 592 runs (plan, section Mutants
+that no port shows). Both mutant bars are met.
 
 Known weaknesses, not failures: no layout has been timed at the faster
 grade's periods, and the testbench ran at 8.0 ns only in the simulator,
 not in the sign-off bench or at gate level; the lead stage predicts a new
 tap's lead from a fit that came 0.02 ns late to 0.05 ns early, so another
-layout may need more passes; the mutant probes ran in a harness outside
-the repository; `STATUS` bit 5 falls only at an element-0 record, so with
+layout may need more passes; `STATUS` bit 5 falls only at an element-0
+record, so with
 the correlator stopped it stays high although no record is left to write
 back (the interface document tells the host what to do); power is
 measured at the typical corner over one workload run, without glitches,
@@ -127,6 +128,11 @@ netlist, an SDC for each mode and corner with every value resolved, and
 GDS) into build/handoff/, with reports of the hold repair by cause, of the
 models against the block and of the figures in the integration notes, and
 reads the views back.
+
+`make mutant-probes` runs the survivors of the mutant draw beside the
+original design and fails if an output differs (41 minutes on 4 threads,
+outside CI), and `make mutant-probes-fails` shows it failing on a mutant
+that the testbench catches and on a run that times out.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only a run that ends in SIGNOFF PASS signs the block off. The synthesis,
