@@ -675,3 +675,6 @@ FORCE:
 
 # Own checks
 include checks/checks.mk
+
+# Mutant probes, outside CI
+include tests/mutants/mutants.mk

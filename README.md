@@ -72,11 +72,12 @@ and the mutant probes. Every figure below comes from that build.
 ## What is closed and what is open
 
 Open, and listed in signoff/pending as a row of the project's own: three
-mutants of the sign-off draw survive that no port can show. Each was run
-beside the original design from zero and random starts, at N = 16, 24 and
-32, with resets in each cycle of its crossings, and no output ever
-differed (plan, section Mutants that no port shows). Both mutant bars are
-met.
+mutants of the sign-off draw survive that no port can show. `make
+mutant-probes` runs each beside the original design from zero, ones and
+random starts, on the RTL at N = 16, 24 and 32 and on synthesized netlists,
+with resets in each cycle of its crossings and `scan_mode` raised around a
+ctl reset, and no output differed in its 592 runs (plan, section Mutants
+that no port shows). Both mutant bars are met.
 
 Known weaknesses, not failures: both grades are signed off on one layout
 made at 8.0 ns, and no layout was made at 8.51 ns from these sources, so
@@ -92,7 +93,8 @@ no test patterns exist for the clock gates beyond the scan shift; the
 release runs skip the kit's extra DRC rules for a block of this size,
 which the `make signoff` run ran and passed; the own checks' timing
 session extracts with the platform's rules, not sign-off's, so its slacks
-are not quoted.
+are not quoted; the mutant probes run the synthesized netlists before scan
+insertion, not the stitched one.
 
 The block is delivered without metal fill and signed off without the
 kit's density rules. Those rules are global over a chip and need Activ,
@@ -132,6 +134,11 @@ modes at the slow and fast corners, SPEF, netlist, an SDC for each grade,
 mode and corner with every value resolved, and GDS) into build/handoff/,
 with reports of the hold repair by cause, of the models against the block
 and of the figures in the integration notes, and reads the views back.
+
+`make mutant-probes` runs the survivors of the mutant draw beside the
+original design and fails if an output differs (41 minutes on 4 threads,
+outside CI), and `make mutant-probes-fails` shows it failing on a mutant
+that the testbench catches and on a run that times out.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only a run that ends in SIGNOFF PASS signs the block off. The synthesis,
