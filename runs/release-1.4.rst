@@ -156,12 +156,35 @@ Sign-off in the clean build
 
 ::
 
-    make signoff, clean clone of 30773b4, 8 threads
-    signoff/psync.toml: SIGNOFF PASS psync
-    signoff/psync_125.toml: SIGNOFF PASS psync_125
-    own checks at 8.51 ns and at 8.0 ns: every one PASS
+    make signoff, clean clone of 30773b4, 8 threads, exit 0 after 102 minutes
+    signoff run signoff/psync.toml --record
+    PASS  lock         3 of 3 items passed
+    PASS  bench        19 of 19 items passed
+    PASS  goals        4 of 4 items passed
+    figures: ... synth_cells=31979 ... cell_area_um2=7.8076e+05 power_mw=26.308 period_ns=8.51
+             setup_slack_ns=0.12908 hold_slack_ns=0.065625 ...
+    SIGNOFF PASS psync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff run signoff/psync_125.toml --record
+    figures: bench_weights_per_cycle=1 bench_record_to_weight_cycles=32 ... bench_loop_write_records=1824
+             ... power_mw=26.861 period_ns=8 setup_slack_ns=0.12908 hold_slack_ns=0.065625 ...
+    SIGNOFF PASS psync_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    == own checks with core_clk at 8.51 ns
+    PASS psync-own-clock-skew: core slow 0.448 ns (limit 0.6) over 2571 registers, 3 latches, 8 SRAM clock pins
+    PASS psync-own-hold-area: 5971.2 um2 in 595 cells, 0.76% of 780756 um2 of standard cells (limit 8%)
+    == own checks with core_clk at 8.0 ns
+    PASS psync-own-reset-known: 0 unknown of 4717 samples from 0 core cycles after the last reset release
+    PASS psync-own-chain-balance: 8 chains of 905 to 906 flops, 0.11% apart (limit 5%), 7244 of 7244 scan flops
 
-(The clean run's lines replace these when it ends.)
+All 38 own checks passed at each period, 76 in all. The two runs wrote
+their figures to runs/signoff.csv, a row set for each configuration, which
+was then committed. The routed DEF of the clean build has the same SHA-256
+as the working build's (f3fac3f2...), so the path lists above belong to the
+signed-off layout. The 125 MHz bench runs all twelve runs at 8.0 ns on the
+RTL and at gate level; its workload writes 1,824 records where the
+117.5 MHz one writes 1,760, and its record-to-weight figure is 32 core
+cycles against 31.99. ``make bench-sizes BENCH_SIZES="16 24 32"
+BENCH_PERIODS="8.51 8.0"`` on commit 897856d passed all 72 runs in
+4 minutes.
 
 The timing figures of the two grades, from the sign-off command's reports:
 
@@ -267,4 +290,6 @@ ran at both periods and gave the same figures, as they should, since
 none of them depends on the period. Power is measured at the typical
 corner only, with the sample clocks 0.05% off their signed-off period, as
 in release 1.3. The release runs skip the kit's extra DRC rules, which
-``make signoff`` ran.
+``make signoff`` ran. ``make handoff`` ran in the clean build while the
+second configuration was still being signed off, from the routed files that
+the first had judged.

@@ -62,7 +62,7 @@ and the mutant probes. Every figure below comes from that build.
 | Throughput | 1.0 weight per core cycle | 1.0 in the workload run | 1.0 | |
 | Record to weight latency | every weight within 32 core cycles | 31.99 core cycles at most, measured at the pins | 32 | |
 | Pins to timestamp | 4 sample cycles on transmit, 6 on receive | 2 and 3 | 2 and 3 | |
-| Testbench | every run at N = 16 to 32 | 12 runs pass at N = 32 on the RTL and both netlists | 12 runs pass at N = 32 on the RTL and both netlists, at 8.0 ns | sign-off bench at 8.51 ns only |
+| Testbench | every run at N = 16 to 32 | 12 runs pass at N = 32 on the RTL and both netlists in the sign-off bench, and at N = 16, 24 and 32 in the simulator (`make bench-sizes`, 72 runs at both periods, commit 897856d) | 12 runs pass at N = 32 on the RTL and both netlists in the sign-off bench at 8.0 ns | sign-off bench at 8.51 ns only |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.18% of branches | | |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | | |
 | Outline | frozen with the RTL, 3,388,700 to 3,388,800 um2 | 1,840.86 um square box (3,388,766 um2) with the 920.22 by 922.32 um notch, unchanged | | |
