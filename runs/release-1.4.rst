@@ -226,6 +226,38 @@ comes from its own workload run at its own periods. The 125 MHz grade's
 26.86 mW lies well under the 28.1 mW that the plan allowed by scaling
 release 1.3's core and ctl shares.
 
+Release runs
+------------
+
+::
+
+    signoff run signoff/psync.toml --release --out build/signoff/release_psync, 40 minutes
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1695 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS psync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/psync_125.toml --release --out build/signoff/release_psync_125, 39 minutes
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS psync_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The two release runs ran side by side in the clean build after ``make
+signoff``, each comparing its figures with its own rows of
+runs/signoff.csv as that run had just recorded them.
+
+Hand-off
+--------
+
+``make handoff`` wrote one set of views and an SDC set for each grade, and
+read every view back (4 min 45 s on 4 threads). The models agree with the
+block within 10.0 ps away from the transmit pins (``host_awvalid`` setup
+at slow, the model pessimistic; every other check within 3.0 ps) and differ
+by 143.8 ps at them, as a model must. The remainder on ``host_awvalid``
+was 4.8 ps in release 1.3 and was not traced. The ctl/core pin skew that
+the chip must hold is 0.446 ns later to 0.157 ns earlier at either grade,
+since hold at the fast corner sets both ends. ``make equivalence-final``
+found the routed netlist EQUIVALENT to the RTL.
+
 Against release 1.3
 -------------------
 
