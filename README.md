@@ -122,10 +122,13 @@ with an old T1, then synthesis, floorplan, power grid, scan insertion,
 placement and scan stitching at 8.0 ns, the floorplan and scan check (and
 its refusal of a bad placement), the equivalence check of the placed
 netlist against the RTL, and the early sign-off of the constraints on the
-placed design under both configurations.
+placed design under both configurations. On a clean clone of 151b4cb with
+an empty HOME, `.ci/run` passed in 34 minutes while a sign-off run shared
+the machine.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
-whole sign-off command with `--record` under each configuration, then the
+whole sign-off command with `--record` under each configuration (102
+minutes on 8 threads at 30773b4), then the
 project's own checks at each grade's core period (`make own-checks`: scan
 shift through every chain, a four-state reset run, chain balance, clock
 skew and insertion, link transmit skew and hold-repair area by cause).
