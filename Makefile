@@ -45,7 +45,7 @@ LAYOUT_DIR := $(BUILD)/layout
 REPORTS := $(LAYOUT_DIR)/reports
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl tools/tools.mk $(FUNC_SDC)
 
-.PHONY: ci signoff-function bench-sizes bench-sizes-fails vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
+.PHONY: ci signoff-function signoff-function-grade signoff-function-125 bench-sizes bench-sizes-fails vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
   clock_tree global_route detail_route sram_lead hold_eco corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
   handoff check-handoff check-sdc-fails design-grades design-grades-fails grade-check-bad bench-latency-fails bench-fast-grade \
@@ -493,11 +493,17 @@ ci-flow:
 
 # Function checks on the sources: the lock, the design file, every run of
 # the testbench, its coverage and mutants at 117.5 MHz, and the design file
-# and every run of the testbench at 125 MHz
+# and every run of the testbench at 125 MHz. The two runs build the bench
+# each, about 12 minutes, so they run side by side, each printing when done.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_125 ?= design,bench
 signoff-function:
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-function-grade signoff-function-125
+
+signoff-function-grade:
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+signoff-function-125:
 	$(SIGNOFF_RUN) signoff/$(TOP)_125.toml --only $(FUNCTION_CHECKS_125) --out $(BUILD)/signoff/function_125
 
 # Design file of the 125 MHz grade: design.json with core_clk and ctl_clk
