@@ -529,5 +529,5 @@ The covering runs all passed on release 1.4's sources (run record Release
 1.4): a clean ``make signoff`` of commit 30773b4 gave SIGNOFF PASS under
 both configurations, with 26.31 mW at 117.5 MHz and 26.86 mW at 125 MHz
 and every own check at both core periods, and both release runs passed.
-``make ci`` on a clean clone of commit 151b4cb, which runs the document,
-design-file, 125 MHz bench and early checks, passed.
+``make ci`` on a clean clone of commit 537f108, which runs the document,
+design-file, 125 MHz bench and early checks, passed in 18 minutes.

@@ -122,9 +122,9 @@ with an old T1, then synthesis, floorplan, power grid, scan insertion,
 placement and scan stitching at 8.0 ns, the floorplan and scan check (and
 its refusal of a bad placement), the equivalence check of the placed
 netlist against the RTL, and the early sign-off of the constraints on the
-placed design under both configurations. On a clean clone of 151b4cb with
-an empty HOME, `.ci/run` passed in 34 minutes while a sign-off run shared
-the machine.
+placed design under both configurations. The two grades' function checks
+run side by side. On a clean clone of 537f108 with an empty HOME, `.ci/run`
+passed in 18 minutes.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off command with `--record` under each configuration (102
