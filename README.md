@@ -42,8 +42,9 @@ with an empty build folder gave SIGNOFF PASS for both configurations in
 passing at both core periods, and again in the release run of each
 configuration; `make handoff` in the same build wrote and read back the
 hand-off views, and `make equivalence-final` found the routed netlist
-equivalent to the RTL. Later commits change only documents, run records
-and the mutant probes. Every figure below comes from that build.
+equivalent to the RTL. Later commits change only documents, run records,
+the mutant probes and the order of CI's function checks. Every figure below
+comes from that build.
 
 | Target | Specification | 117.5 MHz (8.51 ns) | 125 MHz (8.0 ns) | Release 1.3, where it differs |
 |---|---|---|---|---|
