@@ -45,7 +45,7 @@ LAYOUT_DIR := $(BUILD)/layout
 REPORTS := $(LAYOUT_DIR)/reports
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl tools/tools.mk $(FUNC_SDC)
 
-.PHONY: ci signoff-function signoff-function-grade signoff-function-125 bench-sizes bench-sizes-fails vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch detail_place placed \
+.PHONY: ci signoff-function signoff-function-grade signoff-function-125 bench-sizes bench-sizes-fails vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch spares detail_place placed \
   clock_tree global_route detail_route sram_lead hold_eco corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
   handoff check-handoff check-sdc-fails design-grades design-grades-fails grade-check-bad bench-latency-fails bench-fast-grade \
@@ -112,7 +112,10 @@ $(eval $(call layout_stage,3_power_grid,$(LAYOUT_DIR)/2_floorplan.odb,power_grid
 $(eval $(call layout_stage,4_scan_replace,$(LAYOUT_DIR)/3_power_grid.odb,scan_replace))
 $(eval $(call layout_stage,5_global_place,$(LAYOUT_DIR)/4_scan_replace.odb,global_place))
 $(eval $(call layout_stage,6_scan_stitch,$(LAYOUT_DIR)/5_global_place.odb,scan_stitch))
-$(eval $(call layout_stage,7_detail_place,$(LAYOUT_DIR)/6_scan_stitch.odb,detail_place))
+# Spare cells come after stitching, which must not see their flops, and
+# before detailed placement, which legalizes them.
+$(eval $(call layout_stage,6_1_spares,$(LAYOUT_DIR)/6_scan_stitch.odb,spares,flow/spare_geometry.tcl))
+$(eval $(call layout_stage,7_detail_place,$(LAYOUT_DIR)/6_1_spares.odb,detail_place))
 
 # Stages after placement time both modes at every corner, and run on
 # more threads than those up to placement, which CI runs.
@@ -448,8 +451,12 @@ check-floorplan: $(PLACED_DEF)
 	  $(call layout,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan.log)
 
 # The check must fail on a placed design with a macro turned and a cell in
-# the notch, and for those two reasons.
+# the notch, and for those two reasons, on one with a spare cluster taken
+# out, for its number and for the reach, and on one with a spare flop on a
+# chain.
 BAD_CASE := tests/cases/check_floorplan_bad.sed
+SPARE_CASE := tests/cases/spares_cluster_removed.sed
+CHAIN_SPARE_CASE := tests/cases/spare_on_chain.sed
 BAD_REPORTS := $(LAYOUT_DIR)/reports_bad
 check-floorplan-fails: $(PLACED_DEF)
 	sed -f $(BAD_CASE) $(PLACED_DEF) > $(LAYOUT_DIR)/placed_bad.def
@@ -460,6 +467,20 @@ check-floorplan-fails: $(PLACED_DEF)
 	grep "^FAIL macro u_wgt.*orientation" $(BAD_REPORTS)/check_floorplan.rpt
 	grep "^FAIL notch holds 1 cells" $(BAD_REPORTS)/check_floorplan.rpt
 	@echo "check-floorplan refused the bad placement, as it must"
+	sed -f $(SPARE_CASE) $(PLACED_DEF) > $(LAYOUT_DIR)/placed_spare_bad.def
+	@if FLOW_DEF=$(LAYOUT_DIR)/placed_spare_bad.def FLOW_REPORTS=$(BAD_REPORTS)/spares \
+	  $(call layout,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan_spare_bad.log) > /dev/null; then \
+	  echo "check-floorplan passed a placement with a spare cluster removed"; exit 1; \
+	fi
+	grep "^FAIL .* spare clusters .* 1 numbers missing" $(BAD_REPORTS)/spares/check_floorplan.rpt
+	grep "^FAIL reach to a full cluster .* um over the" $(BAD_REPORTS)/spares/check_floorplan.rpt
+	sed -f $(CHAIN_SPARE_CASE) $(PLACED_DEF) > $(LAYOUT_DIR)/placed_chain_bad.def
+	@if FLOW_DEF=$(LAYOUT_DIR)/placed_chain_bad.def FLOW_REPORTS=$(BAD_REPORTS)/chain \
+	  $(call layout,flow/check_floorplan.tcl,$(LAYOUT_DIR)/check_floorplan_chain_bad.log) > /dev/null; then \
+	  echo "check-floorplan passed a placement with a spare flop on a chain"; exit 1; \
+	fi
+	grep "^FAIL 1 spare flops on the chains" $(BAD_REPORTS)/chain/check_floorplan.rpt
+	@echo "check-floorplan refused the placements with a spare cluster removed and a spare on a chain, as it must"
 
 # Pictures of the placed layout and of its estimated congestion
 pictures: $(PLACED_DEF)
@@ -681,6 +702,9 @@ FORCE:
 
 # Own checks
 include checks/checks.mk
+
+# Spare report of the routed block
+include flow/spares.mk
 
 # Mutant probes, outside CI
 include tests/mutants/mutants.mk

@@ -53,6 +53,7 @@ proc next_scan_inputs {start_net chain} {
 set lengths {}
 set traced 0
 set broken 0
+set spares_on_chains {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -76,6 +77,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
       flop {
         incr flops
+        if {[string match spare_* [$object getName]]} {
+          lappend spares_on_chains [$object getName]
+        }
         set net [[$object findITerm Q] getNet]
       }
       latch {
@@ -97,11 +101,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr traced $flops
 }
 
+# Spare flops stand off the chains and out of the count.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
+}
+if {[llength $spares_on_chains]} {
+  puts "FAIL psync-own-chain-balance: [llength $spares_on_chains] spare flops on the chains, such as [lindex $spares_on_chains 0]"
+  exit 1
 }
 
 if {$broken || [llength $lengths] != $chains} {
@@ -113,6 +128,7 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set spread [expr {double($longest - $shortest) / $longest}]
 set line [format "psync-own-chain-balance: %d chains of %d to %d flops, %.2f%% apart (limit %.0f%%), %d of %d scan flops" \
   $chains $shortest $longest [expr {100 * $spread}] [expr {100 * $balance_limit}] $traced $scan_flops]
+append line ", $spare_flops spare flops off the chains"
 if {$spread > $balance_limit || $traced != $scan_flops} {
   puts "FAIL $line"
   exit 1

@@ -322,6 +322,7 @@ if {[llength $stray_grid] || [llength $stray_pins] || [llength $supply_layers] =
 # Each chain is traced from its scan_in pin through the scan inputs of its
 # flops, and lockup latches, to its scan_out pin.
 set lengths {}
+set spares_on_chains {}
 for {set i 0} {$i < $target_chains} {incr i} {
   set bterm [$block findBTerm "scan_in\[$i\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -346,6 +347,9 @@ for {set i 0} {$i < $target_chains} {incr i} {
       set master [[$inst getMaster] getName]
       if {$pin eq "SCD"} {
         incr length
+        if {[string match spare_* [$inst getName]]} {
+          lappend spares_on_chains [$inst getName]
+        }
         set next [[$inst findITerm Q] getNet]
       } elseif {$master eq $lockup_cell && $pin eq "D"} {
         set next [[$inst findITerm Q] getNet]
@@ -365,9 +369,12 @@ for {set i 0} {$i < $target_chains} {incr i} {
 }
 set flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in [dict values $scan_twins]} {
+  if {[[$inst getMaster] getName] in [dict values $scan_twins] && ![string match spare_* [$inst getName]]} {
     incr flops
   }
+}
+if {[llength $spares_on_chains]} {
+  fail "[llength $spares_on_chains] spare flops on the chains, such as [lindex $spares_on_chains 0]"
 }
 if {[llength $lengths] == $target_chains && $scan_chains == $target_chains} {
   set longest [tcl::mathfunc::max {*}$lengths]
@@ -382,6 +389,193 @@ if {[llength $lengths] == $target_chains && $scan_chains == $target_chains} {
   }
 } else {
   fail "flow stitches $scan_chains chains, [llength $lengths] traced, $target_chains wanted"
+}
+
+# Spare cells
+# Every cluster holds the mix and its tie cells, every spare input is
+# tied, no tie drives more than spare_tie_fanout inputs, and every standard
+# cell lies within reach of a full cluster, routed around the macros.
+source [file dirname [info script]]/spare_geometry.tcl
+
+set db [ord::get_db]
+set low_inputs 0
+set high_inputs 0
+foreach {cell master_name} $spare_mix {
+  foreach mterm [[$db findMaster $master_name] getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      if {[$mterm getName] in $spare_high_pins} {
+        incr high_inputs
+      } else {
+        incr low_inputs
+      }
+    }
+  }
+}
+set expected [dict create]
+foreach {cell master_name} $spare_mix {
+  dict set expected $cell $master_name
+}
+for {set i 0} {$i < int(ceil($low_inputs / double($spare_tie_fanout)))} {incr i} {
+  dict set expected low$i $spare_tie_low
+}
+for {set i 0} {$i < int(ceil($high_inputs / double($spare_tie_fanout)))} {incr i} {
+  dict set expected high$i $spare_tie_high
+}
+
+set clusters [dict create]
+set loose {}
+set untied {}
+set wrong_tie {}
+set loaded_outputs {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {![regexp {^spare_([0-9]+)_([a-z0-9]+)$} $name -> cluster cell]} {
+    lappend loose $name
+    continue
+  }
+  dict lappend clusters $cluster [list $cell [[$inst getMaster] getName] $inst]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {[string match spare_*_low* $name] || [string match spare_*_high* $name]} {
+        continue
+      }
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend loaded_outputs $name/[$mterm getName]
+      }
+      continue
+    }
+    set tie ""
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in [list $spare_tie_low $spare_tie_high]} {
+          set tie [[[$other getInst] getMaster] getName]
+        }
+      }
+    }
+    if {$tie eq ""} {
+      lappend untied $name/[$mterm getName]
+    } elseif {$tie ne ([$mterm getName] in $spare_high_pins ? $spare_tie_high : $spare_tie_low)} {
+      lappend wrong_tie $name/[$mterm getName]
+    }
+  }
+}
+
+if {[dict size $clusters] == 0} {
+  fail "no spare cells"
+} else {
+  set full {}
+  set short {}
+  set spread 0.0
+  set numbers [lsort -integer [lmap cluster [dict keys $clusters] {scan $cluster %d}]]
+  set missing {}
+  for {set number 0} {$number <= [lindex $numbers end]} {incr number} {
+    if {$number ni $numbers} {
+      lappend missing $number
+    }
+  }
+  dict for {cluster cells} $clusters {
+    set found [dict create]
+    set x0 1e9
+    set y0 1e9
+    set x1 -1e9
+    set y1 -1e9
+    foreach entry $cells {
+      lassign $entry cell master inst
+      dict set found $cell $master
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [um [$box xMin]])}]
+      set y0 [expr {min($y0, [um [$box yMin]])}]
+      set x1 [expr {max($x1, [um [$box xMax]])}]
+      set y1 [expr {max($y1, [um [$box yMax]])}]
+    }
+    set spread [expr {max($spread, $x1 - $x0, $y1 - $y0)}]
+    if {[lsort [dict keys $found]] eq [lsort [dict keys $expected]] && [llength $cells] == [dict size $expected] &&
+        [lsort -stride 2 [dict get $found]] eq [lsort -stride 2 $expected]} {
+      lappend full [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    } else {
+      lappend short "$cluster ([llength $cells] cells)"
+    }
+  }
+  set line [format "%d spare clusters of %d cells each (%s), %d short of the mix, %d numbers missing, largest cluster %.1f um across" \
+    [dict size $clusters] [dict size $expected] [join [lsort -unique [dict values $expected]] " "] [llength $short] \
+    [llength $missing] $spread]
+  if {[llength $short] || [llength $missing] || [llength $loose]} {
+    fail "$line: short [lrange $short 0 4], missing [lrange $missing 0 4], unnamed [lrange $loose 0 4]"
+  } else {
+    pass $line
+  }
+
+  # Ties and loads
+  set heavy {}
+  foreach net [$block getNets] {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver in [list $spare_tie_low $spare_tie_high] && $loads > $spare_tie_fanout &&
+        [string match spare_* [$net getName]]} {
+      lappend heavy "[$net getName] ($loads)"
+    }
+  }
+  set line [format "every spare input tied (%d untied, %d to the wrong level), no spare tie net over %d loads (%d over), %d spare outputs with a load" \
+    [llength $untied] [llength $wrong_tie] $spare_tie_fanout [llength $heavy] [llength $loaded_outputs]]
+  if {[llength $untied] || [llength $wrong_tie] || [llength $heavy] || [llength $loaded_outputs]} {
+    fail "$line: [lrange [concat $untied $wrong_tie $heavy $loaded_outputs] 0 4]"
+  } else {
+    pass "$line, so no spare is on a chain or a clock tree"
+  }
+
+  # Reach
+  if {[llength $full] == 0} {
+    fail "no full spare cluster, so no reach"
+  } else {
+    spare_geometry_init $block
+    spare_zones $block
+    spare_distance_field $full
+    set worst {0 "" 0 0}
+    set worst_zone {0 "" 0 0}
+    set zone_cells 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match spare_* [$inst getName]] || [string match sg13g2_fill* [$master getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+      set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+      set distance [spare_distance_at $x $y]
+      if {$distance > [lindex $worst 0]} {
+        set worst [list $distance [$inst getName] $x $y]
+      }
+      if {[in_zone $x $y]} {
+        incr zone_cells
+        if {$distance > [lindex $worst_zone 0]} {
+          set worst_zone [list $distance [$inst getName] $x $y]
+        }
+      }
+    }
+    set line [format "reach to a full cluster at most %.0f um (limit %.0f, at %s %.1f %.1f), %.0f um over the %d cells of %s (limit %.0f, at %s %.1f %.1f)" \
+      [lindex $worst 0] $spare_reach {*}[lrange $worst 1 3] [lindex $worst_zone 0] $zone_cells \
+      [join [lmap unit $spare_units {string trimright $unit .}] ", "] $spare_zone_reach {*}[lrange $worst_zone 1 3]]
+    if {[lindex $worst 0] > $spare_reach || [lindex $worst_zone 0] > $spare_zone_reach || $zone_cells == 0} {
+      fail $line
+    } else {
+      pass $line
+    }
+  }
 }
 
 close $report

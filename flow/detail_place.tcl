@@ -8,6 +8,17 @@ set_routing_layers -signal [join $signal_layers -]
 
 detailed_placement
 optimize_mirroring
+
+# Spares stay where legalization put them, so that a metal-only change
+# finds them there.
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+puts "detail_place: $spares spare cells fixed in place"
 check_placement -verbose
 connect_supplies detail_place
 

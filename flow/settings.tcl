@@ -75,3 +75,36 @@ set scan_twins {
 }
 set lockup_cell sg13g2_dllrq_1
 set scan_port_buffer sg13g2_buf_2
+
+# Spare cells
+# Each cluster holds this mix, with the tie cells that its inputs need at
+# the kit's fanout limit. Reach is routable distance to a cluster's centre,
+# planned with room for legalization and the grid below the limits.
+set spare_mix {
+  flop0 sg13g2_sdfrbpq_1  flop1 sg13g2_sdfrbpq_1  mux sg13g2_mux2_1
+  nand0 sg13g2_nand2_1    nand1 sg13g2_nand2_1    nor0 sg13g2_nor2_1   nor1 sg13g2_nor2_1
+  inv0 sg13g2_inv_1       inv1 sg13g2_inv_1       and sg13g2_and2_1    or sg13g2_or2_1
+  xor sg13g2_xor2_1       xnor sg13g2_xnor2_1     a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1
+  buf0 sg13g2_buf_4       buf1 sg13g2_buf_4
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_high_pins {RESET_B}
+set spare_tie_fanout 8
+set spare_cluster_width 24
+set spare_pitch 136
+set spare_zone_pitch 64
+set spare_units {u_weights.u_line. u_weights.u_cordic.stage[0]. u_weights.u_cordic.stage[1]. u_estimator.u_normalise.}
+set spare_zone_margin 10
+set spare_reach 150
+set spare_zone_reach 75
+set spare_reach_target 140
+set spare_zone_reach_target 70
+set spare_channel_step 300
+set spare_channel_depth 100
+set spare_pin_band 30
+set spare_transmit_depth 80
+set spare_transmit_margin 10
+set spare_merge 30
+set spare_fill_limit 40
+set grid_step 4

@@ -47,7 +47,7 @@ set spare_masters {
   xor sg13g2_xor2_1       xnor sg13g2_xnor2_1     a21oi sg13g2_a21oi_1  o21ai sg13g2_o21ai_1
   buf0 sg13g2_buf_4       buf1 sg13g2_buf_4
   low0 sg13g2_tielo  low1 sg13g2_tielo  low2 sg13g2_tielo  low3 sg13g2_tielo  low4 sg13g2_tielo
-  high sg13g2_tiehi
+  high0 sg13g2_tiehi
 }
 
 # Named units, by the registers whose names start with these prefixes.
@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
     lappend macros [$inst getBBox]
     continue
   }
-  if {[regexp {^spare_([0-9][0-9])_(.+)$} $name -> number cell]} {
+  if {[regexp {^spare_([0-9]+)_(.+)$} $name -> number cell]} {
     dict lappend spares $number [list $cell $master_name [$inst isPlaced] [$inst getBBox]]
     continue
   }
