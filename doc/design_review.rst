@@ -531,3 +531,73 @@ both configurations, with 26.31 mW at 117.5 MHz and 26.86 mW at 125 MHz
 and every own check at both core periods, and both release runs passed.
 ``make ci`` on a clean clone of commit 537f108, which runs the document,
 design-file, 125 MHz bench and early checks, passed in 18 minutes.
+
+Release 1.5 plan (spare cells)
+------------------------------
+
+The plan's section on spare cells was read against the requirements, the
+release 1.4 flow and floorplan, and the sign-off command's notes on spares
+and metal-only changes, with one geometry script on release 1.4's
+floorplan and no flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Spares made before scan stitching have their flops taken as scan
+       flops (tied data looks like a synchronizer's first stage, which
+       stops the stitch). Made after it, the floorplan and chain-balance
+       checks count 7,514 scan flops against 7,244 on the chains and fail.
+     - The spare stage runs after stitching and before detailed placement.
+       Both checks leave ``spare_*`` out of the count and fail on a spare
+       flop on a chain.
+     - ``make check-floorplan`` and ``make check-floorplan-fails`` in CI,
+       ``make chain-lengths-fails`` with the own checks
+   * - S2
+     - serious
+     - A 200 um square grid leaves points 200 um from every cluster, misses
+       most SRAM channels, and measured straight through the macros.
+     - Staggered rows with steps fitted to the core, a cluster every
+       300 um along each channel, fill where a point is lost, and reach
+       measured as routable distance around macros and the notch.
+     - The reach line of ``make check-floorplan`` in CI
+   * - S3
+     - serious
+     - A used spare flop clocked from the nearest leaf breaks the fanout
+       limit of 8, may sit behind a clock gate or load an SRAM lead net.
+     - Only ungated, non-lead leaves with fewer than 8 sinks count; a second
+       ``buf_4`` per cluster clocks a flop from an upstream net otherwise.
+     - ``make spare-report`` on the routed block
+   * - S4
+     - serious
+     - One tie cell per cluster drives 37 inputs against a fanout limit
+       of 8.
+     - Five tie-low and one tie-high cells per cluster, no tie net above
+       8 loads.
+     - The tie line of ``make check-floorplan`` in CI
+   * - S5
+     - serious
+     - At 150 um a spare gate costs about 0.45 to 0.5 ns at slow, more than
+       the core's +0.202 ns at 8.0 ns in the CORDIC's first stage.
+     - Half step (64 um) and a reach of 75 um over the weight line, the
+       CORDIC's first two stages and the normaliser.
+     - The reach line of ``make check-floorplan`` in CI
+   * - S6
+     - minor
+     - The pin keep-outs and the transmit corridor were not objects in the
+       flow.
+     - The stage derives its keep-out boxes by query (halos, blockages,
+       pin groups, the transmit group's box) and prints them.
+     - The stage's report ``spare_plan.rpt``
+
+The placed design of commit 01067af passes every line of the floorplan
+check, and the check refuses both bad placements. The routed layout with
+the spares is not signed off yet: the SRAM lead stage did not converge on
+it (run record Release 1.5).

@@ -2112,3 +2112,143 @@ own periods, and ``make signoff`` runs both with ``--record``. CI runs the
 both configurations on the placed design, so the 8.0 ns SDC and bench are
 read on every change. The project's own scan shift and reset simulations
 run at both core periods.
+
+Spare cells (release 1.5)
+-------------------------
+
+A block that has gone into a chip is changed afterwards in its metal layers
+only, and such a change needs cells that already stand in the base layers.
+Release 1.5 adds spare cells and nothing else that the chip sees: the RTL,
+the testbench, the ID, the ports, the latencies and the function in cycles
+stay those of release 1.4. The spares are chosen for the small fixes that a
+block like this gets: a gate or two in a decode or an enable, an inverted
+or masked condition, a mux on a data bit, and one or two new register bits.
+
+Mix
+~~~
+
+Every cluster holds the same cells, all of the smallest drive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - new register bits, with reset, able to join a chain later
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a mux on a data bit
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - decode and enable changes, inversions
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_xnor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - masks, compares and the complex gates that synthesis uses most
+   * - ``sg13g2_buf_4``
+     - 2
+     - a clock for a used flop from an upstream tree net, a reset or a
+       long net
+   * - ``sg13g2_tielo``
+     - 5
+     - ties
+   * - ``sg13g2_tiehi``
+     - 1
+     - ties
+
+The 17 logic cells have 39 inputs. The flops' resets are tied high and
+every other input low (data, select, scan data, scan enable and the flops'
+clocks), which is 37 inputs low and 2 high. The kit's Liberty allows a
+fanout of 8, so the 37 take five tie-low cells and the two resets one
+tie-high cell. A cluster is 23 cells in 85.4 um of row, 323 um². The
+netlist's most common gate, ``sg13g2_a22oi_1``, is left out, because an
+``a21oi`` with a ``nand2`` gives the same function at the distances
+planned here.
+
+Reach and its cost
+~~~~~~~~~~~~~~~~~~
+
+A spare helps only where its wires fit the path's slack. The router's
+signal wires have 0.173 fF/um, so a ``_1`` gate inserted 150 um from a
+path adds two wires of about 160 um, 28 fF each, which costs about 0.45 to
+0.5 ns at slow; at 75 um the cost is about 0.25 ns. The reach is the
+routable distance from a standard cell to the centre of the nearest full
+cluster, taken around the macros and the notch and never through them. It
+must be at most 150 um everywhere and at most 75 um over the units with
+under 0.5 ns of setup slack at 8.0 ns in release 1.4.
+
+Those units were read off release 1.4's sign-off extraction at slow and
+8.0 ns: every endpoint under 0.5 ns lies in stage 0 of the rotation CORDIC
+(``u_weights.u_cordic.stage[0]``, worst +0.202 ns), with its start points
+in the weight line (``u_weights.u_line``). We add stage 1 of the CORDIC,
+which lies between stage 0 and the line, and the estimator's normaliser
+(``u_estimator.u_normalise``), whose 32 endpoints had +0.036 ns at the
+first placement at 8.0 ns. The area over these units is the union of
+their registers' bounding boxes, 10 um larger on every side.
+
+Clusters stand in staggered rows. In a row the clusters are two steps
+apart and the next row is offset by one step, so that the Manhattan reach
+of such a lattice is one step. A step of 136 um on the whole core and of
+64 um over the named units leaves 10 um and 5 um for legalization and for
+the 4 um grid of the distance field. The steps are fitted so that the
+core's edges carry rows and columns of their own (128.9 by 129.7 um and
+62.3 by 58.5 um on release 1.4's floorplan), because a gap at an edge lies
+a step and a half from the nearest cluster. Each SRAM channel gets a
+cluster at least every 300 um on its middle row. Where a lattice point falls
+in a keep-out, its cluster moves to the nearest free place within half a
+step. The stage then computes the distance field and adds a cluster at the
+row point farthest past its reach until none is left.
+
+The stage keeps out of boxes that it finds by query and prints: the
+macros' halos, every placement blockage (the notch and the channel mouths),
+a band of 30 um around each pin group, and the transmit group's box, 80 um
+deep at the ``ltx_*`` pins, whose window leaves no room for an inserted
+gate at either grade.
+
+On release 1.4's floorplan and placement this gives 135 clusters (59 on
+the core's lattice, 51 over the named units, 8 in the channels and 17
+added where a lattice point was lost), 3,105 cells and 43,600 um², which
+raises the utilization over the L by 1.7 points. That is more than the
+60 clusters first estimated, because a lattice's Manhattan reach equals
+its step, so 150 um needs a step under 150 um, and because the named units
+span 870 by 530 um. The cells stay far inside the ceiling of 64,000.
+
+Stage and names
+~~~~~~~~~~~~~~~
+
+The spares are made after scan stitching, which must never take their
+flops, and before detailed placement, which legalizes them
+(``flow/spares.tcl``, stage 6_1_spares). Detailed placement then fixes
+them in place, so no later stage moves them. The gates and the ties are
+dont_touch, the flops are not, because a dont_touch flop stops the clock
+tree builder. Each spare is named ``spare_`` with its three-digit cluster
+and its cell (``spare_042_nand1``, ``spare_042_low3``), and its tie nets
+after their tie cell, so that a later metal-only configuration can name
+them in its frozen table's ``except``.
+
+No spare input is left open, no output is connected, and every flop clock
+is on a tie-low net, so the spares add no sink to a clock tree, no load to
+a functional net and no length to a chain. A used flop needs a clock from
+an ungated leaf net of its domain that is not an SRAM lead net and has
+fewer than 8 sinks, or else from an upstream tree net through the
+cluster's ``buf_4``, with the skew checked. ``make spare-report`` lists
+for each cluster and domain the nearest such leaf net, its sinks and its
+distance, and whether the buffer would be needed.
+
+Checks
+~~~~~~
+
+The floorplan check holds the placed design to this plan: every cluster
+complete and numbered without a gap, every spare input on a tie cell of
+the right level, no spare tie net above 8 loads, no spare output loaded,
+no spare flop on a chain, the reach within 150 um from every standard cell
+and within 75 um over the named units. ``make check-floorplan-fails``
+requires it to refuse a placement with cluster 092 removed (for the
+missing number and for the reach) and one with a chain flop renamed as a
+spare. The chain-balance check leaves the spares out of its count and
+fails on a spare flop on a chain, which ``make chain-lengths-fails``
+requires.

@@ -156,3 +156,12 @@ with ideal clocks before the clock tree. Area is standard-cell area
      - 0
      - 0 router, 0 DRC
      - 780,756
+   * - ``release-1.5.rst``: spare cells, first layout (N = 32)
+     - 01067af
+     - 135 spare clusters placed and checked; routed at 8.0 ns; the SRAM lead stage stopped with ``u_hist2``'s lead at 0.355 ns
+     - core +0.217 at global route (slow)
+     -
+     -
+     -
+     -
+     - 785,621 placed

@@ -21,7 +21,18 @@ to layout with N = 32 elements, in two grades from one layout: core_clk at
 | 1.1 | 101cfe2 | loop settings apply to whole epochs, made as a functional ECO on release 1.0's routed database (runs/eco-1.1.rst) | `git checkout 101cfe2 && make signoff`, which builds release 1.0 and then the ECO |
 | 1.2 | 4be5bed | power recovery in the correlator: the accumulator ring becomes a clock-gated bank, and five rarely loaded register groups get clock gates | `git checkout 4be5bed && make signoff` |
 | 1.3 | 3c11b0d | testbench at any core period, `ID[15:8]` reads 2, SRAM clock leads set on the routed block | `git checkout 3c11b0d && make signoff` |
-| 1.4 | this checkout, figures from 30773b4 | a 125 MHz grade: the layout is made at 8.0 ns and signed off at 117.5 and 125 MHz | `make signoff` |
+| 1.4 | 30773b4 (figures), 1feff56 (last commit of the release) | a 125 MHz grade: the layout is made at 8.0 ns and signed off at 117.5 and 125 MHz | `git checkout 1feff56 && make signoff` |
+| 1.5, not made yet | this checkout | spare cells for metal-only changes, nothing else the chip sees | `make signoff` stops at the SRAM lead stage (below) |
+
+Release 1.5 adds 135 clusters of spare cells, 3,105 cells and 43,600 um2,
+between scan stitching and detailed placement (plan, section Spare cells;
+runs/release-1.5.rst). The placed design passes the floorplan check with
+the spares (reach at most 132 um, 68 um over the named units), the early
+sign-off and the equivalence check, which CI runs. The routed layout is
+not signed off: on it the SRAM lead stage swings `u_hist2`'s lead between
+0.355 ns on `sg13g2_buf_2` and 0.239 ns on `sg13g2_buf_1`, both outside
+0.25 to 0.35 ns, and stops after four passes. Until that is fixed, release
+1.4 stays the release, and every figure below is release 1.4's.
 
 Release 1.4 adds the 125 MHz grade without changing the RTL, a latency, a
 port's timing or the function in cycles (plan, section Release 1.4;
@@ -71,6 +82,14 @@ comes from that build.
 | Liberty models against the block (hand-off) | a few ps | within 10.0 ps outside the transmit window, 143.8 ps at the transmit pins, whose clock path a model cannot see | | within 4.8 ps, 144.5 ps |
 
 ## What is closed and what is open
+
+Open for release 1.5: the SRAM lead stage on the layout with the spares
+(above), and with it the routed layout, sign-off at both grades, the spare
+report on the routed block, the power and hold figures with the spares,
+the release runs, the integration notes' section on the spares and a
+layout picture that labels every SRAM and marks the clusters. The
+`host_awvalid` difference of the Liberty models is traced (integration
+notes, section Timing models against the block).
 
 Open, and listed in signoff/pending as a row of the project's own: three
 mutants of the sign-off draw survive that no port can show. `make
