@@ -76,6 +76,31 @@ passes, and that change was not kept. The stage needs a finer step between
 those two, such as moving the buffer along its wire, before the layout can
 go on to the hold repair and sign-off.
 
+Spare report
+------------
+
+``flow/spare_report.tcl`` on the routed DEF before the lead stage
+(10_detail_route.def of the same build) found every cluster full and the
+reach within the limits in each region:
+
+.. code-block:: text
+
+   left arm (link, correlator)                       33  0  13806  132  _28020_ (275.0, 145.5)
+   top arm, left (history, host)                     43  0  14039  132  u_weights.u_output.wgt_data\[12\]$_DFF_PP0_ (905.0, 1831.4)
+   top arm, right (estimator, rotation, records)     59  0  11421  128  _38443_ (977.8, 1109.4)
+   named units (line, CORDIC stages 0 and 1, ...)     -  -   9524   68  _42798_ (1043.5, 1287.1)
+
+   domain     leaf within 150 um  largest leaf um  at cluster   buffer needed
+   core                51 of 135             1441         058              84
+   ctl                 25 of 135             1761         004             110
+   smp                 14 of 135             1601         058             121
+   lrx                  5 of 135             1869         131             130
+
+Most clusters would need their ``buf_4`` to clock a used flop, because most
+ungated leaves already carry 8 sinks. The report also offers
+``ltx_clock_leaf_net``, the transmit group's own leaf, as an smp candidate,
+which a change must not load; the report should leave it out.
+
 Not run
 -------
 
