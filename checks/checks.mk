@@ -114,7 +114,7 @@ chain-lengths-fails: $(CHECK_DEF)
 	$(call refused,scan chain 3: trace stops,$(CHECKS)/bad/chain_lengths.log)
 	sed -f tests/cases/spare_on_chain.sed $(CHECK_DEF) > $(CHECKS)/bad/spare_on_chain.def
 	-$(call layout_check,checks/chain_lengths.tcl,$(CHECKS)/bad/spare_on_chain.def,slow,$(CHECKS)/bad/spare_on_chain)
-	$(call refused,1 spare flops on the chains,$(CHECKS)/bad/spare_on_chain.log)
+	$(call refused,psync-own-chain-balance: 1 spare flops on the chains,$(CHECKS)/bad/spare_on_chain.log)
 
 clock-trees: $(CHECK_DEF)
 	$(call corner_checks,checks/clock_trees.tcl,$(CHECK_DEF),$(CHECKS)/clock_trees)
