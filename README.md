@@ -86,7 +86,8 @@ comes from that build.
 Open for release 1.5: the SRAM lead stage on the layout with the spares
 (above), and with it the routed layout, sign-off at both grades, the spare
 report on the routed block, the power and hold figures with the spares,
-the release runs, the integration notes' section on the spares and a
+the release runs, the integration notes' spare figures from a routed
+build (their section gives the placement's) and a
 layout picture that labels every SRAM and marks the clusters. The
 `host_awvalid` difference of the Liberty models is traced (integration
 notes, section Timing models against the block).
