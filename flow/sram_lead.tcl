@@ -91,6 +91,125 @@ proc measure_leads {} {
   return $table
 }
 
+# Boxes where no lead buffer may stand: macros with their halos and hard
+# placement blockages
+proc blocked_boxes {} {
+  global block macro_halo dbu
+  set boxes {}
+  set halo [expr {round($macro_halo * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc in_core_rows {x y} {
+  global block
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc slide_place_free {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return [in_core_rows $x $y]
+}
+
+# The best size and place along the lead for one buffer, or nothing when
+# no offset brings its lead inside the aim. Every other lead must stay
+# inside the aim too, since a buffer on the same tap sees the tap's wire.
+proc slide_lead {buffer table} {
+  global block dbu leads lead_sizes slide_step slide_far slide_near_margin slide_max_slew
+  global aim_low aim_high sram_lead platform_dir report pass
+  set inst [$block findInst $buffer]
+  lassign [dict get $leads $buffer] pin_name domain sram_pin
+  set driver [driver_of [[$inst findITerm A] getNet]]
+  lassign [$driver getAvgXY] found dx dy
+  lassign [$sram_pin getAvgXY] found sx sy
+  set length [expr {hypot($dx - $sx, $dy - $sy)}]
+  if {$length <= 0} {
+    return ""
+  }
+  set ux [expr {($dx - $sx) / $length}]
+  set uy [expr {($dy - $sy) / $length}]
+  set near [expr {-(($length / $dbu) - $slide_near_margin)}]
+  lassign [$inst getLocation] home_x home_y
+  set home_size [[$inst getMaster] getName]
+  set boxes [blocked_boxes]
+
+  estimate_parasitics -placement
+  set base {}
+  dict for {other row} $table {
+    dict set base $other [pin_latency [dict get $row pin] slow [dict get $row domain]_clk]
+  }
+  set best ""
+  $inst setDoNotTouch 0
+  foreach size $lead_sizes {
+    replace_cell $buffer $size
+    for {set offset [expr {int($near / $slide_step) * $slide_step}]} {$offset <= $slide_far} \
+        {incr offset $slide_step} {
+      set x [expr {round($dx + $offset * $dbu * $ux)}]
+      set y [expr {round($dy + $offset * $dbu * $uy)}]
+      if {![slide_place_free $x $y $boxes]} {
+        continue
+      }
+      $inst setLocation $x $y
+      estimate_parasitics -placement
+      set slew [get_property [get_pins $pin_name] slew_max_rise]
+      if {$slew > $slide_max_slew} {
+        continue
+      }
+      set own ""
+      set others_inside 1
+      dict for {other row} $table {
+        set now [pin_latency [dict get $row pin] slow [dict get $row domain]_clk]
+        set lead [expr {[dict get $row lead] - ($now - [dict get $base $other])}]
+        if {$other eq $buffer} {
+          set own $lead
+        } elseif {([dict get $row lead] >= $aim_low && [dict get $row lead] <= $aim_high)
+                  && ($lead < $aim_low || $lead > $aim_high)} {
+          set others_inside 0
+        }
+      }
+      if {!$others_inside || $own < $aim_low || $own > $aim_high} {
+        continue
+      }
+      set score [expr {abs($own - $sram_lead)}]
+      if {$best eq "" || $score < [lindex $best end]} {
+        set best [list $size $x $y $offset $own $score]
+      }
+    }
+  }
+  replace_cell $buffer $home_size
+  $inst setLocation $home_x $home_y
+  $inst setDoNotTouch 1
+  extract_for_timing $platform_dir/IHP_rcx_patterns.rules
+  if {$best eq ""} {
+    puts $report [format "pass %d: %s finds no size or place along its lead inside the aim" $pass $pin_name]
+    return ""
+  }
+  return [lrange $best 0 end-1]
+}
+
 proc write_leads {out pass table} {
   dict for {buffer row} $table {
     set line [format "%-4s %-26s %-5s %8.3f %8.3f %7.3f %7.3f %6.0f  %s" $pass [dict get $row pin] \
@@ -140,6 +259,26 @@ set lead_guard 0.005
 # ns late to 0.05 ns early, and a lead of 0.345 ns moved for 7 ps of
 # promised gain landed at 0.255 ns.
 set lead_gain 0.015
+
+# Slide along the lead
+# A buffer stands at its tap's driver. When no size brings its lead inside
+# the aim, it may slide along the line from the SRAM pin through the
+# driver: away from the pin, the lead wire grows and the pin comes later;
+# towards it, the tap net takes the wire from a stronger driver and the
+# pin comes earlier. This is the fine step that sizes lack: with the
+# spares, u_hist2's lead was 0.355 ns on sg13g2_buf_2 at 511 um, and the
+# step to sg13g2_buf_1 swung it to 0.239 ns. Each offset is timed on
+# placement estimates, and the change against the estimate at the
+# buffer's present place and size is added to the extracted lead, so the
+# estimate's own bias drops out, and the wires are extracted again after.
+# The mean stays as extracted: the slide
+# moves at most slide_far um of wire onto a tree net of at most 8 pins.
+set slide_step 10
+set slide_far 200
+set slide_near_margin 40
+# The SRAM clock pins accept 0.5952 ns of slew in the slow model; the
+# slide keeps 0.1 ns of that for the reroute.
+set slide_max_slew 0.5
 
 # Sizes that a lead buffer may take, from the clock tree's sg13g2_buf_8
 set lead_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -247,6 +386,21 @@ foreach buffer $outside {
   }
   replace_cell $buffer $size_now
   $inst setDoNotTouch 1
+  set slide [slide_lead $buffer $table]
+  if {$slide ne ""} {
+    lassign $slide size x y offset lead
+    $inst setDoNotTouch 0
+    replace_cell $buffer $size
+    $inst setLocation $x $y
+    $inst setDoNotTouch 1
+    lappend moved $inst
+    foreach changed [list $old_net [[$inst findITerm X] getNet]] {
+      dict set touched [$changed getName] $changed
+    }
+    puts $report [format "pass %d: %s slides %+.0f um from its tap's driver on %s, lead expected at %.3f ns" \
+      $pass $pin_name $offset $size $lead]
+    continue
+  }
   set best ""
   foreach tap [tree_taps [dict get $roots $domain]] {
     lassign $tap net driver_pin
