@@ -2226,9 +2226,12 @@ flops, and before detailed placement, which legalizes them
 them in place, so no later stage moves them. The gates and the ties are
 dont_touch, the flops are not, because a dont_touch flop stops the clock
 tree builder. Each spare is named ``spare_`` with its three-digit cluster
-and its cell (``spare_042_nand1``, ``spare_042_low3``), and its tie nets
-after their tie cell, so that a later metal-only configuration can name
-them in its frozen table's ``except``.
+and its cell (``spare_042_nand1``, ``spare_042_low3``), so that a later
+metal-only configuration can name them in its frozen table's ``except``.
+Its tie nets take their tie cell's name with ``_net``
+(``spare_042_low3_net``), since a netlist may not give a cell and a wire
+one name: the sign-off's netlist reader refused the first routed block,
+whose tie nets had their cells' names.
 
 No spare input is left open, no output is connected, and every flop clock
 is on a tie-low net, so the spares add no sink to a clock tree, no load to

@@ -288,7 +288,9 @@ proc tie_pins {cluster pins tie count} {
   global block spare_tie_fanout
   for {set i 0} {$i < $count} {incr i} {
     set driver [$block findInst [format "spare_%03d_%s%d" $cluster $tie $i]]
-    set net [odb::dbNet_create $block [format "spare_%03d_%s%d" $cluster $tie $i]]
+    # The net takes the tie cell's name with _net, since a netlist may not
+    # give a cell and a wire one name.
+    set net [odb::dbNet_create $block [format "spare_%03d_%s%d_net" $cluster $tie $i]]
     [lindex [$driver getITerms] [lsearch -exact [lmap iterm [$driver getITerms] {[$iterm getMTerm] getIoType}] OUTPUT]] connect $net
     foreach pin [lrange $pins [expr {$i * $spare_tie_fanout}] [expr {($i + 1) * $spare_tie_fanout - 1}]] {
       lassign $pin cell name
