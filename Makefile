@@ -202,9 +202,14 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/merge_gds.py
 	  -rd gds="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd allow_empty="$(EMPTY_CELLS)")
 	@tail -1 $(FINAL_DIR)/gds.log
 
-$(REPORTS)/routed.png: $(FINAL_DIR)/$(TOP).def
-	FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_RESOLUTION=2 FLOW_VIEW=layout \
+# The viewer names a macro only where the name fits, so every SRAM's unit
+# name and every spare cluster are drawn on its picture afterwards, with
+# the Python that has the layout viewer's module.
+MARKS_PYTHON := $(or $(PYTHON_EXE),python3)
+$(REPORTS)/routed.png: $(FINAL_DIR)/$(TOP).def flow/picture_marks.py
+	FLOW_DEF=$< FLOW_IMAGE=$(REPORTS)/routed_plain.png FLOW_RESOLUTION=2 FLOW_VIEW=layout \
 	  $(call picture,flow/picture.tcl,$(LAYOUT_DIR)/picture_routed.log)
+	$(MARKS_PYTHON) flow/picture_marks.py $< $(REPORTS)/routed_plain.png $@ 2 "$(SRAM_LEFS)"
 
 # Supply feed points for the IR-drop analysis, from the routed DEF
 sources: $(FINAL_DIR)/$(TOP).def
