@@ -340,7 +340,11 @@ foreach domain $clock_domains {
         incr registers
       }
     }
-    set lead [expr {[string match sram_lead_* $driver]}]
+    # The SRAM leads and the transmit group's own leaf (ltx_clock_leaf) are
+    # timed by their stages, so a spare may not hang on them. The DEF that
+    # this reads keeps no dont_touch, so they are known by their drivers.
+    set lead [expr {[string match sram_lead_* $driver] || $driver eq "ltx_clock_leaf"
+      || [$net isDoNotTouch]}]
     if {$registers > 0 && !$lead} {
       incr leaves
       if {$sinks < $max_fanout} {
@@ -449,7 +453,7 @@ dict for {number cluster} $clusters {
 }
 puts $report ""
 
-puts $report [format "Nearest ungated leaf with fewer than %d sinks, SRAM leads left out (buffer needed when none lies within %.0f um)" \
+puts $report [format "Nearest ungated leaf with fewer than %d sinks, SRAM leads and the transmit leaf left out (buffer needed when none lies within %.0f um)" \
   $max_fanout $leaf_reach]
 puts $report [format "%-7s %-16s %-6s %-44s %5s %8s %6s  %-44s %8s" cluster "centre (um)" domain leaf sinks leaf_um buffer \
   "upstream net" up_um]
