@@ -1,4 +1,5 @@
-# Area added for hold, by cause, against the standard-cell area
+# Area added for hold, by cause, against the standard-cell area without
+# the spare cells, whose own area the report states
 
 source [file dirname [info script]]/layout.tcl
 source [file dirname [info script]]/hold_causes.tcl
@@ -30,6 +31,9 @@ set report [open $::env(CHECK_REPORT) w]
 proc show {text} {
   puts $::report $text
 }
+lassign [spare_cell_area] spare_total spare_count
+show [format "standard cells %.0f um2 without fill, decaps and the %d spare cells of %.0f um2" \
+  $cell_total $spare_count $spare_total]
 
 # An area over the limit fails whatever the causes, so the cells are not
 # traced then.

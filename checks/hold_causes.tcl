@@ -304,15 +304,33 @@ proc hold_cell_area {cells} {
 }
 
 # Standard-cell area, without fill and decap cells
+# Standard-cell area without fill, decaps and the spare cells, which the
+# hold shares are given against, so that the spares don't dilute them
 proc standard_cell_area {} {
   global block dbu
   set total 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+    if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)} [$master getName]]
+        || [string match spare_* [$inst getName]]} {
       continue
     }
     set total [expr {$total + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
   return $total
+}
+
+# Area and count of the spare cells
+proc spare_cell_area {} {
+  global block dbu
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set master [$inst getMaster]
+      set total [expr {$total + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      incr count
+    }
+  }
+  return [list $total $count]
 }
