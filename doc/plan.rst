@@ -2236,8 +2236,9 @@ whose tie nets had their cells' names.
 No spare input is left open, no output is connected, and every flop clock
 is on a tie-low net, so the spares add no sink to a clock tree, no load to
 a functional net and no length to a chain. A used flop needs a clock from
-an ungated leaf net of its domain that is not an SRAM lead net and has
-fewer than 8 sinks, or else from an upstream tree net through the
+an ungated leaf net of its domain that is neither an SRAM lead net nor
+the transmit group's own leaf (``ltx_clock_leaf_net``, whose skew the
+transmit window depends on) and has fewer than 8 sinks, or else from an upstream tree net through the
 cluster's ``buf_4``, with the skew checked. ``make spare-report`` lists
 for each cluster and domain the nearest such leaf net, its sinks and its
 distance, and whether the buffer would be needed.
@@ -2254,4 +2255,36 @@ requires it to refuse a placement with cluster 092 removed (for the
 missing number and for the reach) and one with a chain flop renamed as a
 spare. The chain-balance check leaves the spares out of its count and
 fails on a spare flop on a chain, which ``make chain-lengths-fails``
-requires.
+requires. The hold-area check gives the hold repair's share against the
+standard-cell area without the spares, so that they don't dilute it, and
+states the spares' own count and area beside it.
+
+SRAM leads beside the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the spares in place the clock tree hung ``u_hist2``'s lead buffer on
+a leaf 511 um from the SRAM pin, and no size of the buffer on that tap
+gave a lead inside the window: ``sg13g2_buf_2`` gave 0.355 ns as routed,
+and ``sg13g2_buf_1``, tried and not kept, 0.239 ns. The step between sizes
+is too coarse for a lead wire that long, and no other tap came nearer.
+
+The lead stage therefore gets a finer step. When no size on the present
+tap brings a lead inside the aim (the window less its 5 ps guard), the
+buffer may slide along the line from its SRAM pin through its tap's
+driver: away from the pin the lead wire grows and the pin's clock comes
+later, towards it the tap net, driven by a larger tree buffer, takes the
+wire and the clock comes earlier. Offsets run every 10 um from 40 um
+short of the pin to 200 um beyond the driver, for each size, on sites in
+the rows outside the macros' halos and the hard blockages. Each offset is
+timed on placement estimates, and its change against the estimate at the
+buffer's present place and size is added to the extracted lead, so that
+the estimate's own bias drops out; the wires are extracted again after.
+An offset is taken only if the pin's slew stays under 0.5 ns (the SRAM
+allows 0.5952 ns at slow) and every other lead that was inside the aim
+stays inside it, since a buffer on the same tap sees the tap's added
+wire. The offset nearest 0.3 ns wins. The mean of the registers is held
+as extracted, as the slide puts at most 200 um of wire on a net of at most
+8 pins. A tap is guessed only when no offset serves. On the working build
+with the spares, ``u_hist2``'s buffer slid 160 um beyond its driver on
+``sg13g2_buf_2``, the stage expected 0.299 ns and the rerouted lead came
+to 0.289 ns in the next pass.
