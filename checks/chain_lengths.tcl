@@ -5,26 +5,31 @@ source [file dirname [info script]]/layout.tcl
 set chains 8
 set balance_limit 0.05
 
-# Scan connections may pass through buffers and hold cells, so each step
-# follows buffer-like cells until it meets the next scan input.
+# Scan connections may pass through buffers, hold cells and inverters,
+# since the repairs after stitching may split a shared Q net with an
+# inverter pair. So each step follows those cells, counting inversions,
+# until it meets the next scan input, which must be reached uninverted.
 proc passes_through {master} {
-  return [regexp {^sg13g2_(buf|dlygate)} $master]
+  return [regexp {^sg13g2_(buf|dlygate|inv)} $master]
 }
 
 proc next_scan_inputs {start_net chain} {
-  global lockup_cell
+  global lockup_cell inverted_inputs
   set found {}
-  set nets [list $start_net]
+  set nets [list [list $start_net 0]]
   set seen {}
   while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net inverted
     set nets [lrange $nets 1 end]
-    if {[dict exists $seen $net]} {
+    if {[dict exists $seen $net,$inverted]} {
       continue
     }
-    dict set seen $net 1
+    dict set seen $net,$inverted 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq "scan_out\[$chain\]"} {
+        if {$inverted} {
+          lappend inverted_inputs [$bterm getName]
+        }
         lappend found [list port $bterm]
       }
     }
@@ -35,14 +40,15 @@ proc next_scan_inputs {start_net chain} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD"} {
-        lappend found [list flop $inst]
-      } elseif {$master eq $lockup_cell && $pin eq "D"} {
-        lappend found [list latch $inst]
+      if {$pin eq "SCD" || ($master eq $lockup_cell && $pin eq "D")} {
+        if {$inverted} {
+          lappend inverted_inputs [$inst getName]/$pin
+        }
+        lappend found [list [expr {$pin eq "SCD" ? "flop" : "latch"}] $inst]
       } elseif {[passes_through $master]} {
-        set out [[$inst findITerm X] getNet]
-        if {$out ne "NULL"} {
-          lappend nets $out
+        set out [$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend nets [list [$out getNet] [expr {$inverted ^ [string match sg13g2_inv* $master]}]]
         }
       }
     }
@@ -50,6 +56,7 @@ proc next_scan_inputs {start_net chain} {
   return $found
 }
 
+set inverted_inputs {}
 set lengths {}
 set traced 0
 set broken 0
@@ -113,6 +120,10 @@ foreach inst [$block getInsts] {
   } else {
     incr scan_flops
   }
+}
+if {[llength $inverted_inputs]} {
+  puts "FAIL psync-own-chain-balance: [llength $inverted_inputs] scan inputs reached through an odd number of inverters, such as [lindex $inverted_inputs 0]"
+  exit 1
 }
 if {[llength $spares_on_chains]} {
   puts "FAIL psync-own-chain-balance: [llength $spares_on_chains] spare flops on the chains, such as [lindex $spares_on_chains 0]"

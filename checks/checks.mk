@@ -115,6 +115,10 @@ chain-lengths-fails: $(CHECK_DEF)
 	sed -f tests/cases/spare_on_chain.sed $(CHECK_DEF) > $(CHECKS)/bad/spare_on_chain.def
 	-$(call layout_check,checks/chain_lengths.tcl,$(CHECKS)/bad/spare_on_chain.def,slow,$(CHECKS)/bad/spare_on_chain)
 	$(call refused,psync-own-chain-balance: 1 spare flops on the chains,$(CHECKS)/bad/spare_on_chain.log)
+	sed -f tests/cases/chain_inverted.sed $(CHECK_DEF) > $(CHECKS)/bad/chain_inverted.def
+	@! cmp -s $(CHECK_DEF) $(CHECKS)/bad/chain_inverted.def
+	-$(call layout_check,checks/chain_lengths.tcl,$(CHECKS)/bad/chain_inverted.def,slow,$(CHECKS)/bad/chain_inverted)
+	$(call refused,psync-own-chain-balance: 1 scan inputs reached through an odd number of inverters,$(CHECKS)/bad/chain_inverted.log)
 
 clock-trees: $(CHECK_DEF)
 	$(call corner_checks,checks/clock_trees.tcl,$(CHECK_DEF),$(CHECKS)/clock_trees)
