@@ -598,6 +598,12 @@ floorplan and no flow run.
      - The stage's report ``spare_plan.rpt``
 
 The placed design of commit 01067af passes every line of the floorplan
-check, and the check refuses both bad placements. The routed layout with
-the spares is not signed off yet: the SRAM lead stage did not converge on
-it (run record Release 1.5).
+check, and the check refuses both bad placements. Two faults came out of
+the layout itself, not the plan. The SRAM lead stage did not converge on
+the routed block with the spares, since no buffer size brought one long
+lead inside its window, and a slide of the buffer along its wire was added
+(plan, section SRAM leads beside the spares). The chain-balance check's
+trace stopped at inverter pairs on shared scan Q nets in the release
+build, and now follows inverters (run record Release 1.5: spare cells).
+S3's report also offered the transmit group's own leaf until 8881c2d.
+Release 1.5 is signed off at both grades on the layout of 088f832.

@@ -165,3 +165,12 @@ with ideal clocks before the clock tree. Area is standard-cell area
      -
      -
      - 785,621 placed
+   * - ``release-1.5.rst``: release 1.5 (N = 32, spare cells, both grades on one layout)
+     - 088f832, own checks at cb2b78c
+     - clean clone to GDS at 8.0 ns with 135 spare clusters, lead stage with the slide, SIGNOFF PASS under ``psync`` (26.09 mW) and ``psync_125`` (26.62 mW); chain-balance check failed in ``make signoff`` (check defect), passed at cb2b78c on the same layout
+     - +0.129 (func, fast corner, transmit window), +0.153 at slow; core +0.147 at 8.0 ns, +0.657 at 8.51 ns
+     - 0
+     - +0.076 (func and shift, fast)
+     - 4 placed
+     - 0 router, 0 DRC
+     - 820,650 (43,600 of spares)
