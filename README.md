@@ -39,9 +39,8 @@ clock domain the nearest leaf net that may clock a used flop.
 
 Release 1.5 is signed off at both grades. A clean clone of commit
 088f832 with an empty build folder gave SIGNOFF PASS for both
-configurations in `make signoff`, with the power goal met in each and
-every own check passing at both core periods, and again in the release run
-of each configuration; `make handoff` in the same build wrote and read
+configurations in `make signoff`, with the power goal met in each, and
+again in the release run of each configuration; `make handoff` in the same build wrote and read
 back the hand-off views, and `make equivalence-final` found the routed
 netlist equivalent to the RTL. In that `make signoff` run every own check
 passed but one: the chain-balance check's trace stopped at inverter pairs
@@ -50,7 +49,8 @@ simulation shifted every chain without a wrong bit. Commit cb2b78c fixes
 the check (it now follows inverters and refuses a chain reached inverted),
 and `make own-checks` at cb2b78c in the same build, with nothing rebuilt,
 passed every own check at both periods. No second clean `make signoff` was
-made at cb2b78c. Later commits change only documents and run records.
+made at cb2b78c. Later commits change only documents, run records and the
+tool layer's notes.
 Every figure below comes from that build (runs/release-1.5.rst).
 
 | Target | Specification | 117.5 MHz (8.51 ns) | 125 MHz (8.0 ns) | Release 1.4, where it differs |
