@@ -325,8 +325,15 @@ rose from 0.868 to 1.063 ns at slow (the stage's mean), so the ctl to core
 crossing needed 25 cells where it needed 158. The hold-area check now
 traces 206 cells of 1,495.1 um2, which the repair added in shift mode, to
 paths that func mode times within ctl_clk and smp_clk with no timed
-crossing, so it counts them as within one clock. Why the shift-mode repair
-needed them on this layout was not traced.
+crossing, so it counts them as within one clock. The repair named all
+206 as shift cells, and the clocks the check finds at their two ends are
+ctl_clk and smp_clk, whose hold paths func mode leaves out in both
+directions. Read against the classifier, the likely case is a scan-mode
+path from one of these trees to the other (both run on scan_clk in shift
+mode) through a cell that also lies on some func path with hold to spare,
+so the classifier's test for a shift-only cell fails. This was not
+checked cell by cell, and why this layout needed more such cells than
+release 1.4 (35 shift cells) was not traced.
 
 What went unchecked
 -------------------

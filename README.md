@@ -147,8 +147,8 @@ placement and scan stitching at 8.0 ns, the floorplan and scan check (and
 its refusal of a bad placement), the equivalence check of the placed
 netlist against the RTL, and the early sign-off of the constraints on the
 placed design under both configurations. The two grades' function checks
-run side by side. On a clean clone of 2edeaba with an empty HOME, `.ci/run`
-passed in 30 minutes, beside the sign-off runs.
+run side by side. On a clean clone of e0d8dc9 with an empty HOME, `.ci/run`
+passed in 28 minutes, beside a sign-off run.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off command with `--record` under each configuration (151
