@@ -193,9 +193,20 @@ then gave:
     == own checks with core_clk at 8.0 ns
     PASS psync-own-chain-balance: 8 chains of 905 to 906 flops, 0.11% apart (limit 5%), 7244 of 7244 scan flops, 270 spare flops off the chains
 
-All 38 own checks passed at each period, 76 in all. So every own check
-passes on the released layout, but not within the one ``make signoff``
-run, which stopped with exit 2.
+All 38 own checks passed at each period, 76 in all. A second clean clone,
+of 74a750d (the code of cb2b78c), with an empty build folder, then ran
+``make signoff`` once more on 8 threads. Its routed DEF has the same
+SHA-256, and it exited 0 after 118 minutes:
+
+::
+
+    SIGNOFF PASS psync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS psync_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS psync-own-chain-balance: 8 chains of 905 to 906 flops, 0.11% apart (limit 5%), 7244 of 7244 scan flops, 270 spare flops off the chains
+
+with all 76 own checks passing and the lock compared, since that clone
+stood where the specification's lock is found. The release runs, hand-off
+and equivalence above come from the first build.
 
 The timing figures of the two grades, from the sign-off command's reports:
 
@@ -338,9 +349,8 @@ release 1.4 (35 shift cells) was not traced.
 What went unchecked
 -------------------
 
-The chain-balance check's fix was made after ``make signoff``, so the
-one clean run did not pass every own check; the fixed check ran on that
-build's routed layout. The SRAM read setup per macro, which earlier
+The chain-balance check's fix was made after the first ``make signoff``;
+the second clean run, of the fixed sources, passed every own check. The SRAM read setup per macro, which earlier
 records took from the flow's corner reports, was not taken for release
 1.5; the sign-off's setup slack covers every SRAM input. The 206 hold
 cells counted within one clock were not traced to their cause. A used

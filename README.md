@@ -48,8 +48,11 @@ that the repairs had put on shared scan Q nets, while the scan shift
 simulation shifted every chain without a wrong bit. Commit cb2b78c fixes
 the check (it now follows inverters and refuses a chain reached inverted),
 and `make own-checks` at cb2b78c in the same build, with nothing rebuilt,
-passed every own check at both periods. No second clean `make signoff` was
-made at cb2b78c. Later commits change only documents, run records and the
+passed every own check at both periods. A second clean clone, of 74a750d
+(the code of cb2b78c), with an empty build folder then gave SIGNOFF PASS
+for both configurations, with the lock compared, and every own check at
+both periods in one `make signoff` (118 minutes), on a routed DEF with
+the same SHA-256. Later commits change only documents, run records and the
 tool layer's notes.
 Every figure below comes from that build (runs/release-1.5.rst).
 
