@@ -87,9 +87,7 @@ Closed for release 1.5: the spare stage, its checks and report, the lead
 stage's slide, sign-off at both grades, the release runs, the hand-off and
 equivalence of the routed netlist, the `host_awvalid` trace of release 1.4
 (integration notes, section Timing models against the block) and a picture
-that names every SRAM and marks the clusters. Open: one clean `make
-signoff` that passes every own check in the same run (the chain-balance
-fix came after it, see above); the 206 hold cells that the hold-area check
+that names every SRAM and marks the clusters. Open: the 206 hold cells that the hold-area check
 traces to paths within ctl_clk and smp_clk, which the repair added in
 shift mode, were not traced to their cause; `host_awvalid`'s 10.2 ps in
 release 1.5's models was not traced again; no used spare flop was tried on
