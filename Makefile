@@ -713,3 +713,6 @@ include flow/spares.mk
 
 # Mutant probes, outside CI
 include tests/mutants/mutants.mk
+
+# Release 1.6, the metal-only change on release 1.5
+include eco/eco.mk
