@@ -66,3 +66,75 @@ metal-bench-sizes: $(METAL_DESIGN)
 	@$(MAKE) --no-print-directory bench-sizes BUILD=$(METAL_DIR) RTL="$(METAL_RTL)" BENCH_FILES="$(METAL_BENCH_FILES)" \
 	  BENCH_INC=$(METAL_SRC)/tb BENCH_TESTS="$(or $(TESTS),$(METAL_BENCH_TESTS))" BENCH_SIZES="$(METAL_BENCH_SIZES)" \
 	  BENCH_PERIODS="$(METAL_BENCH_PERIODS)"
+
+# The change on the routed database of release 1.5
+# It reads release 1.5's register record for the instance and polarity of
+# each register that it finds by name.
+METAL_LAYOUT := $(METAL_DIR)/layout
+METAL_REPORTS := $(METAL_LAYOUT)/reports
+METAL_FINAL := $(METAL_DIR)/final
+
+$(METAL_LAYOUT)/13_metal.sha: $(ROUTED) $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$@,$(ROUTED) $(SYNTH_DIR)/registers.tsv flow/metal_change.tcl $(FLOW_COMMON) $(LATE_COMMON),THREADS=$(LATE_THREADS) CORE_PERIOD=$(LAYOUT_PERIOD))
+
+$(METAL_LAYOUT)/13_metal.odb: $(METAL_LAYOUT)/13_metal.sha
+	@mkdir -p $(METAL_REPORTS)
+	FLOW_IN=$(ROUTED) FLOW_OUT=$@ FLOW_REPORTS=$(METAL_REPORTS) FLOW_REGISTERS=$(SYNTH_DIR)/registers.tsv \
+	  $(call layout,flow/metal_change.tcl,$(METAL_LAYOUT)/13_metal.log,$(LATE_THREADS))
+
+metal-layout: $(METAL_LAYOUT)/13_metal.odb
+
+# Routed views of the change, as the main flow writes them
+$(METAL_FINAL)/$(TOP).def: $(METAL_LAYOUT)/13_metal.odb
+	@mkdir -p $(METAL_FINAL)
+	cp $(METAL_LAYOUT)/13_metal.def $@
+
+$(METAL_FINAL)/$(TOP).v: $(METAL_LAYOUT)/13_metal.odb flow/netlist.tcl
+	@mkdir -p $(METAL_FINAL)
+	FLOW_IN=$< FLOW_OUT=$@ FLOW_REPORTS=$(METAL_REPORTS) $(call layout,flow/netlist.tcl,$(METAL_FINAL)/netlist.log)
+
+$(METAL_FINAL)/$(TOP).gds: $(METAL_FINAL)/$(TOP).def flow/merge_gds.py
+	$(call merge_gds,flow/merge_gds.py,$(METAL_FINAL)/gds.log,-rd layout_def=$< -rd out=$@ \
+	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	  -rd gds="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd allow_empty="$(EMPTY_CELLS)")
+	@tail -1 $(METAL_FINAL)/gds.log
+
+$(METAL_REPORTS)/routed.png: $(METAL_FINAL)/$(TOP).def flow/picture_marks.py
+	FLOW_DEF=$< FLOW_IMAGE=$(METAL_REPORTS)/routed_plain.png FLOW_RESOLUTION=2 FLOW_VIEW=layout \
+	  $(call picture,flow/picture.tcl,$(METAL_LAYOUT)/picture_routed.log)
+	$(MARKS_PYTHON) flow/picture_marks.py $< $(METAL_REPORTS)/routed_plain.png $@ 2 "$(SRAM_LEFS)"
+
+# Masks: release 1.6's GDS against release 1.5's, layer by layer
+$(METAL_REPORTS)/masks.rpt: $(METAL_FINAL)/$(TOP).gds $(FINAL_DIR)/$(TOP).gds flow/compare_masks.py
+	$(MARKS_PYTHON) flow/compare_masks.py $(FINAL_DIR)/$(TOP).gds $(METAL_FINAL)/$(TOP).gds $(PLATFORM)/sg13g2.map $@
+	@cat $@
+
+metal-masks: $(METAL_REPORTS)/masks.rpt
+
+# The frozen check's table: the spares that the change uses, and every
+# signal layer that the mask comparison found unchanged. The file is
+# committed and sign-off compares it with the one just built.
+$(METAL_LAYOUT)/frozen.toml: $(METAL_LAYOUT)/13_metal.odb $(METAL_REPORTS)/masks.rpt eco/frozen.py
+	python3 eco/frozen.py $(METAL_LAYOUT)/13_metal_spares.txt $(METAL_REPORTS)/metal_change.rpt $(METAL_REPORTS)/masks.rpt $@
+
+metal-frozen: $(METAL_LAYOUT)/frozen.toml
+	cp $< signoff/$(TOP)_metal.frozen.toml
+
+metal-final: $(METAL_FINAL)/$(TOP).def $(METAL_FINAL)/$(TOP).v $(METAL_FINAL)/$(TOP).gds $(METAL_REPORTS)/routed.png \
+  $(METAL_SYNTH)/$(TOP).v $(METAL_LAYOUT)/frozen.toml
+
+# Setup and hold of the new paths, and the wait count's clock against the
+# core domain, at both core periods with extracted wires: setup at slow,
+# hold at fast in both modes, each in a session of its own
+METAL_TIMING_RUNS := func:slow func:fast shift:fast
+metal-timing: $(METAL_LAYOUT)/13_metal.odb flow/metal_timing.tcl
+	@for period in $(GRADE_PERIODS); do \
+	  for run in $(METAL_TIMING_RUNS); do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    CORE_PERIOD=$$period FLOW_IN=$< FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_REPORTS=$(METAL_REPORTS) \
+	      $(call layout,flow/metal_timing.tcl,$(METAL_LAYOUT)/timing_$${mode}_$${corner}_p$$period.log,2) > /dev/null & \
+	  done; \
+	done; \
+	wait
+	@cat $(METAL_REPORTS)/metal_timing_*.rpt
