@@ -1,6 +1,7 @@
 # Scan chain lengths, traced through the layout's nets
 
 source [file dirname [info script]]/layout.tcl
+source [file dirname [info script]]/spare_use.tcl
 
 set chains 8
 set balance_limit 0.05
@@ -108,25 +109,42 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr traced $flops
 }
 
-# Spare flops stand off the chains and out of the count.
+# Spare flops stand off the chains and out of the count. Those that a
+# metal-only change uses are functional flops and are listed by name.
 set scan_flops 0
 set spare_flops 0
+set used_spares {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
   }
-  if {[string match spare_* [$inst getName]]} {
-    incr spare_flops
-  } else {
+  if {![string match spare_* [$inst getName]]} {
     incr scan_flops
+  } elseif {[catch {spare_connections $inst} connections]} {
+    check_error "psync-own-chain-balance: $connections"
+  } elseif {[lindex $connections 0]} {
+    lappend used_spares [$inst getName]
+  } else {
+    incr spare_flops
   }
+}
+foreach name [lsort $used_spares] {
+  set clock [[$block findInst $name] findITerm CLK]
+  set clock_net [expr {[$clock getNet] eq "NULL" ? "no net" : [[$clock getNet] getName]}]
+  puts "spare flop in use: $name, clock on $clock_net"
 }
 if {[llength $inverted_inputs]} {
   puts "FAIL psync-own-chain-balance: [llength $inverted_inputs] scan inputs reached through an odd number of inverters, such as [lindex $inverted_inputs 0]"
   exit 1
 }
 if {[llength $spares_on_chains]} {
-  puts "FAIL psync-own-chain-balance: [llength $spares_on_chains] spare flops on the chains, such as [lindex $spares_on_chains 0]"
+  set used_on_chains 0
+  foreach name $spares_on_chains {
+    if {$name in $used_spares} {
+      incr used_on_chains
+    }
+  }
+  puts "FAIL psync-own-chain-balance: [llength $spares_on_chains] spare flops on the chains, $used_on_chains of them in use, such as [lindex $spares_on_chains 0]"
   exit 1
 }
 
@@ -139,7 +157,12 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set spread [expr {double($longest - $shortest) / $longest}]
 set line [format "psync-own-chain-balance: %d chains of %d to %d flops, %.2f%% apart (limit %.0f%%), %d of %d scan flops" \
   $chains $shortest $longest [expr {100 * $spread}] [expr {100 * $balance_limit}] $traced $scan_flops]
-append line ", $spare_flops spare flops off the chains"
+append line ", $spare_flops unused spare flops off the chains"
+if {[llength $used_spares]} {
+  append line ", [llength $used_spares] in use as functional flops off the chains ([join [lsort $used_spares] {, }])"
+} else {
+  append line ", none in use"
+}
 if {$spread > $balance_limit || $traced != $scan_flops} {
   puts "FAIL $line"
   exit 1

@@ -105,7 +105,7 @@ endef
 chain-lengths: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
 	@$(call layout_check,checks/chain_lengths.tcl,$(CHECK_DEF),slow,$(CHECKS)/chain_lengths); \
-	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/chain_lengths.log; exit $$status
+	  status=$$?; grep -E '^(PASS|FAIL|spare flop in use)' $(CHECKS)/chain_lengths.log; exit $$status
 
 chain-lengths-fails: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)/bad
@@ -119,6 +119,9 @@ chain-lengths-fails: $(CHECK_DEF)
 	@! cmp -s $(CHECK_DEF) $(CHECKS)/bad/chain_inverted.def
 	-$(call layout_check,checks/chain_lengths.tcl,$(CHECKS)/bad/chain_inverted.def,slow,$(CHECKS)/bad/chain_inverted)
 	$(call refused,psync-own-chain-balance: 1 scan inputs reached through an odd number of inverters,$(CHECKS)/bad/chain_inverted.log)
+	sed -f tests/cases/spare_flop_on_chain.sed $(CHECK_DEF) > $(CHECKS)/bad/spare_flop_on_chain.def
+	-$(call layout_check,checks/chain_lengths.tcl,$(CHECKS)/bad/spare_flop_on_chain.def,slow,$(CHECKS)/bad/spare_flop_on_chain)
+	$(call refused,psync-own-chain-balance: 1 spare flops on the chains. 1 of them in use. such as spare_101_flop0,$(CHECKS)/bad/spare_flop_on_chain.log)
 
 clock-trees: $(CHECK_DEF)
 	$(call corner_checks,checks/clock_trees.tcl,$(CHECK_DEF),$(CHECKS)/clock_trees)
