@@ -262,7 +262,7 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SPEFS) &: $(HANDOFF_WORK)/inputs.sha $(HANDO
 # $(1) grade, $(2) mode, $(3) corner
 define handoff_timing
 $(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc $(HANDOFF_WORK)/$(1)_$(2)_$(3).tsv &: $(HANDOFF_DIR)/$(TOP)_$(3).spef \
-  signoff/$(1).toml $(DESIGN_$(1)) flow/handoff_timing.tcl checks/hold_causes.tcl $(HANDOFF_SESSION)
+  signoff/$(1).toml $(DESIGN_$(1)) flow/handoff_timing.tcl checks/hold_causes.tcl checks/spare_use.tcl $(HANDOFF_SESSION)
 	CORE_PERIOD=$(PERIOD_$(1)) FLOW_IN=$(ROUTED) FLOW_GRADE=$(1) FLOW_MODE=$(2) FLOW_CORNER=$(3) \
 	  FLOW_MODE_SDC=$(call mode_sdc,$(2)) FLOW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(3).spef \
 	  FLOW_OUT=$(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc FLOW_FIGURES=$(HANDOFF_WORK)/$(1)_$(2)_$(3).tsv \

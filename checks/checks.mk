@@ -23,7 +23,8 @@ SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.
   $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
 
 .PHONY: own-checks own-checks-fail scan-shift scan-shift-fails reset-known reset-known-fails chain-lengths \
-  chain-lengths-fails clock-trees clock-trees-fails transmit-skew transmit-skew-fails hold-area hold-area-fails
+  chain-lengths-fails clock-trees clock-trees-fails transmit-skew transmit-skew-fails hold-area hold-area-fails \
+  spares-in-use
 
 OWN_CHECKS := scan-shift reset-known chain-lengths clock-trees transmit-skew hold-area
 own-checks:
@@ -45,6 +46,12 @@ own-checks-fail:
 define refused
 	@grep -q "^FAIL $(1)" $(2) || { echo "no 'FAIL $(1)' in $(2): the check passed a bad input"; exit 1; }
 	@echo "refused, as it must: $$(grep -m1 '^FAIL $(1)' $(2))"
+endef
+
+# $(1) expected line, $(2) log or report of the accepted run
+define accepted
+	@grep -q "$(1)" $(2) || { echo "no '$(1)' in $(2)"; exit 1; }
+	@echo "accepted: $$(grep -m1 '$(1)' $(2))"
 endef
 
 # Scan shift through every chain of the stitched netlist
@@ -159,3 +166,21 @@ hold-area-fails: $(CHECK_DEF) $(UNTREED_DEF)
 	sed -f tests/cases/hold_area_bad.sed $(CHECK_DEF) > $(CHECKS)/bad/hold_area.def
 	-$(call layout_check,checks/hold_area.tcl,$(CHECKS)/bad/hold_area.def,slow,$(CHECKS)/bad/hold_area)
 	$(call refused,psync-own-hold-area: .* of standard cells (limit 8%),$(CHECKS)/bad/hold_area.log)
+	sed -f tests/cases/hold_spares_over.sed $(CHECK_DEF) > $(CHECKS)/bad/hold_spares_over.def
+	-$(call layout_check,checks/hold_area.tcl,$(CHECKS)/bad/hold_spares_over.def,slow,$(CHECKS)/bad/hold_spares_over)
+	$(call refused,psync-own-hold-area: .* cells with 540 spares of 5388.8 um2. 8.29% of .* (limit 8%),$(CHECKS)/bad/hold_spares_over.log)
+
+# Spares that a metal-only change uses correctly: a flop clocked from a
+# leaf and a hold buffer before an SRAM pin. Both checks pass and name them.
+spares-in-use: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)/spares
+	sed -f tests/cases/spares_in_use.sed $(CHECK_DEF) > $(CHECKS)/spares/spares_in_use.def
+	-$(call layout_check,checks/chain_lengths.tcl,$(CHECKS)/spares/spares_in_use.def,slow,$(CHECKS)/spares/chain_lengths)
+	-$(call layout_check,checks/hold_area.tcl,$(CHECKS)/spares/spares_in_use.def,slow,$(CHECKS)/spares/hold_area)
+	$(call accepted,^spare flop in use: spare_101_flop0. clock on clknet_leaf_56__00374_,$(CHECKS)/spares/chain_lengths.log)
+	$(call accepted,^PASS psync-own-chain-balance: .* 1 in use as functional flops off the chains (spare_101_flop0),$(CHECKS)/spares/chain_lengths.log)
+	$(call accepted,^PASS psync-own-hold-area: .* in 602 cells with 1 spare of 14.5 um2,$(CHECKS)/spares/hold_area.log)
+	$(call accepted,^spare cells in use: 1 for hold of 14.5 um2. 2 for logic of 70.8 um2,$(CHECKS)/spares/hold_area.rpt)
+	$(call accepted,^ *logic spare_101_flop0 ,$(CHECKS)/spares/hold_area.rpt)
+	$(call accepted,^ *logic spare_101_nand0 ,$(CHECKS)/spares/hold_area.rpt)
+	$(call accepted,^ *spare_101_buf0 *sram .*to u_wgt.u_macro,$(CHECKS)/spares/hold_area.rpt)

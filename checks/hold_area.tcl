@@ -1,12 +1,16 @@
 # Area added for hold, by cause, against the standard-cell area without
-# the spare cells, whose own area the report states
+# the unused spare cells, whose own area the report states
 
 source [file dirname [info script]]/layout.tcl
 source [file dirname [info script]]/hold_causes.tcl
 
 set area_limit 0.08
 
-set hold_cells [hold_cells]
+foreach step {spare_uses hold_cells} {
+  if {[catch {$step} $step]} {
+    check_error "psync-own-hold-area: [set $step]"
+  }
+}
 if {[llength $hold_cells] == 0} {
   set repaired 0
   foreach inst [$block getInsts] {
@@ -24,16 +28,34 @@ if {[llength $hold_cells] == 0} {
 set cell_total [standard_cell_area]
 set hold_total [hold_cell_area $hold_cells]
 set share [expr {$hold_total / $cell_total}]
-set line [format "psync-own-hold-area: %.1f um2 in %d cells, %.2f%% of %.0f um2 of standard cells (limit %.0f%%)" \
-  $hold_total [llength $hold_cells] [expr {100 * $share}] $cell_total [expr {100 * $area_limit}]]
+lassign [spare_cell_area hold] spare_hold_total spare_hold_count
+set spare_note ""
+if {$spare_hold_count} {
+  set spare_note [format " with %d %s of %.1f um2" $spare_hold_count \
+    [expr {$spare_hold_count == 1 ? "spare" : "spares"}] $spare_hold_total]
+}
+set line [format "psync-own-hold-area: %.1f um2 in %d cells%s, %.2f%% of %.0f um2 of standard cells (limit %.0f%%)" \
+  $hold_total [llength $hold_cells] $spare_note [expr {100 * $share}] $cell_total [expr {100 * $area_limit}]]
 
 set report [open $::env(CHECK_REPORT) w]
 proc show {text} {
   puts $::report $text
 }
-lassign [spare_cell_area] spare_total spare_count
-show [format "standard cells %.0f um2 without fill, decaps and the %d spare cells of %.0f um2" \
+lassign [spare_cell_area unused] spare_total spare_count
+show [format "standard cells %.0f um2 without fill, decaps and the %d unused spare cells of %.0f um2" \
   $cell_total $spare_count $spare_total]
+
+# Spares in use
+# Those on metal_hold_ nets are hold cells above. The rest are the
+# change's logic, which the standard cells include.
+lassign [spare_cell_area logic] spare_logic_total spare_logic_count
+show [format "spare cells in use: %d for hold of %.1f um2, %d for logic of %.1f um2" \
+  $spare_hold_count $spare_hold_total $spare_logic_count $spare_logic_total]
+dict for {inst use} $spare_uses {
+  if {$use eq "logic"} {
+    show [format "  logic %-24s %-20s %8.1f" [$inst getName] [[$inst getMaster] getName] [cell_area $inst]]
+  }
+}
 
 # An area over the limit fails whatever the causes, so the cells are not
 # traced then.
@@ -78,6 +100,13 @@ dict for {key entry} [dict get $classes paths] {
 foreach group [lsort -integer -index 0 [lsort -integer -decreasing -index 3 $groups]] {
   lassign $group order cause paths cells area
   show [format "  %-11s %6d %10.1f  %s" $cause $cells $area $paths]
+}
+if {$spare_hold_count} {
+  show "\nspares used for hold, by traced cause"
+  dict for {name entry} [dict get $classes spares] {
+    lassign $entry cause paths area
+    show [format "  %-24s %-11s %10.1f  %s" $name $cause $area $paths]
+  }
 }
 show "\nname and traced cause differ"
 dict for {key entry} [dict get $classes differences] {

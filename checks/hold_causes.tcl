@@ -1,17 +1,27 @@
 # Hold cells of a layout by cause, for the own check and the hand-off report
 
+source [file dirname [info script]]/spare_use.tcl
+
 set hold_causes {shift crossing sram io functional}
 
 # Hold cells are the repair's delay buffers. The flow names those of its
 # hold repair hold_CAUSE_N after the worst path through each cell when it
 # was inserted. Any other (holdN, from a later repair) has no cause in its
-# name. Every cell is given its cause by tracing its loads and fan-in, and
-# the name is kept as a second classification.
+# name. A metal-only change repairs hold with spare buffers and inverter
+# pairs, which keep their spare names and drive metal_hold_ nets, so they
+# count as well, with no cause in the name. Every cell is given its cause
+# by tracing its loads and fan-in, and the name is kept as a second
+# classification.
 proc hold_cells {} {
   global block
   set cells {}
   foreach inst [$block getInsts] {
     if {[regexp {^hold} [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  dict for {inst use} [spare_uses] {
+    if {$use eq "hold"} {
       lappend cells $inst
     }
   }
@@ -242,7 +252,7 @@ proc traced_cause {inst} {
 
 # Count and area of the hold cells by traced cause and by name, once the
 # constraints of func mode are read, with the paths of every cell whose
-# name says another cause or none
+# name says another cause or none, and the cause of each spare
 proc classify_hold_cells {cells} {
   global dbu hold_causes clock_ports constant_nets
   set clock_ports {}
@@ -252,7 +262,7 @@ proc classify_hold_cells {cells} {
     }
   }
   set constant_nets {}
-  set result [dict create traced 0 disagree 0 differences {} paths {}]
+  set result [dict create traced 0 disagree 0 differences {} paths {} spares {}]
   foreach cause $hold_causes {
     dict set result count $cause 0
     dict set result area $cause 0.0
@@ -273,6 +283,9 @@ proc classify_hold_cells {cells} {
     dict set result area $cause [expr {[dict get $result area $cause] + $cell_area}]
     dict set result named_count $named [expr {[dict get $result named_count $named] + 1}]
     dict set result named_area $named [expr {[dict get $result named_area $named] + $cell_area}]
+    if {[string match spare_* [$inst getName]]} {
+      dict set result spares [$inst getName] [list $cause $paths $cell_area]
+    }
     if {$named eq "none"} {
       dict incr result traced
     } elseif {$named ne $cause} {
@@ -303,32 +316,31 @@ proc hold_cell_area {cells} {
   return $total
 }
 
-# Standard-cell area, without fill and decap cells
-# Standard-cell area without fill, decaps and the spare cells, which the
-# hold shares are given against, so that the spares don't dilute them
+# Standard-cell area without fill, decaps and the unused spare cells,
+# which the hold shares are given against, so that the spares don't
+# dilute them. A spare in use serves a path and counts like any cell.
 proc standard_cell_area {} {
-  global block dbu
+  global block
+  set uses [spare_uses]
   set total 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)} [$master getName]]
-        || [string match spare_* [$inst getName]]} {
+        || ([dict exists $uses $inst] && [dict get $uses $inst] eq "unused")} {
       continue
     }
-    set total [expr {$total + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set total [expr {$total + [cell_area $inst]}]
   }
   return $total
 }
 
-# Area and count of the spare cells
-proc spare_cell_area {} {
-  global block dbu
+# Area and count of the spare cells of one use
+proc spare_cell_area {{use unused}} {
   set total 0.0
   set count 0
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      set master [$inst getMaster]
-      set total [expr {$total + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  dict for {inst inst_use} [spare_uses] {
+    if {$inst_use eq $use} {
+      set total [expr {$total + [cell_area $inst]}]
       incr count
     }
   }
