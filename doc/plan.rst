@@ -2259,6 +2259,32 @@ requires. The hold-area check gives the hold repair's share against the
 standard-cell area without the spares, so that they don't dilute it, and
 states the spares' own count and area beside it.
 
+A metal-only change takes spares into use. A spare is in use when any of
+its pins is on a net other than its own cluster's tie nets (a tie cell on
+its own net aside), and the change names every net that a used spare
+drives ``metal_`` for logic or ``metal_hold_`` for a buffer or inverter
+pair added for hold. The chain-balance check lists each used spare flop
+by name and clock net as a functional flop off the chains, apart from the
+unused ones, and still fails on any spare flop on a chain. The hold-area
+check counts a spare on a ``metal_hold_`` net as a hold cell, traced by
+cause like the repair's own, and lists the spares used as logic by name
+and area. Spares in use count in the standard-cell area that the share is
+taken against, and the spares' own line then covers the unused ones. A
+spare in use that drives neither kind of net fails the check, because
+its area could not be placed.
+
+Each rule is seen to fail once on release 1.5's routed DEF.
+``make chain-lengths-fails`` requires a refusal of ``spare_101_flop0``
+taken into chain 5 between two flops of the weight window.
+``make hold-area-fails`` requires a refusal of a layout whose hold cells
+come to 7.65% of the standard cells until the two buffers and two
+inverters of every cluster (540 cells, 5,389 um²) drive ``metal_hold_``
+nets, which brings it to 8.29%. ``make spares-in-use`` runs both checks on
+a correct use of cluster 101 (``flop0`` clocked from an ungated core leaf
+of 6 sinks with ``nand0`` as its gate, and ``buf0`` after the repair's
+hold cell on ``u_wgt``'s data input 23) and requires both to pass and to
+name the three spares.
+
 SRAM leads beside the spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
