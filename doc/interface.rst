@@ -9,9 +9,13 @@ Release 1.2 changes no port, register, field, reset length or latency of
 release 1.1. Its power recovery in the correlator leaves every record with
 the same bits in the same sample cycle, and every other port with the same
 cycle behaviour. Release 1.3 changes only the version that ``ID`` reads
-(section The ID's version), and release 1.4 adds a grade at a faster core
-clock, so this document holds for releases 1.1 to 1.4. Where a figure in
-nanoseconds depends on the grade, both are given.
+(section The ID's version), release 1.4 adds a grade at a faster core
+clock, and release 1.5 adds spare cells and nothing that a port shows.
+Release 1.6 changes when ``STATUS`` bit 5 falls while the correlator is
+stopped, and the version that ``ID`` reads (section Loop settings while
+stopped). This document holds for releases 1.1 to 1.6, and where a rule
+differs before release 1.6 it says so. Where a figure in nanoseconds depends
+on the grade, both are given.
 
 
 Ports
@@ -289,8 +293,10 @@ marked core are sampled directly from core registers.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5053_0220
-     - [31:16] 0x5053, [15:8] version (2 from release 1.3), [7:0] N (0x20)
+     - 0x5053_0320
+     - [31:16] 0x5053, [15:8] version, [7:0] N (0x20). The version is 3
+       from release 1.6 and 2 in releases 1.3 to 1.5, which read
+       0x5053_0220 (section The ID's version)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -307,8 +313,10 @@ marked core are sampled directly from core registers.
        smp configuration pending (from a ``CTRL`` or ``NCO_STEP`` write,
        or a ctl or smp reset, until smp holds the values), [4] link echo seen
        since the smp reset, [5] loop settings pending (core, the
-       ``LOOP_GAIN`` fields or ``CTRL.loop_enable`` differ from the copy that
-       the core applies to the current epoch; release 1.1, always 0 in 1.0)
+       ``LOOP_GAIN`` fields or ``CTRL.loop_enable`` differ from the core's
+       copy. The copy loads at each element-0 take and, from release 1.6,
+       in every cycle while the block is stopped and drained. Always 0 in
+       release 1.0)
    * - 0x000C
      - ``IRQ_STATUS``
      - W1C
@@ -424,9 +432,23 @@ new layout or a change that keeps every port cycle for cycle.
      - 1
      - Loop settings apply to whole epochs (the epoch rule), with ``STATUS``
        bit 5 high while a new setting waits for the next element-0 take
-   * - 1.3, 1.4
+   * - 1.3 to 1.5
      - 2
      - The epoch rule, as in 1.1 and 1.2
+   * - 1.6
+     - 3
+     - The epoch rule while the correlator runs. While it is stopped and
+       drained, the copy follows the registers, so ``STATUS`` bit 5 falls
+       without a take and a setting written then applies at once (section
+       Loop settings while stopped)
+
+Versions 2 and 3 differ only while the block is stopped, and software reads
+the difference from ``ID[15:8]`` directly. A driver that clears
+``loop_enable`` and waits for bit 5 to fall before it commits loop words
+can do so on version 3 whether ``run`` is set or not. On versions 1 (from
+release 1.1) and 2 it must not wait with ``run`` at 0, since bit 5 then
+stays high until the next element-0 take, and it commits instead once the
+records in flight have left the weight port.
 
 Version 1 covers both rules, so a driver that must know the rule on a
 version 1 block tells them apart by ``STATUS`` bit 5. With ``run`` at 0, it
@@ -536,7 +558,8 @@ setting, the one that the registers held at the take of the epoch's element
 transfer, before its response, and a core register that samples it at that
 same edge still sees the old value. ``STATUS`` bit 5 is high from the edge
 after such a write until the next element-0 take loads the copy, and reads
-0 again from the ctl edge after that take.
+0 again from the ctl edge after that take. From release 1.6 the copy also
+loads while the block is stopped and drained, as the next section gives.
 
 .. list-table::
    :header-rows: 1
@@ -557,22 +580,168 @@ after such a write until the next element-0 take loads the copy, and reads
    * - gain or ``loop_enable`` write while an element's commit is held
      - no interaction. The commit writes the host's 64 bits, whatever the
        gains
+   * - ``LOOP_GAIN`` write while the block is stopped and drained (release
+       1.6)
+     - the copy loads the new value at the next core edge. A ``STATUS`` read
+       that starts after the write returns bit 5 at 0
+   * - ``CTRL`` write with run 0 while the block is stopped and drained
+       (release 1.6), such as clearing ``loop_enable``
+     - the write makes the configuration pending (``STATUS`` bit 3) at its
+       ctl edge, which ends the following. The copy loads the new value once
+       the handshake has completed, the count has reached 12 again and the
+       block is still drained. Bit 5 is high until then
+   * - gain or ``loop_enable`` write while the block is stopped but the
+       count is below 12 or a record is still in the read side or before
+       its state capture (release 1.6)
+     - the copy loads when the count reaches 12 with the block drained.
+       Records captured before then use their epoch's copy, and an element-0
+       take in that time loads the copy as always. Bit 5 is high until the
+       copy loads
+   * - ``CTRL`` write with run 1 while the copy follows (release 1.6)
+     - the write makes the configuration pending at its ctl edge, and the
+       copy loads for the last time at that edge with the values from before
+       the write. A ``loop_enable`` change in the same write, and any setting
+       written later, applies from the next element-0 take, which is that of
+       the first admitted epoch after the priming one. Bit 5 is high until
+       then
 
-To commit loop words by hand with the loop stopped, the host clears
-``loop_enable``, waits for ``STATUS`` bit 5 to read 0 (the next element-0
-take has applied it), and then writes the words. Records of the epoch that
-was running when ``loop_enable`` was cleared still write back until then.
-With no records arriving (``run`` at 0, or every epoch dropped) the change
-waits and bit 5 stays high, although no record is left to write back once
-the FIFO and the estimator have drained. A host that stops the correlator
-must therefore not wait for bit 5, and commits once the records in flight
-have left the weight port. An element-0 record that the correlator drops
-with its whole epoch loads nothing.
+To commit loop words by hand, the host clears ``loop_enable``, waits for
+``STATUS`` bit 5 to read 0, and then writes the words, whether the
+correlator runs or not. With ``run`` at 1, bit 5 falls after the next
+element-0 take, and the records of the epoch that was running when
+``loop_enable`` was cleared write back until then. When the same ``CTRL``
+write also clears ``run``, or ``run`` is already 0, bit 5 falls once the
+block is stopped and drained. With nothing in flight that is at most about
+0.24 us after the write at either grade (the handshake, then the wait of 12
+core cycles). Bit 5 shows only that a setting differs from the copy, so
+clearing ``run`` alone, with ``loop_enable`` left at 1, never raises it and
+says nothing about the records in flight. An element-0 record that the
+correlator drops with its whole epoch loads nothing.
+
+Releases 1.1 to 1.5 load the copy only at element-0 takes. With no records
+arriving (``run`` at 0, or every epoch dropped) a change waits and bit 5
+stays high, so a host that stops the correlator on those releases must not
+wait for bit 5, and commits once the records in flight have left the weight
+port.
 
 Release 1.0 applied the settings record by record: a record used
 ``loop_enable`` as it stood at its take and the gains as they stood at its
 second filter cycle (take + 9). A write that landed inside an epoch then
 split it between the old and the new setting.
+
+Loop settings while stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.6 the copy also follows the registers while the block is
+stopped and drained, so ``STATUS`` bit 5 falls without an element-0 take.
+With ``CTRL.run`` at 1 the epoch rule above is unchanged, cycle for cycle.
+The core evaluates four terms in every core cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Term
+     - Holds in a core cycle when
+   * - stopped
+     - ``STATUS`` bit 3 is 0 and ``CTRL.run`` is 0, which means that the smp
+       side holds run 0, or the core's synchronizer shows the record writer
+       down (smp reset)
+   * - waited
+     - the count is 12. The core counts consecutive cycles in which it sees
+       the block stopped, clears the count in any cycle in which it does
+       not, and stops counting at 12
+   * - read side idle
+     - no SRAM read of the record FIFO is issued or about to be issued, no
+       read is landing, and no record waits in the read side's output
+       register. No read is issued while the writer is down or while the
+       pointers are equal, so both cases are idle once nothing is
+       outstanding
+   * - estimator idle
+     - no record lies between its take and its state capture
+
+In a cycle in which all four hold, the copy loads from the registers at the
+next core edge, and bit 5 reads 0 from the first ctl edge after that. While
+they go on holding, the copy loads in every cycle, so a setting written then
+applies at once. A ``CTRL`` write is sent to smp and makes the
+configuration pending, so a ``loop_enable`` change waits for the handshake
+and the count (see the table of requests that meet above). Setting ``run``
+makes the configuration pending at the write, with bit 3 high, which ends
+the following at once. The first epoch after ``run`` rises only primes, as
+before. Every record of an admitted
+epoch is therefore still filtered and written back with one setting, since
+the copy follows only when no record of the stopped epoch can still reach
+its state capture.
+
+The rule needs ``smp_clk`` running, as the configuration handshake does. If
+``smp_clk`` stops after ``run`` is cleared, the handshake never completes,
+bit 3 stays high, the writer is never seen down, and bit 5 stays high until
+the clock runs again.
+
+The count has no reset of its own. A core reset loads the copy in every
+cycle, as in earlier releases, and the count goes on through it while the
+ctl registers show the block stopped. A ctl reset makes the configuration
+pending, so the block is not stopped and the count clears until the
+handshake has completed again. An smp reset takes the writer down, so the
+block counts as stopped during it, and bit 5 falls during the reset once
+the writer has been seen down for 12 core cycles and the block has drained.
+When the core sees the writer up again the following ends, because the
+smp reset has made the configuration pending until the handshake completes
+after it.
+
+The wait
+^^^^^^^^
+
+The count covers the last record that the correlator dumps as it stops. Let
+E0 be the ``smp_clk`` edge at which the smp side takes run 0. The dump
+scheduler decides a dump from run as it stood before that edge, so it can
+still register a dump at E0. The record then passes the correlator's table,
+product, mixed and record registers, the record writer's output register
+and the SRAM pin register of the FIFO's write side, and the write pointer
+advances at E0 + 7 smp cycles, which is 70 ns at 10.0 ns. The core's
+two-stage synchronizer shows the Gray pointer at most 3 core cycles after
+that, counting one extra cycle for the first stage to resolve. With T the
+core period, the read side sees the record no later than E0 + 70 + 3T.
+
+The smp side toggles the handshake's acknowledge at E0 as well. It reaches
+ctl through a two-stage synchronizer, so bit 3 falls no earlier than one
+ctl period (2T) after E0. An extra resolution cycle there only makes it
+later. The core counts its first stopped cycle at the next core edge, at
+E0 + 3T at the earliest. With a wait of W, the copy loads no earlier than
+the core edge W cycles after that first count, and the read side must
+already show the record in the cycle before that edge:
+
+::
+
+    (W - 1)T + 3T >= 70 + 3T,  so  W >= 70/T + 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade (MHz)
+     - T (ns)
+     - 70/T + 1
+     - least W
+     - W used
+     - margin
+   * - 117.5
+     - 8.51
+     - 9.23
+     - 10
+     - 12
+     - 2 cycles, 17.0 ns
+   * - 125
+     - 8.0
+     - 9.75
+     - 10
+     - 12
+     - 2 cycles, 16.0 ns
+
+The times are taken as continuous, so the clock-to-output and setup times
+at the edges need no term of their own. With W = 12 the seven smp cycles
+may take up to 11T, so the rule holds for an ``smp_clk`` period of up to
+12.5 ns at 125 MHz and 13.3 ns at 117.5 MHz. Any converter clock near
+100 MHz is far inside that, and the testbench runs ``smp_clk`` at 9.995 ns.
 
 Weights, the posted write buffer and the active set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -681,7 +850,9 @@ and link frames are ignored during their domain's reset.
        until the first copy after the release. The core sees set_select at
        its reset value at once, and loop_enable and the gains at their
        reset values from the next element-0 take (release 1.1; at once in
-       1.0), with ``STATUS`` bit 5 high until then. smp receives
+       1.0), with ``STATUS`` bit 5 high until then. From release 1.6 they
+       also apply once the handshake has sent run 0 and the block has
+       stopped and drained, if that comes first. smp receives
        run 0, link_enable 0, code 0 and step 0 by the handshake, so the
        correlator and the sample counter stop
      - Records already written are processed. Those of the current epoch
@@ -699,7 +870,10 @@ and link frames are ignored during their domain's reset.
      - Accumulators, NCO, slot counters, sample counter, sequence number,
        ``DROP_COUNT``, ``LINK_*`` and ``TIME_*`` clear (as seen from the
        next status copy). The configuration is sent again after the
-       release, with ``STATUS`` bit 3 high meanwhile
+       release, with ``STATUS`` bit 3 high meanwhile. From release 1.6 the
+       block counts as stopped while the core sees the writer down, so
+       ``STATUS`` bit 5 can fall during the reset (section Loop settings
+       while stopped)
      - Samples and records in the correlator are lost, and records in the
        FIFO not yet read are discarded. A record already offered to the
        estimator stays valid. After the release the correlator waits for
