@@ -2288,3 +2288,139 @@ as extracted, as the slide puts at most 200 um of wire on a net of at most
 with the spares, ``u_hist2``'s buffer slid 160 um beyond its driver on
 ``sg13g2_buf_2``, the stage expected 0.299 ns and the rerouted lead came
 to 0.289 ns in the next pass.
+
+
+Release 1.6: STATUS bit 5 with the correlator stopped
+-----------------------------------------------------
+
+Release 1.5 is signed off at both grades. In releases 1.1 to 1.5
+``STATUS`` bit 5 (loop settings pending) falls only at the next element-0
+take, so a host that clears ``CTRL.run`` and then changes ``loop_enable`` or
+the gains waits on bit 5 for ever, although no record is left whose
+filtering the old setting could still decide. The interface document
+therefore told such a host not to wait. Drivers want one rule instead:
+clear ``loop_enable``, wait for bit 5 to fall, then commit loop words by
+hand, whether the correlator runs or not. From release 1.6 the epoch copy
+(the nine registers in ``u_estimator``) also loads from the registers in
+every core cycle while the block is stopped and drained, and ``ID[15:8]``
+reads 3. With ``run`` at 1 nothing changes, cycle for cycle, and the ports,
+the latencies, the weight stream and the other status bits are those of
+release 1.5. The interface document gives the rule, its terms and the
+derivation of the wait (section Loop settings while stopped).
+
+The block has gone into chips, so release 1.6 is made as a metal-only
+change on release 1.5's routed database, from the spare cells that release
+1.5 placed for this kind of fix (section Spare cells (release 1.5)).
+
+The logic
+~~~~~~~~~
+
+The new logic sits in the core domain and reads only ctl registers and
+core synchronizer outputs, so it adds no crossing:
+
+* ``block_stopped`` is ``!ctl_cfg_pending && !ctl_run``, or
+  ``writer_down`` from the read side's synchronizer of the writer's
+  quiesce. ``ctl_cfg_pending`` is formed from the handshake's ``cfg_dirty``,
+  ``cfg_toggle`` and ``cfg_ack_sync`` in ``u_smp_bridge``.
+* ``stop_count_q`` counts the cycles with ``block_stopped`` high, stops at
+  12 and clears in a cycle with it low. Four bits hold 0 to 12, and the
+  count needs no reset, because a ctl reset holds the configuration
+  pending and so clears it.
+* ``read_idle`` in the read side of the record FIFO is low when a read is
+  about to be issued, when ``sram_read`` or ``landing`` is high, or when
+  ``rec_valid`` is high. The pointer compare and ``writer_down`` enter
+  through the issue term.
+* The estimator is idle when the loop window's ``take_pending_q`` is low.
+* ``settings_follow``, the AND of the four terms, joins the copy's load
+  enable beside the core reset and the element-0 take.
+* The version's new bit is ORed into the D input of ``u_host.rdata_q[8]``
+  in the cycle that starts a register read of address 0x0000. Release 1.5
+  reads that bit of ``ID`` as 0.
+
+We expect about 4 flops and 16 gates from three clusters beside
+``u_estimator`` and the FIFO's read side, and one OR gate near the host's
+read data. FIGURE: the cells used, by cluster and by function, from the
+change's layout stage.
+
+The wait exists because the dump scheduler decides a dump from ``run`` as
+it stood before the smp edge that takes run 0, so a record can still be
+dumped at that edge. That record reaches the read side only after the
+handshake may already show the block stopped, so neither the handshake nor
+the FIFO alone tells the core that no record is coming. The count covers
+that pipeline at both grades with two cycles to spare (interface document,
+section Loop settings while stopped, The wait).
+
+Method
+~~~~~~
+
+Release 1.5's ``rtl/``, ``tb/`` and layout scripts stay as they are, so
+``make`` still rebuilds release 1.5's database. The RTL, model and
+testbench changes are patches under ``eco/`` that ``make`` applies to a
+copy of the sources (``build/metal/src``, ``make metal-src``), and the
+copy is synthesised once with the same synthesis script
+(``make metal-synth``) as the reference netlist for equivalence.
+
+The change itself is a scripted stage on release 1.5's routed database at
+8.0 ns. It finds every net that it needs by query from the instances and
+pins of release 1.5's netlist: the copy's load enable, the read side's
+registers and pointers, the loop window's ``take_pending_q``, the
+handshake's registers and ``CTRL.run``, the ``ID`` read decode and the D
+input of ``rdata_q[8]``. It never names an anonymous net, whose name and
+polarity belong to one synthesis run (release 1.1 found gain bits held
+inverted under such nets). A term that has no net of its
+own in the netlist, such as the issue term or the pointer compare folded
+into a larger gate, is rebuilt from spare gates. The stage builds the new
+logic only from spare cells within reach of those nets, takes the inputs it
+uses off their tie nets, and routes only the nets that it touched. No cell
+is added, moved, resized or removed, and the filler cells stay, so the base
+layers (everything up to the contacts) are release 1.5's.
+
+Each used flop is clocked from the spare report's leaf for its cluster in
+the core domain, or through the cluster's ``buf_4`` from an ungated upstream
+net of the core tree where that leaf is full or too far. Its skew against
+the core domain is measured at the slow and fast corners, with the 0.6 ns
+limit. The flops stay off the scan chains, with their scan inputs and
+enables on the tie-low nets and their resets on the tie-high net. A setup
+or hold miss on a new path is fixed with spare buffers, inverter pairs or a
+different cluster, never with a new cell. The own checks count the used
+spares plainly. The chain-length check lists used spare flops by name as
+functional flops off the chains, apart from the unused spares, and the
+hold-area check counts a spare used to fix hold as a hold cell, by cause.
+
+If a term is out of reach, or no choice of spares brings a path inside its
+slack after three well-founded attempts, the change is not made in metal.
+The attempts and what limits them are then recorded, and the change waits
+for a new layout.
+
+Sign-off and masks
+~~~~~~~~~~~~~~~~~~
+
+``signoff/psync_metal.toml`` and ``signoff/psync_metal_125.toml`` include
+the same locked limits as ``psync`` and ``psync_125`` and read the patched
+copy's design files. Their ``[frozen]`` table is written by the change's
+layout stage against release 1.5's routed database. It keeps the ports,
+base_layers, pins, pin_order and outline, freezes TopVia1, TopMetal1 and
+every other layer that the comparison shows the change does not need, and
+names under ``except`` only the spare cells that the change uses, with the
+reason. The goals hold cells_added, cells_moved and cells_removed at 0 and
+``power_mw`` at 30.0 mW, the goal of release 1.2. Equivalence compares the
+changed netlist with the patched RTL and with its synthesis. ``make
+signoff`` builds release 1.5's database and then the change, and signs off
+both configurations with the own checks at both core periods.
+
+The masks that differ from release 1.5 come from a layer-by-layer
+comparison of the two GDS files, since the chip's mask order depends on
+them. Signals may use Metal1 to Metal5 and their vias, and TopVia1 and
+TopMetal1 (the grid) must not change. FIGURE: the layers that differ and
+the layers frozen besides TopVia1 and TopMetal1, from that comparison.
+
+The patched testbench's ``loop_stop`` run stops the correlator at each
+smp cycle offset around a dump and in a drain after a ``wgt_ready`` stall,
+writes the settings at each core cycle offset around the last state
+capture, and covers a ctl, core and smp reset while stopped and ``run`` set
+again in the cycle after bit 5 falls. It requires that bit 5 never falls
+while a record of the epoch can still be captured, that it falls within the
+interface document's bound once none can, and that every record of an
+admitted epoch uses one setting. It runs at both core periods and N = 16,
+24 and 32 on the patched RTL, and at N = 32 on the changed netlist in the
+sign-off bench.
