@@ -607,3 +607,78 @@ trace stopped at inverter pairs on shared scan Q nets in the release
 build, and now follows inverters (run record Release 1.5: spare cells).
 S3's report also offered the transmit group's own leaf until 8881c2d.
 Release 1.5 is signed off at both grades on the layout of 088f832.
+
+Release 1.6 plan (STATUS bit 5 with the correlator stopped)
+-----------------------------------------------------------
+
+The plan's section on the metal-only change (plan, section Release 1.6:
+STATUS bit 5 with the correlator stopped) was read against the
+requirements, the whole plan, release 1.5's RTL of the estimator, host,
+smp bridge, dump scheduler, correlator, record writer and FIFO, the
+interface document, the integration notes on spare cells and the own
+checks, with cases at stop, in drains, at resets and with ``smp_clk``
+stopped. Nothing was run. The rest held: the frozen table passes for a
+correct metal-only change, the new terms come from ctl registers and core
+synchronizer outputs so no crossing is added, and the locked testbench's
+expectations (bit 5 high while stopped, ``ID`` version 2) change only in the
+patched copy. The covering runs below are planned and have not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - The dump scheduler registers a dump at the smp edge that takes run 0,
+       and the acknowledge toggles at that edge too. At N = 24 and 125 MHz,
+       with the previous record captured 36 ns after the edge, the
+       handshake, an empty FIFO and an idle estimator all hold from about
+       36 to 78 ns after it, before that record shows at the read side. A
+       gain write then loads the copy, bit 5 falls, and the
+       record is filtered with the new setting, which splits the epoch.
+     - The copy follows only when a count of core cycles with the block
+       seen stopped has reached 12, which covers the dump-to-pointer
+       pipeline at both grades at the worst phase with one extra resolution
+       cycle per synchronizer (interface document, section Loop settings
+       while stopped).
+     - ``loop_stop`` of the patched testbench (planned): stops at each smp
+       offset around a dump, writes at each core offset after the handshake
+   * - M2
+     - serious
+     - The RTL has no FIFO empty net, and the pointer compare is wrong both
+       ways. In a drain after a stall the last record waits in the output
+       register with the pointers equal, and the same holds for two cycles
+       at every landing read. After an smp reset with run 0 the writer's
+       pointer returns to 0 while the read pointer stays, so the FIFO never
+       reads empty and bit 5 never falls.
+     - The read side is idle when no SRAM read is issued or about to be
+       issued, no read is landing and no record is in the output register.
+       No read is issued while the writer is down or the pointers are
+       equal. The estimator is idle when no record lies between its take
+       and its state capture.
+     - ``loop_stop`` (planned): a stop in a drain after a ``wgt_ready``
+       stall, and an smp reset while stopped with bit 5 required to fall
+   * - M3
+     - minor
+     - With ``smp_clk`` stopped after run is cleared, the handshake never
+       completes and the writer is never seen down, so bit 5 never falls.
+     - The interface document states that the rule needs ``smp_clk``
+       running, as the configuration handshake does.
+     - The interface document's statement (section Loop settings while
+       stopped). No test
+   * - M4
+     - minor
+     - The hold-area check counts only cells named as hold buffers and
+       leaves every ``spare_*`` cell out, and the chain-length check takes
+       every spare flop for an unused one off the chains, so spares used
+       for hold or for the count would pass unreported.
+     - The chain-length check lists used spare flops by name as functional
+       flops off the chains. The hold-area check counts a spare used for
+       hold as a hold cell, by cause.
+     - The own checks on the changed layout (planned), each seen to fail
+       once on a bad input
