@@ -687,7 +687,8 @@ block counts as stopped during it, and bit 5 falls during the reset once
 the writer has been seen down for 12 core cycles and the block has drained.
 When the core sees the writer up again the following ends, because the
 smp reset has made the configuration pending until the handshake completes
-after it.
+after it. With ``run`` at 0 the copy then follows again once the count has
+reached 12, so bit 5 falls after a short smp reset too.
 
 The wait
 ^^^^^^^^

@@ -2308,9 +2308,10 @@ the latencies, the weight stream and the other status bits are those of
 release 1.5. The interface document gives the rule, its terms and the
 derivation of the wait (section Loop settings while stopped).
 
-The block has gone into chips, so release 1.6 is made as a metal-only
-change on release 1.5's routed database, from the spare cells that release
-1.5 placed for this kind of fix (section Spare cells (release 1.5)).
+This is the kind of fix that a block gets after it has gone into a chip,
+so release 1.6 is made as a metal-only change on release 1.5's routed
+database, from the spare cells that release 1.5 placed for it (section
+Spare cells (release 1.5)).
 
 The logic
 ~~~~~~~~~
@@ -2367,9 +2368,9 @@ registers and pointers, the loop window's ``take_pending_q``, the
 handshake's registers and ``CTRL.run``, the ``ID`` read decode and the D
 input of ``rdata_q[8]``. It never names an anonymous net, whose name and
 polarity belong to one synthesis run (release 1.1 found gain bits held
-inverted under such nets). A term that has no net of its
-own in the netlist, such as the issue term or the pointer compare folded
-into a larger gate, is rebuilt from spare gates. The stage builds the new
+inverted under such nets). A term that has no net of its own in the
+netlist, such as the issue term or the pointer compare folded into a
+larger gate, is rebuilt from spare gates. The stage builds the new
 logic only from spare cells within reach of those nets, takes the inputs it
 uses off their tie nets, and routes only the nets that it touched. No cell
 is added, moved, resized or removed, and the filler cells stay, so the base
@@ -2403,7 +2404,7 @@ base_layers, pins, pin_order and outline, freezes TopVia1, TopMetal1 and
 every other layer that the comparison shows the change does not need, and
 names under ``except`` only the spare cells that the change uses, with the
 reason. The goals hold cells_added, cells_moved and cells_removed at 0 and
-``power_mw`` at 30.0 mW, the goal of release 1.2. Equivalence compares the
+``power_mw`` at most 30.0 mW, the goal of release 1.2. Equivalence compares the
 changed netlist with the patched RTL and with its synthesis. ``make
 signoff`` builds release 1.5's database and then the change, and signs off
 both configurations with the own checks at both core periods.
