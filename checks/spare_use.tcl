@@ -30,8 +30,9 @@ proc spare_connections {inst} {
 }
 
 # Use of a spare by the nets that it drives: unused, hold (metal_hold_*)
-# or logic (any other metal_*). A spare in use that drives neither kind
-# breaks the change's naming, so it is refused rather than guessed at.
+# or logic (any other net: metal_* for gates, and the RTL register's own
+# name for a register, which equivalence pairs by it). A spare that drives
+# both kinds breaks the change's naming, so it is refused.
 proc spare_use {inst} {
   lassign [spare_connections $inst] in_use driven
   if {!$in_use} {
@@ -41,14 +42,13 @@ proc spare_use {inst} {
     error "spare [$inst getName] is connected but drives no net"
   }
   set hold [llength [lsearch -all -glob $driven metal_hold_*]]
-  set metal [llength [lsearch -all -glob $driven metal_*]]
   if {$hold == [llength $driven]} {
     return hold
   }
-  if {$hold == 0 && $metal == [llength $driven]} {
+  if {$hold == 0} {
     return logic
   }
-  error "spare [$inst getName] is connected and drives [join $driven {, }], not all metal_ or all metal_hold_ nets"
+  error "spare [$inst getName] drives [join $driven {, }], both hold and logic nets"
 }
 
 # Every spare cell with its use

@@ -103,7 +103,7 @@ $(METAL_FINAL)/$(TOP).gds: $(METAL_FINAL)/$(TOP).def flow/merge_gds.py
 $(METAL_REPORTS)/routed.png: $(METAL_FINAL)/$(TOP).def flow/picture_marks.py
 	FLOW_DEF=$< FLOW_IMAGE=$(METAL_REPORTS)/routed_plain.png FLOW_RESOLUTION=2 FLOW_VIEW=layout \
 	  $(call picture,flow/picture.tcl,$(METAL_LAYOUT)/picture_routed.log)
-	$(MARKS_PYTHON) flow/picture_marks.py $< $(METAL_REPORTS)/routed_plain.png $@ 2 "$(SRAM_LEFS)"
+	$(MARKS_PYTHON) flow/picture_marks.py $< $(METAL_REPORTS)/routed_plain.png $@ 2 "$(SRAM_LEFS)" $(METAL_LAYOUT)/13_metal_spares.txt
 
 # Masks: release 1.6's GDS against release 1.5's, layer by layer
 $(METAL_REPORTS)/masks.rpt: $(METAL_FINAL)/$(TOP).gds $(FINAL_DIR)/$(TOP).gds flow/compare_masks.py
@@ -138,3 +138,31 @@ metal-timing: $(METAL_LAYOUT)/13_metal.odb flow/metal_timing.tcl
 	done; \
 	wait
 	@cat $(METAL_REPORTS)/metal_timing_*.rpt
+
+# The project's own checks on the changed layout and the patched sources,
+# at both core periods. The chains are release 1.5's.
+metal-own-checks: $(METAL_DESIGN) $(METAL_FINAL)/$(TOP).v $(METAL_FINAL)/$(TOP).def $(REPORTS)/scan_chains.rpt
+	$(MAKE) --no-print-directory own-checks CHECKS=$(METAL_DIR)/checks CHECK_NETLIST=$(METAL_FINAL)/$(TOP).v \
+	  CHECK_DEF=$(METAL_FINAL)/$(TOP).def CHAIN_REPORT=$(REPORTS)/scan_chains.rpt CHECK_RTL="$(METAL_RTL)"
+
+# Hand-off views of release 1.6, made from the changed layout by the
+# hand-off rules of the main flow. A metal-only change keeps the abstract,
+# so its LEF must equal release 1.5's.
+METAL_HANDOFF_VARS := LAYOUT_DIR=$(METAL_LAYOUT) ROUTED_STAGE=13_metal FINAL_DIR=$(METAL_FINAL) \
+  HANDOFF_DIR=$(METAL_DIR)/handoff REPORTS=$(METAL_REPORTS)
+
+metal-handoff: $(METAL_FINAL)/$(TOP).def $(METAL_FINAL)/$(TOP).v $(METAL_FINAL)/$(TOP).gds
+	$(MAKE) --no-print-directory handoff $(METAL_HANDOFF_VARS)
+	@test -s $(HANDOFF_DIR)/$(TOP).lef || $(MAKE) --no-print-directory handoff
+	@if cmp -s $(HANDOFF_DIR)/$(TOP).lef $(METAL_DIR)/handoff/$(TOP).lef; then \
+	  echo "PASS metal-handoff: the abstract equals release 1.5's ($(METAL_DIR)/handoff/$(TOP).lef)"; \
+	else \
+	  echo "FAIL metal-handoff: the abstract differs from release 1.5's"; \
+	  diff $(HANDOFF_DIR)/$(TOP).lef $(METAL_DIR)/handoff/$(TOP).lef | head -20; exit 1; \
+	fi
+
+# Equivalence of the changed netlist with the patched RTL, as for the
+# release's own
+metal-equivalence: $(METAL_FINAL)/$(TOP).v $(METAL_SYNTH)/$(TOP).v
+	$(MAKE) --no-print-directory equivalence-final FINAL_DIR=$(METAL_FINAL) SYNTH_DIR=$(METAL_SYNTH) \
+	  RTL="$(METAL_RTL)" BUILD=$(METAL_DIR)

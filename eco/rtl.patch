@@ -94,7 +94,7 @@
 +    end
 +  end
 +
-+  assign stop_waited = stop_count_q == STOP_WAIT;
++  assign stop_waited = stop_count_q >= STOP_WAIT;
 +  assign settings_follow = block_stopped && stop_waited && read_idle && !record_pending;
 +
    // loop settings of the epoch

@@ -441,9 +441,12 @@ set count_insts {}
 foreach bit {0 1 2 3} {
   lappend count_insts [take_spare flop $copy_x $copy_y stop_count_$bit]
 }
+# Their outputs take the RTL register's name, by which equivalence pairs
+# a spare register with the register that it stands for.
 set count {}
 foreach inst $count_insts bit {0 1 2 3} {
-  set net [new_net stop_count_$bit]
+  set net [odb::dbNet_create $block "u_estimator.stop_count_q\\\[$bit\\\]"]
+  dict set touched [$net getName] $net
   [$inst findITerm Q] connect $net
   lappend count $net
 }

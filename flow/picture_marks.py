@@ -1,14 +1,16 @@
-"""Marks on a layout picture: every SRAM's unit name and every spare cluster.
+"""Marks on a layout picture: every SRAM's unit name, every spare cluster
+and, after a metal-only change, the spare cells that it uses.
 
 The viewer names a macro only where its name fits inside the macro, so
 u_loop's SRAM, 64 um tall, goes without one. This script reads the DEF
 that the picture was drawn from, writes each SRAM's unit name in its
 top-left corner, draws a square around the middle of each spare cluster
-and a legend in the bottom margin. The viewer centres the die in the
+and a legend in the bottom margin. Given a list of used spares, it fills a
+dot on each of them and draws their clusters' squares in yellow. The viewer centres the die in the
 picture at the resolution it was given, which is how DEF coordinates are
 turned into pixels.
 
-Usage: python picture_marks.py DEF PNG_IN PNG_OUT MICRONS_PER_PIXEL
+Usage: python picture_marks.py DEF PNG_IN PNG_OUT MICRONS_PER_PIXEL LEFS [USED_SPARES]
 """
 
 import re
@@ -65,6 +67,7 @@ GLYPHS = {
 
 WHITE = 0xFFFFFFFF
 BLACK = 0xFF000000
+YELLOW = 0xFFFFFF00
 SCALE = 2
 ADVANCE = 6 * SCALE
 HEIGHT = 7 * SCALE
@@ -81,6 +84,7 @@ def read_def(path):
         sys.exit("picture_marks: no COMPONENTS section in " + path)
     macros = []
     clusters = {}
+    spares = {}
     for match in re.finditer(
             r"^\s*- (\S+) (\S+)(?:.*?)\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)",
             components.group(1), re.M):
@@ -89,9 +93,10 @@ def read_def(path):
         spare = re.match(r"spare_(\d{3})_", name)
         if spare:
             clusters.setdefault(spare.group(1), []).append((x, y))
+            spares[name] = (x, y)
         elif master.startswith("RM_"):
             macros.append((name.replace("\\", ""), master, x, y, orient))
-    return units, die, macros, clusters
+    return units, die, macros, clusters, spares
 
 
 def macro_sizes(lef_text):
@@ -157,10 +162,17 @@ class Picture:
 
 
 def main():
-    if len(sys.argv) != 6:
+    if len(sys.argv) not in (6, 7):
         sys.exit(__doc__)
-    def_path, png_in, png_out, resolution, lefs = sys.argv[1:]
-    units, die, macros, clusters = read_def(def_path)
+    def_path, png_in, png_out, resolution, lefs = sys.argv[1:6]
+    units, die, macros, clusters, spares = read_def(def_path)
+    used = []
+    if len(sys.argv) == 7:
+        used = [line.strip() for line in open(sys.argv[6]) if line.strip()]
+        missing = [name for name in used if name not in spares]
+        if missing or not used:
+            sys.exit("picture_marks: used spares not in %s: %s" % (def_path, " ".join(missing) or "none listed"))
+    used_clusters = {re.match(r"spare_(\d{3})_", name).group(1) for name in used}
     sizes = {}
     for lef in lefs.split():
         sizes.update(macro_sizes(open(lef).read()))
@@ -185,12 +197,17 @@ def main():
         xs = [x for x, _ in origins]
         ys = [y for _, y in origins]
         cx, cy = picture.to_pixel((min(xs) + max(xs)) // 2, (min(ys) + max(ys)) // 2)
-        picture.square(cx, cy, 4, WHITE)
+        picture.square(cx, cy, 4, YELLOW if number in used_clusters else WHITE)
+    for name in used:
+        x, y = picture.to_pixel(*spares[name])
+        picture.fill(x - 1, y - 1, x + 1, y + 1, YELLOW)
     legend = "white squares: %d spare clusters" % len(clusters)
+    if used:
+        legend += ", yellow: %d spares used in %d clusters" % (len(used), len(used_clusters))
     picture.text(int(picture.left), picture.buffer.height() - HEIGHT - 12, legend)
     picture.write(png_out)
-    print("picture_marks: %d SRAMs named, %d spare clusters marked, wrote %s"
-          % (len(macros), len(clusters), png_out))
+    print("picture_marks: %d SRAMs named, %d spare clusters marked, %d used spares, wrote %s"
+          % (len(macros), len(clusters), len(used), png_out))
 
 
 if __name__ == "__main__":

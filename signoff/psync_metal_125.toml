@@ -28,13 +28,6 @@ name = "shift"
 sdc = ["constraints/psync_shift.sdc"]
 vars = { CORE_PERIOD = "8.0" }
 
-# The wait count is built from spare registers, which keep their spare_
-# names in a metal-only change, so the RTL's registers have no partner by
-# name. What they feed rests on the random runs.
-[[retimed]]
-registers = ["u_estimator.stop_count_q*"]
-reason = "the wait count of the metal-only change is four spare registers that keep their names spare_NNN_flopM"
-
 # The frozen table is written by the change's layout stage (make
 # metal-frozen) and must equal the one that the build just wrote.
 [[rebuilt]]
