@@ -1,4 +1,14 @@
-diff -ru a/tb/psync_tb_pkg.sv b/tb/psync_tb_pkg.sv
+diff -ruN a/tb/psync_tb.sv b/tb/psync_tb.sv
+--- a/tb/psync_tb.sv
++++ b/tb/psync_tb.sv
+@@ -304,5 +304,6 @@
+ `include "psync_tb_records.svh"
+ `include "psync_tb_link.svh"
+ `include "psync_tb_tests.svh"
++`include "psync_tb_stop.svh"
+ 
+ endmodule
+diff -ruN a/tb/psync_tb_pkg.sv b/tb/psync_tb_pkg.sv
 --- a/tb/psync_tb_pkg.sv
 +++ b/tb/psync_tb_pkg.sv
 @@ -1,9 +1,9 @@
@@ -14,7 +24,35 @@ diff -ru a/tb/psync_tb_pkg.sv b/tb/psync_tb_pkg.sv
    localparam int PhaseBits = 24;
    localparam int PhaseMask = (1 << PhaseBits) - 1;
    localparam int Quarter = 1 << (PhaseBits - 2);
-diff -ru a/tb/psync_tb_resets.svh b/tb/psync_tb_resets.svh
+diff -ruN a/tb/psync_tb_records.svh b/tb/psync_tb_records.svh
+--- a/tb/psync_tb_records.svh
++++ b/tb/psync_tb_records.svh
+@@ -110,6 +110,8 @@
+   dump_t dump_line [$];
+   bit    force_optional = 1'b0;
+   longint optional_until_ps = 0;
++  longint stop_capture_from_ps = Never;
++  longint stop_capture_to_ps = 0;
+   longint tracking_stop_ps = 0;
+ 
+   function automatic dump_t corr_count(input bit first, input int sample_i, input int sample_q, input bit [31:0] angle);
+@@ -265,6 +267,7 @@
+         record.gap_mask = corr_epoch_gap;
+         record.write_ps = item.capture_ps + RecordWriteDelay * smp_period_ps;
+         record.optional = written == Maybe || force_optional || now_ps() < optional_until_ps || ready != Yes
++                          || (item.capture_ps >= stop_capture_from_ps && item.capture_ps <= stop_capture_to_ps)
+                           || reset_overlaps(Core, now_ps() - 40 * core_period_ps, now_ps());
+         record.exact = corr_tracking;
+         record.admission_unknown = written == Maybe;
+@@ -621,6 +624,7 @@
+       void'(pending.pop_front());
+     end
+     record = pending.pop_front();
++    stop_record_out(record);
+ 
+     // Every epoch between two delivered ones was dropped, so the epoch last delivered fixes the gap of an
+     // element-0 record, and of the rest of its epoch, where the model could not decide the admissions.
+diff -ruN a/tb/psync_tb_resets.svh b/tb/psync_tb_resets.svh
 --- a/tb/psync_tb_resets.svh
 +++ b/tb/psync_tb_resets.svh
 @@ -64,6 +64,7 @@
@@ -25,7 +63,7 @@ diff -ru a/tb/psync_tb_resets.svh b/tb/psync_tb_resets.svh
          end
          logic_reset[domain] = 1'b0;
          reset_settling[domain] = 1'b0;
-diff -ru a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
+diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
 --- a/tb/psync_tb_settings.svh
 +++ b/tb/psync_tb_settings.svh
 @@ -203,6 +203,7 @@
@@ -36,7 +74,7 @@ diff -ru a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
      if (elem == 0) begin
        copy_loaded(take);
        if (take_known(take)) begin
-@@ -211,6 +212,143 @@
+@@ -211,6 +212,146 @@
      end
    endfunction
  
@@ -80,7 +118,10 @@ diff -ru a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
 +    end
 +  endfunction
 +
++  longint config_write_ps = 0;
++
 +  function automatic void config_written(input longint edge_ps, input bit run);
++    config_write_ps = edge_ps;
 +    stop_end(edge_ps, edge_ps);
 +    run_register = run;
 +    if (!run) begin
@@ -180,7 +221,7 @@ diff -ru a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
    // STATUS bit 5, loop settings pending, is high while the registers differ from the copy. Each
    // read is judged once every take before it is known.
    typedef struct {
-@@ -222,33 +360,97 @@
+@@ -222,33 +363,97 @@
    status_sample_t status_samples [$];
    longint         status_checked = 0;
    longint         status_high = 0;
@@ -292,7 +333,7 @@ diff -ru a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
        return -1;
      end
      registers = setting_at(edge_ps);
-@@ -277,10 +479,25 @@
+@@ -277,10 +482,25 @@
        end
        status_checked++;
        status_high += status_samples[i].pending;
@@ -321,7 +362,492 @@ diff -ru a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
        end
      end
      status_samples.delete();
-diff -ru a/tb/psync_tb_tests.svh b/tb/psync_tb_tests.svh
+diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
+--- a/tb/psync_tb_stop.svh
++++ b/tb/psync_tb_stop.svh
+@@ -0,0 +1,481 @@
++// Loop settings with the correlator stopped (release 1.6)
++
++  // Coverage of the stop run. A stop is placed by the first smp edge after the CTRL write that
++  // clears run, counted from the nearest dump. A setting write is placed in ctl cycles after the
++  // edge of the first STATUS read that shows the handshake complete (bit 3 low), or after the
++  // stop's own write. Reads and writes both land on ctl edges, so every other core cycle is the
++  // finest step a host can make, and a write can follow a read or write 3 ctl cycles after its
++  // edge at the earliest.
++  localparam int WriteFirst = 3;
++  localparam int WriteOffsets = 7;
++  localparam int StallStops = 4;
++
++  // offsets are kept with OffsetBase added
++  localparam int OffsetBase = 16;
++
++  int     stop_offset_count [32];
++  int     write_offset_count [4][32];
++  int     late_dump_count [32][32];
++  int     latest_dump = -1000;
++  longint stop_dump_ps = -1;
++  bit     block_stopped = 1'b0;
++  int     stall_stop_count = 0;
++  int     quick_run_count = 0;
++  int     reset_fall_count [4];
++
++  longint stop_seen_ps = 0;
++  longint stop_write_ps = 0;
++
++  // The core's stop is seen at the ports only through STATUS reads, with the bench kept outside the
++  // design so that it also runs on the netlist. Reads go back to back, one every 3 ctl cycles.
++  task automatic stop_status(output bit [31:0] data, output longint edge_ps);
++    host_result_t result;
++    status_sample_t sample;
++    host_read_access(RegStatus, 1'b1, result);
++    data = result.data;
++    edge_ps = -1;
++    if (!result.completed || result.response != Okay) begin
++      if (!reset_overlaps(Ctl, result.issue_ps, now_ps())) begin
++        fail($sformatf("read of STATUS: completed %0d response %0d", result.completed, result.response));
++      end
++      return;
++    end
++    edge_ps = result.accept_ps - ctl_period_ps;
++    sample.edge_ps = edge_ps;
++    sample.pending = data[5];
++    sample.strict = 1'b0;
++    status_samples.push_back(sample);
++  endtask
++
++  task automatic stop_handshake(output longint seen_ps);
++    bit [31:0] data;
++    longint read_ps;
++    for (int tries = 0; tries < 200; tries++) begin
++      stop_status(data, read_ps);
++      if (read_ps >= 0 && !data[3]) begin
++        seen_ps = read_ps;
++        return;
++      end
++    end
++    fail("STATUS keeps the smp configuration update pending with run cleared");
++    seen_ps = now_ps();
++  endtask
++
++  // reads until bit 5 has read 0 `enough` times
++  task automatic stop_poll_fall(input int limit_cycles, input int enough, output bit fell, output longint fall_ps);
++    bit [31:0] data;
++    longint read_ps;
++    longint until_ps;
++    int low_reads;
++    until_ps = now_ps() + longint'(limit_cycles) * core_period_ps;
++    low_reads = 0;
++    fell = 1'b0;
++    fall_ps = -1;
++    while (now_ps() < until_ps && low_reads < enough) begin
++      stop_status(data, read_ps);
++      if (read_ps >= 0 && !data[5] && !data[3]) begin
++        if (low_reads == 0) begin
++          fall_ps = read_ps;
++        end
++        low_reads++;
++      end
++    end
++    fell = low_reads > 0;
++  endtask
++
++  task automatic stop_setting_write(input bit gains, output longint edge_ps);
++    host_result_t result;
++    bit [15:0] address;
++    bit [31:0] value;
++    if (gains) begin
++      kp_shift = other_shift(kp_shift, 0, 4);
++      ki_shift = other_shift(ki_shift, 3, 8);
++      address = RegLoopGain;
++      value = {20'h0, 4'(ki_shift), 4'h0, 4'(kp_shift)};
++    end else begin
++      loop_enable = !loop_enable;
++      ctrl_shadow[1] = loop_enable;
++      address = RegCtrl;
++      value = ctrl_shadow;
++    end
++    host_write_access(address, value, 4'hF, 1'b1, result);
++    if (!result.completed || result.response != Okay) begin
++      fail($sformatf("write 0x%08h to 0x%04h: completed %0d response %0d", value, address, result.completed,
++                     result.response));
++    end
++    edge_ps = result.accept_ps - ctl_period_ps;
++  endtask
++
++  // smp edges from the nearest dump of an admitted epoch to the first smp edge after a ctl edge,
++  // predicted from the shadow while the samples run without gaps; 1000 where no dump is near
++  function automatic int dump_offset(input longint edge_ps);
++    longint edge_now;
++    longint edge_write;
++    longint length;
++    longint first;
++    int best;
++    if (!corr_tracking || !stream_on || !corr_active) begin
++      return 1000;
++    end
++    edge_now = smp_cycles - 1;
++    edge_write = smp_edge_after(edge_ps);
++    length = longint'(elements) * longint'(epoch_samples(corr_code));
++    first = longint'(corr_round) * elements + corr_elem_count;
++    best = 1000;
++    for (int d = -dump_stride; d <= dump_stride; d++) begin
++      longint sample;
++      int offset;
++      sample = first + (edge_write + d - edge_now) - 1;
++      if (sample < 0 || sample >= length || corr_priming) begin
++        continue;
++      end
++      if (sample % dump_stride != 0 || sample >= longint'(dump_stride) * elements) begin
++        continue;
++      end
++      offset = -d;
++      if (offset * offset < best * best || (offset * offset == best * best && offset > best)) begin
++        best = offset;
++      end
++    end
++    return best;
++  endfunction
++
++  function automatic int stop_offset_least();
++    int chosen;
++    chosen = -(dump_stride - 1) / 2;
++    for (int k = chosen; k <= dump_stride / 2; k++) begin
++      if (stop_offset_count[k + OffsetBase] < stop_offset_count[chosen + OffsetBase]) begin
++        chosen = k;
++      end
++    end
++    return chosen;
++  endfunction
++
++  function automatic int write_offset_least(input int family);
++    int chosen;
++    int first;
++    first = WriteFirst;
++    chosen = first;
++    for (int j = first; j < first + WriteOffsets; j++) begin
++      if (write_offset_count[family][j] < write_offset_count[family][chosen]) begin
++        chosen = j;
++      end
++    end
++    return chosen;
++  endfunction
++
++  // Clears run at the ctl edge whose next smp edge lies `target` smp edges after a dump. The shadow
++  // writes every dump it counts until the stop can have reached smp, and those from the write on
++  // are optional, because the dump at the smp edge that takes run 0 is still written. The shadow
++  // counts one more sample after tracking_stop_ps, so that is set one smp cycle before the window
++  // closes.
++  task automatic stop_at_dump(input int target, output int offset);
++    int waited;
++    longint stop_ps;
++    waited = 0;
++    forever begin
++      @(posedge ctl_clk);
++      #(drive_ps * 1ps);
++      waited++;
++      offset = dump_offset(now_ps() - drive_ps + 2 * ctl_period_ps);
++      if (offset == target || (waited > 4000 && offset < 1000)) begin
++        break;
++      end
++    end
++    stop_ps = now_ps() - drive_ps + 2 * ctl_period_ps;
++    stop_capture_from_ps = stop_ps - ctl_period_ps;
++    stop_capture_to_ps = stop_ps + 4 * ctl_period_ps + 8 * smp_period_ps;
++    tracking_stop_ps = stop_capture_to_ps - smp_period_ps;
++    ctrl_write(1'b0, loop_enable, set_select, 1'b1, epoch_code);
++    stop_write_ps = config_write_ps;
++    if (stop_write_ps != stop_ps) begin
++      offset = 1000;
++    end
++  endtask
++
++  // Sets run again and waits for the priming epoch, and with settle for the first admitted one
++  // too. That epoch reloads every element (gap 31), so its updates do not depend on the gains.
++  task automatic stop_restart(input bit settle);
++    ctrl_write(1'b1, 1'b1, set_select, 1'b1, epoch_code);
++    stop_capture_from_ps = Never;
++    block_stopped = 1'b0;
++    wait_smp_config();
++    start_tracking();
++    wait_epochs(settle ? 2 : 1);
++  endtask
++
++  // the latest record delivered from the dumps that a stop left optional
++  function automatic void stop_record_out(input record_t record);
++    longint capture;
++    capture = record.write_ps - RecordWriteDelay * smp_period_ps;
++    if (capture >= stop_capture_from_ps && capture <= stop_capture_to_ps && capture > stop_dump_ps) begin
++      stop_dump_ps = capture;
++    end
++  endfunction
++
++  // A stop around a dump, then a gain or loop_enable write. Families 0 and 1 write a number of ctl
++  // cycles after the handshake is seen complete, families 2 and 3 after the stop itself, before
++  // the host can know. Family 2 runs in an epoch whose updates depend on the gains, and stops at
++  // the offset whose dump was the latest seen written after a stop, which puts a dump at the smp
++  // edge that takes run 0. Its gain write then lands before or after the core first sees the
++  // stop while that dump's record is still on its way to the FIFO.
++  task automatic stop_trial(input int number, input int family);
++    int target;
++    int offset;
++    int write_offset;
++    int dumped;
++    bit gains;
++    bit blind;
++    bit quick;
++    bit fell;
++    longint fall_ps;
++    longint write_ps;
++    longint from_ps;
++
++    gains = family % 2 == 0;
++    blind = family >= 2;
++    quick = family != 2 && number % 3 == 1;
++    if (block_stopped) begin
++      stop_restart(family == 2);
++    end else if (family == 2) begin
++      wait_epochs(1);
++    end
++    target = family == 2 && latest_dump > -OffsetBase ? -latest_dump : stop_offset_least();
++    write_offset = write_offset_least(family);
++    core_wait(random_range(0, RecordSpacing * elements));
++    stop_dump_ps = -1;
++    stop_at_dump(target, offset);
++    block_stopped = 1'b1;
++    if (offset >= -(dump_stride - 1) / 2 && offset <= dump_stride / 2) begin
++      stop_offset_count[offset + OffsetBase]++;
++    end
++    if (!blind) begin
++      stop_handshake(stop_seen_ps);
++    end
++
++    from_ps = blind ? stop_write_ps : stop_seen_ps;
++    while (now_ps() < from_ps + longint'(write_offset - 1) * ctl_period_ps) begin
++      @(posedge ctl_clk);
++      #(drive_ps * 1ps);
++    end
++    stop_setting_write(gains, write_ps);
++    write_offset = int'((write_ps - from_ps) / ctl_period_ps);
++    if (write_offset >= WriteFirst && write_offset < WriteFirst + WriteOffsets) begin
++      write_offset_count[family][write_offset]++;
++    end
++    if (blind) begin
++      stop_handshake(stop_seen_ps);
++    end
++    stream_stop();
++
++    // with quick, run is set right after the read that first shows bit 5 low
++    stop_poll_fall(200, quick ? 1 : 5, fell, fall_ps);
++    if (!fell) begin
++      fail($sformatf("loop settings pending did not fall after stop %0d with the correlator stopped", number));
++    end
++    if (quick && fell) begin
++      quick_run_count++;
++      stop_restart(1'b0);
++    end else begin
++      wait_drained(2000);
++      core_wait(LatencyLimit + RecordSpacing);
++    end
++
++    // where the stop's last dump fell
++    dumped = -1000;
++    if (stop_dump_ps >= 0) begin
++      dumped = int'(smp_edge_at(stop_dump_ps) - smp_edge_after(stop_write_ps));
++      if (dumped > latest_dump) begin
++        latest_dump = dumped;
++      end
++    end
++    if (family == 2 && dumped >= 0 && dumped < OffsetBase && write_offset >= WriteFirst
++        && write_offset < WriteFirst + WriteOffsets) begin
++      late_dump_count[dumped][write_offset]++;
++    end
++    trace($sformatf("stop %0d: offset %0d from a dump, stop at %0d ps, last dump %0d smp edges after it, handshake seen at %0d ps, %s written at %0d ps",
++                    number, offset, stop_write_ps, dumped, stop_seen_ps, gains ? "gains" : "loop_enable", write_ps));
++  endtask
++
++  function automatic int late_writes(input int dumped);
++    int count;
++    count = 0;
++    if (dumped >= 0 && dumped < OffsetBase) begin
++      for (int j = 0; j < 32; j++) begin
++        count += late_dump_count[dumped][j];
++      end
++    end
++    return count;
++  endfunction
++
++  function automatic int trial_missing(input int family);
++    int missing;
++    missing = 0;
++    for (int j = WriteFirst; j < WriteFirst + WriteOffsets; j++) begin
++      missing += write_offset_count[family][j] == 0;
++      if (family == 2) begin
++        missing += latest_dump < 0 || latest_dump >= OffsetBase || late_dump_count[latest_dump][j] == 0;
++      end
++    end
++    return missing;
++  endfunction
++
++  // A stop during a stall, the gains written, and the drain after it. The read side then holds
++  // its last record in the output register with the pointers equal, and bit 5 must stay high
++  // until that record has passed its state capture.
++  task automatic stop_stalled(input int number);
++    bit fell;
++    longint fall_ps;
++    longint write_ps;
++    if (block_stopped) begin
++      stop_restart(1'b1);
++    end
++    stall_until(elements / 2 + random_range(0, elements));
++    if (number % 2 == 1) begin
++      ready_mode = ReadyHigh;
++      core_wait(random_range(0, 3 * RecordSpacing));
++    end
++    stop_capture_from_ps = now_ps();
++    stop_capture_to_ps = now_ps() + 6 * ctl_period_ps + 8 * smp_period_ps;
++    tracking_stop_ps = stop_capture_to_ps - smp_period_ps;
++    ctrl_write(1'b0, loop_enable, set_select, 1'b1, epoch_code);
++    stop_handshake(stop_seen_ps);
++    stream_stop();
++    core_wait(random_range(0, 2 * StopWait));
++    stop_setting_write(1'b1, write_ps);
++    if (records_waiting() == 0) begin
++      fail($sformatf("stall stop %0d: the FIFO was empty before the drain", number));
++    end else begin
++      stall_stop_count++;
++    end
++    core_wait(random_range(0, 40));
++    ready_mode = ReadyHigh;
++    stop_poll_fall(RecordSpacing * (records_waiting() + 8) + 200, 5, fell, fall_ps);
++    if (!fell) begin
++      fail($sformatf("loop settings pending did not fall after the drain of stall stop %0d", number));
++    end
++    wait_drained(6000);
++    block_stopped = 1'b1;
++  endtask
++
++  // A reset of one domain while the block is stopped and the copy follows, then a gain write:
++  // bit 5 must fall again
++  task automatic stop_reset(input int domain);
++    bit fell;
++    longint fall_ps;
++    longint write_ps;
++    if (block_stopped) begin
++      stop_restart(1'b0);
++    end
++    stop_capture_from_ps = now_ps();
++    stop_capture_to_ps = now_ps() + 6 * ctl_period_ps + 8 * smp_period_ps;
++    tracking_stop_ps = stop_capture_to_ps - smp_period_ps;
++    ctrl_write(1'b0, loop_enable, set_select, 1'b1, epoch_code);
++    stop_handshake(stop_seen_ps);
++    stream_stop();
++    wait_drained(6000);
++    stop_poll_fall(200, 5, fell, fall_ps);
++
++    ctl_reset_loose = 1'b0;
++    minimum_reset_pulse(domain);
++    wait_reset_clear(domain);
++    if (domain == Ctl) begin
++      reconfigure();
++    end
++    stop_handshake(stop_seen_ps);
++    stop_setting_write(1'b1, write_ps);
++    stop_poll_fall(200, 5, fell, fall_ps);
++    if (fell) begin
++      reset_fall_count[domain]++;
++    end else begin
++      fail($sformatf("loop settings pending did not fall after the %s reset with the correlator stopped",
++                     domain_name(domain)));
++    end
++    ctl_reset_loose = 1'b1;
++    block_stopped = 1'b1;
++  endtask
++
++  task automatic run_loop_stop();
++    int trials;
++    int missing;
++    bring_up(0, 32'h0E00_0000 + (random32() & 32'h00FF_FF00), 32'h0001_2000);
++    wait_epochs(2);
++    host_jitter = 1'b0;
++    settings_strict = 1'b1;
++
++    // stops around dumps until every offset has been met by a stop and by both kinds of write
++    trials = 0;
++    do begin
++      int family;
++      family = trials % 4;
++      for (int f = 0; f < 4 && trial_missing(family) == 0; f++) begin
++        family = (family + 1) % 4;
++      end
++      stop_trial(trials, family);
++      trials++;
++      missing = 0;
++      for (int k = -(dump_stride - 1) / 2; k <= dump_stride / 2; k++) begin
++        missing += stop_offset_count[k + OffsetBase] == 0;
++      end
++      for (int f = 0; f < 4; f++) begin
++        missing += trial_missing(f);
++      end
++    end while (missing > 0 && trials < 160);
++
++    for (int number = 0; number < StallStops; number++) begin
++      stop_stalled(number);
++    end
++
++    stop_reset(Ctl);
++    stop_reset(Core);
++    stop_reset(Smp);
++
++    reg_expect(RegId, {IdCodeVersion, 8'(elements)}, 32'hFFFF_FFFF, "ID");
++    finish_flow();
++    settings_strict = 1'b0;
++
++    // coverage
++    for (int k = -(dump_stride - 1) / 2; k <= dump_stride / 2; k++) begin
++      if (stop_offset_count[k + OffsetBase] == 0) begin
++        fail($sformatf("coverage: no stop %0d smp edges from a dump", k));
++      end
++    end
++    for (int f = 0; f < 4; f++) begin
++      for (int j = WriteFirst; j < WriteFirst + WriteOffsets; j++) begin
++        if (write_offset_count[f][j] == 0) begin
++          fail($sformatf("coverage: no %s write %0d ctl cycles after the %s", f % 2 == 0 ? "gain" : "loop_enable", j,
++                         f >= 2 ? "stop" : "handshake"));
++        end
++      end
++    end
++    if (latest_dump < 0 || latest_dump >= OffsetBase) begin
++      fail("coverage: no record dumped after a stop was delivered");
++    end else begin
++      for (int j = WriteFirst; j < WriteFirst + WriteOffsets; j++) begin
++        if (late_dump_count[latest_dump][j] == 0) begin
++          fail($sformatf("coverage: no gain write %0d ctl cycles after a stop whose dump %0d smp edges after it was written",
++                         j, latest_dump));
++        end
++      end
++    end
++    if (stall_stop_count < StallStops) begin
++      fail($sformatf("coverage: %0d of %0d stops with records in the FIFO", stall_stop_count, StallStops));
++    end
++    if (quick_run_count == 0) begin
++      fail("coverage: run never set as soon as bit 5 fell");
++    end
++    foreach (reset_fall_count[d]) begin
++      if (d != Lrx && reset_fall_count[d] == 0) begin
++        fail($sformatf("coverage: bit 5 never fell after a %s reset while stopped", domain_name(d)));
++      end
++    end
++    if (status_following < trials || status_held < trials) begin
++      fail($sformatf("coverage: %0d reads judged with the copy following and %0d with the copy held, for %0d stops",
++                     status_following, status_held, trials));
++    end
++    $display("%0d stops around dumps, %0d in a stall, %0d STATUS reads judged, %0d of them after the copy must follow, %0d while it must hold",
++             trials, stall_stop_count, status_checked, status_following, status_held);
++    $display("latest dump written %0d smp edges after a stop, gain writes after such a stop at %0d to %0d ctl cycles: %0d",
++             latest_dump, WriteFirst, WriteFirst + WriteOffsets - 1, late_writes(latest_dump));
++    $display("FIGURE loop_stop_reads %0d", status_checked);
++  endtask
+diff -ruN a/tb/psync_tb_tests.svh b/tb/psync_tb_tests.svh
 --- a/tb/psync_tb_tests.svh
 +++ b/tb/psync_tb_tests.svh
 @@ -33,8 +33,11 @@
@@ -355,3 +881,11 @@ diff -ru a/tb/psync_tb_tests.svh b/tb/psync_tb_tests.svh
      if (domain == Ctl && ctl_reset_loose) begin
        content_loose_until_ps = now_ps() + 300 * core_period_ps;
      end
+@@ -2211,6 +2226,7 @@
+       "history_reads": run_history_reads();
+       "loop_writes": run_loop_writes();
+       "loop_epochs": run_loop_epochs();
++      "loop_stop": run_loop_stop();
+       default: fail($sformatf("no test named %s", test_name));
+     endcase
+     finish_run();
