@@ -14,7 +14,7 @@ METAL_DESIGN_125 := $(METAL_DIR)/design_125.json
 METAL_GRADES := $(TOP)_metal $(TOP)_metal_125
 
 .PHONY: metal-src metal-synth metal-layout metal-final metal-own-checks metal-function metal-bench-sizes \
-  metal-masks metal-handoff metal-signoff
+  metal-bench-fails metal-masks metal-handoff metal-signoff
 
 # Patched copy of the sources, and design files that name it
 $(METAL_DIR)/src.sha: FORCE
@@ -66,3 +66,26 @@ metal-bench-sizes: $(METAL_DESIGN)
 	@$(MAKE) --no-print-directory bench-sizes BUILD=$(METAL_DIR) RTL="$(METAL_RTL)" BENCH_FILES="$(METAL_BENCH_FILES)" \
 	  BENCH_INC=$(METAL_SRC)/tb BENCH_TESTS="$(or $(TESTS),$(METAL_BENCH_TESTS))" BENCH_SIZES="$(METAL_BENCH_SIZES)" \
 	  BENCH_PERIODS="$(METAL_BENCH_PERIODS)"
+
+# The stop run must refuse two bad designs at N = 24: the patched RTL with the
+# stop wait cut from 12 core cycles to 2, whose copy follows while the record
+# dumped at the stop is still on its way (a split epoch or an early fall of
+# STATUS bit 5), and release 1.5's RTL, whose bit 5 never falls while the
+# correlator is stopped.
+METAL_BAD := $(METAL_DIR)/bench_bad
+METAL_BAD_LOG = bench/n24/p$(SIGNOFF_PERIOD)/loop_stop.log
+
+metal-bench-fails: $(METAL_DESIGN)
+	@mkdir -p $(METAL_BAD)/wait $(METAL_BAD)/release15
+	sed -f tests/cases/stop_wait_short.sed $(METAL_SRC)/rtl/psync_estimator.sv > $(METAL_BAD)/wait/psync_estimator.sv
+	@! cmp -s $(METAL_SRC)/rtl/psync_estimator.sv $(METAL_BAD)/wait/psync_estimator.sv
+	@! $(MAKE) --no-print-directory bench-sizes BUILD=$(METAL_BAD)/wait BENCH_SIZES=24 BENCH_TESTS=loop_stop \
+	  RTL="$(subst $(METAL_SRC)/rtl/psync_estimator.sv,$(METAL_BAD)/wait/psync_estimator.sv,$(METAL_RTL))" \
+	  BENCH_FILES="$(METAL_BENCH_FILES)" BENCH_INC=$(METAL_SRC)/tb > $(METAL_BAD)/wait.txt 2>&1
+	grep "^FAIL bench N=24 period=$(SIGNOFF_PERIOD) test=loop_stop:" $(METAL_BAD)/wait.txt
+	grep -m 2 "ERROR.*\(split epoch\|loop settings pending fell while the block was stopped\)" $(METAL_BAD)/wait/$(METAL_BAD_LOG)
+	@! $(MAKE) --no-print-directory bench-sizes BUILD=$(METAL_BAD)/release15 BENCH_SIZES=24 BENCH_TESTS=loop_stop \
+	  RTL="$(RTL)" BENCH_FILES="$(METAL_BENCH_FILES)" BENCH_INC=$(METAL_SRC)/tb > $(METAL_BAD)/release15.txt 2>&1
+	grep "^FAIL bench N=24 period=$(SIGNOFF_PERIOD) test=loop_stop:" $(METAL_BAD)/release15.txt
+	grep -m 2 "ERROR.*loop settings pending \(did not fall\|still high\)" $(METAL_BAD)/release15/$(METAL_BAD_LOG)
+	@echo "loop_stop refused the short stop wait and release 1.5, as it must"
