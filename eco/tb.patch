@@ -74,7 +74,7 @@ diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
      if (elem == 0) begin
        copy_loaded(take);
        if (take_known(take)) begin
-@@ -211,6 +212,146 @@
+@@ -211,6 +212,147 @@
      end
    endfunction
  
@@ -82,10 +82,11 @@ diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
 +  // block is stopped and drained. Stopped means run 0 with the smp handshake complete, or the
 +  // record writer down. The core first sees the block stopped at some edge E0, and the copy follows
 +  // from E0 + StopWait on, but not before the last record taken has passed its state capture.
-+  // The ports give E0 only within bounds: after the write or reset that started the stop and after
-+  // the last STATUS read with bit 3 high, and at most one core cycle after the first read with
-+  // bit 3 low. A configuration write (CTRL or NCO_STEP) makes the handshake pending at its edge,
-+  // which ends the following there.
++  // The ports give E0 only within bounds. A STATUS read at ctl edge S shows bit 3 as it stood in
++  // the ctl cycle before S, and the core sees a change of it at the next core edge. So E0 is at
++  // least S + 1 core cycle after the last read with bit 3 high, and at most S - 1 for the first
++  // read with it low. A configuration write (CTRL or NCO_STEP) makes the handshake pending at
++  // its edge, which ends the following there.
 +  localparam int StopWait = 12;
 +
 +  typedef struct {
@@ -154,7 +155,7 @@ diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
 +    if (pending) begin
 +      stops[last].first_ps = edge_ps + core_period_ps;
 +    end else begin
-+      stops[last].last_ps = edge_ps;
++      stops[last].last_ps = edge_ps - core_period_ps;
 +    end
 +  endfunction
 +
@@ -221,7 +222,7 @@ diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
    // STATUS bit 5, loop settings pending, is high while the registers differ from the copy. Each
    // read is judged once every take before it is known.
    typedef struct {
-@@ -222,33 +363,97 @@
+@@ -222,33 +364,97 @@
    status_sample_t status_samples [$];
    longint         status_checked = 0;
    longint         status_high = 0;
@@ -333,7 +334,7 @@ diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
        return -1;
      end
      registers = setting_at(edge_ps);
-@@ -277,10 +482,25 @@
+@@ -277,10 +483,25 @@
        end
        status_checked++;
        status_high += status_samples[i].pending;
@@ -365,7 +366,7 @@ diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
 diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 --- a/tb/psync_tb_stop.svh
 +++ b/tb/psync_tb_stop.svh
-@@ -0,0 +1,481 @@
+@@ -0,0 +1,532 @@
 +// Loop settings with the correlator stopped (release 1.6)
 +
 +  // Coverage of the stop run. A stop is placed by the first smp edge after the CTRL write that
@@ -377,12 +378,13 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +  localparam int WriteFirst = 3;
 +  localparam int WriteOffsets = 7;
 +  localparam int StallStops = 4;
++  localparam int Families = 5;
 +
 +  // offsets are kept with OffsetBase added
 +  localparam int OffsetBase = 16;
 +
 +  int     stop_offset_count [32];
-+  int     write_offset_count [4][32];
++  int     write_offset_count [Families][32];
 +  int     late_dump_count [32][32];
 +  int     latest_dump = -1000;
 +  longint stop_dump_ps = -1;
@@ -409,6 +411,7 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +      return;
 +    end
 +    edge_ps = result.accept_ps - ctl_period_ps;
++    trace($sformatf("STATUS at %0d ps: %08h", edge_ps, data));
 +    sample.edge_ps = edge_ps;
 +    sample.pending = data[5];
 +    sample.strict = 1'b0;
@@ -429,19 +432,40 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +    seen_ps = now_ps();
 +  endtask
 +
-+  // reads until bit 5 has read 0 `enough` times
++  // Reads until bit 5 has read 0 `enough` times. The reads are spaced so that one falls on the ctl
++  // edge StopWait core cycles after the last read that saw the handshake complete, which is where
++  // the rule first allows no more doubt when the stop alone sets the bound.
 +  task automatic stop_poll_fall(input int limit_cycles, input int enough, output bit fell, output longint fall_ps);
 +    bit [31:0] data;
 +    longint read_ps;
 +    longint until_ps;
++    longint bound_ps;
++    bit pending;
 +    int low_reads;
 +    until_ps = now_ps() + longint'(limit_cycles) * core_period_ps;
++    bound_ps = stop_seen_ps + StopWait * core_period_ps;
++    if (stop_open() && stops[stops.size() - 1].last_ps != Never) begin
++      bound_ps = stops[stops.size() - 1].last_ps + (StopWait + 1) * core_period_ps;
++    end
++    pending = 1'b0;
 +    low_reads = 0;
 +    fell = 1'b0;
 +    fall_ps = -1;
 +    while (now_ps() < until_ps && low_reads < enough) begin
++      while ((bound_ps - now_ps() - ctl_period_ps + drive_ps) % (3 * ctl_period_ps) != 0
++             && now_ps() + ctl_period_ps - drive_ps < bound_ps) begin
++        @(posedge ctl_clk);
++        #(drive_ps * 1ps);
++      end
 +      stop_status(data, read_ps);
-+      if (read_ps >= 0 && !data[5] && !data[3]) begin
++      if (read_ps < 0) begin
++        continue;
++      end
++      if (pending && !data[3]) begin
++        bound_ps = read_ps + StopWait * core_period_ps;
++      end
++      pending = data[3];
++      if (!data[5] && !data[3]) begin
 +        if (low_reads == 0) begin
 +          fall_ps = read_ps;
 +        end
@@ -564,6 +588,9 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +  // Sets run again and waits for the priming epoch, and with settle for the first admitted one
 +  // too. That epoch reloads every element (gap 31), so its updates do not depend on the gains.
 +  task automatic stop_restart(input bit settle);
++    if (stream_on) begin
++      stream_stop();
++    end
 +    ctrl_write(1'b1, 1'b1, set_select, 1'b1, epoch_code);
 +    stop_capture_from_ps = Never;
 +    block_stopped = 1'b0;
@@ -582,11 +609,13 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +  endfunction
 +
 +  // A stop around a dump, then a gain or loop_enable write. Families 0 and 1 write a number of ctl
-+  // cycles after the handshake is seen complete, families 2 and 3 after the stop itself, before
++  // cycles after the handshake is seen complete, families 2 to 4 after the stop itself, before
 +  // the host can know. Family 2 runs in an epoch whose updates depend on the gains, and stops at
 +  // the offset whose dump was the latest seen written after a stop, which puts a dump at the smp
 +  // edge that takes run 0. Its gain write then lands before or after the core first sees the
-+  // stop while that dump's record is still on its way to the FIFO.
++  // stop while that dump's record is still on its way to the FIFO. Family 4 writes the gains
++  // early at any offset, mostly with nothing left to capture, so that the wait alone holds bit 5.
++  // Even families write the gains, odd ones loop_enable.
 +  task automatic stop_trial(input int number, input int family);
 +    int target;
 +    int offset;
@@ -608,7 +637,7 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +    end else if (family == 2) begin
 +      wait_epochs(1);
 +    end
-+    target = family == 2 && latest_dump > -OffsetBase ? -latest_dump : stop_offset_least();
++    target = family == 2 && latest_dump > -OffsetBase ? number % 2 - latest_dump : stop_offset_least();
 +    write_offset = write_offset_least(family);
 +    core_wait(random_range(0, RecordSpacing * elements));
 +    stop_dump_ps = -1;
@@ -621,10 +650,21 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +      stop_handshake(stop_seen_ps);
 +    end
 +
++    // Before a write that comes ahead of the handshake, STATUS is read back to back up to the
++    // write, so that the last read with bit 3 high bounds the core's first sight of the stop
++    // closely and lands on the handshake's own ctl edge at some write offsets.
 +    from_ps = blind ? stop_write_ps : stop_seen_ps;
 +    while (now_ps() < from_ps + longint'(write_offset - 1) * ctl_period_ps) begin
-+      @(posedge ctl_clk);
-+      #(drive_ps * 1ps);
++      longint gap_ps;
++      gap_ps = from_ps + longint'(write_offset) * ctl_period_ps - (now_ps() - drive_ps + ctl_period_ps);
++      if (blind && gap_ps >= 3 * ctl_period_ps && gap_ps % (3 * ctl_period_ps) == 0) begin
++        bit [31:0] data;
++        longint read_ps;
++        stop_status(data, read_ps);
++      end else begin
++        @(posedge ctl_clk);
++        #(drive_ps * 1ps);
++      end
 +    end
 +    stop_setting_write(gains, write_ps);
 +    write_offset = int'((write_ps - from_ps) / ctl_period_ps);
@@ -634,7 +674,7 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +    if (blind) begin
 +      stop_handshake(stop_seen_ps);
 +    end
-+    stream_stop();
++    stream_on = 1'b0;
 +
 +    // with quick, run is set right after the read that first shows bit 5 low
 +    stop_poll_fall(200, quick ? 1 : 5, fell, fall_ps);
@@ -665,13 +705,25 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +                    number, offset, stop_write_ps, dumped, stop_seen_ps, gains ? "gains" : "loop_enable", write_ps));
 +  endtask
 +
-+  function automatic int late_writes(input int dumped);
++  // Family 2 writes at an offset that came with a record dumped at the latest smp edge seen to
++  // take a dump after a stop, or one edge before it, because that edge moves by one with the
++  // phase of smp_clk
++  function automatic int late_writes_at(input int write_offset);
 +    int count;
 +    count = 0;
-+    if (dumped >= 0 && dumped < OffsetBase) begin
-+      for (int j = 0; j < 32; j++) begin
-+        count += late_dump_count[dumped][j];
++    for (int dumped = latest_dump - 1; dumped <= latest_dump; dumped++) begin
++      if (dumped >= 0 && dumped < OffsetBase) begin
++        count += late_dump_count[dumped][write_offset];
 +      end
++    end
++    return count;
++  endfunction
++
++  function automatic int late_writes();
++    int count;
++    count = 0;
++    for (int j = WriteFirst; j < WriteFirst + WriteOffsets; j++) begin
++      count += late_writes_at(j);
 +    end
 +    return count;
 +  endfunction
@@ -682,7 +734,7 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +    for (int j = WriteFirst; j < WriteFirst + WriteOffsets; j++) begin
 +      missing += write_offset_count[family][j] == 0;
 +      if (family == 2) begin
-+        missing += latest_dump < 0 || latest_dump >= OffsetBase || late_dump_count[latest_dump][j] == 0;
++        missing += late_writes_at(j) == 0;
 +      end
 +    end
 +    return missing;
@@ -775,9 +827,9 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +    trials = 0;
 +    do begin
 +      int family;
-+      family = trials % 4;
-+      for (int f = 0; f < 4 && trial_missing(family) == 0; f++) begin
-+        family = (family + 1) % 4;
++      family = trials % Families;
++      for (int f = 0; f < Families && trial_missing(family) == 0; f++) begin
++        family = (family + 1) % Families;
 +      end
 +      stop_trial(trials, family);
 +      trials++;
@@ -785,10 +837,10 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +      for (int k = -(dump_stride - 1) / 2; k <= dump_stride / 2; k++) begin
 +        missing += stop_offset_count[k + OffsetBase] == 0;
 +      end
-+      for (int f = 0; f < 4; f++) begin
++      for (int f = 0; f < Families; f++) begin
 +        missing += trial_missing(f);
 +      end
-+    end while (missing > 0 && trials < 160);
++    end while (missing > 0 && trials < 100);
 +
 +    for (int number = 0; number < StallStops; number++) begin
 +      stop_stalled(number);
@@ -808,11 +860,11 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +        fail($sformatf("coverage: no stop %0d smp edges from a dump", k));
 +      end
 +    end
-+    for (int f = 0; f < 4; f++) begin
++    for (int f = 0; f < Families; f++) begin
 +      for (int j = WriteFirst; j < WriteFirst + WriteOffsets; j++) begin
 +        if (write_offset_count[f][j] == 0) begin
-+          fail($sformatf("coverage: no %s write %0d ctl cycles after the %s", f % 2 == 0 ? "gain" : "loop_enable", j,
-+                         f >= 2 ? "stop" : "handshake"));
++          fail($sformatf("coverage: no %s write %0d ctl cycles after the %s (family %0d)",
++                         f % 2 == 0 ? "gain" : "loop_enable", j, f >= 2 ? "stop" : "handshake", f));
 +        end
 +      end
 +    end
@@ -820,9 +872,9 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +      fail("coverage: no record dumped after a stop was delivered");
 +    end else begin
 +      for (int j = WriteFirst; j < WriteFirst + WriteOffsets; j++) begin
-+        if (late_dump_count[latest_dump][j] == 0) begin
-+          fail($sformatf("coverage: no gain write %0d ctl cycles after a stop whose dump %0d smp edges after it was written",
-+                         j, latest_dump));
++        if (late_writes_at(j) == 0) begin
++          fail($sformatf("coverage: no gain write %0d ctl cycles after a stop whose dump %0d or %0d smp edges after it was written",
++                         j, latest_dump - 1, latest_dump));
 +        end
 +      end
 +    end
@@ -844,7 +896,7 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +    $display("%0d stops around dumps, %0d in a stall, %0d STATUS reads judged, %0d of them after the copy must follow, %0d while it must hold",
 +             trials, stall_stop_count, status_checked, status_following, status_held);
 +    $display("latest dump written %0d smp edges after a stop, gain writes after such a stop at %0d to %0d ctl cycles: %0d",
-+             latest_dump, WriteFirst, WriteFirst + WriteOffsets - 1, late_writes(latest_dump));
++             latest_dump, WriteFirst, WriteFirst + WriteOffsets - 1, late_writes());
 +    $display("FIGURE loop_stop_reads %0d", status_checked);
 +  endtask
 diff -ruN a/tb/psync_tb_tests.svh b/tb/psync_tb_tests.svh
