@@ -20,10 +20,6 @@ design["model"] = [moved(path) for path in design["model"]]
 bench = design["bench"]
 for key in ("files", "inc", "data"):
     bench[key] = [moved(path) for path in bench[key]]
-
-# The stopped-correlator run of the patched testbench
-if "+test=loop_stop" not in bench["plusargs"]:
-    bench["plusargs"].append("+test=loop_stop")
 with open(target, "w") as file:
     json.dump(design, file, indent=2)
     file.write("\n")

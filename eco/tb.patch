@@ -74,7 +74,7 @@ diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
      if (elem == 0) begin
        copy_loaded(take);
        if (take_known(take)) begin
-@@ -211,6 +212,147 @@
+@@ -211,6 +212,149 @@
      end
    endfunction
  
@@ -98,6 +98,8 @@ diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
 +  } stop_t;
 +
 +  stop_t  stops [$];
++  longint stop_earliest [$];
++  longint stop_latest [$];
 +  bit     run_register = 1'b0;
 +  longint takes_early [$];
 +  longint takes_late [$];
@@ -184,8 +186,8 @@ diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
 +    end
 +    last = stop.last_ps + StopWait * core_period_ps;
 +    foreach (takes_late[k]) begin
-+      if (takes_late[k] < stop.end_late_ps && takes_late[k] + 6 * core_period_ps > last) begin
-+        last = takes_late[k] + 6 * core_period_ps;
++      if (takes_late[k] < stop.end_late_ps && takes_late[k] + 5 * core_period_ps > last) begin
++        last = takes_late[k] + 5 * core_period_ps;
 +      end
 +    end
 +    return last;
@@ -222,7 +224,7 @@ diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
    // STATUS bit 5, loop settings pending, is high while the registers differ from the copy. Each
    // read is judged once every take before it is known.
    typedef struct {
-@@ -222,33 +364,97 @@
+@@ -222,33 +366,97 @@
    status_sample_t status_samples [$];
    longint         status_checked = 0;
    longint         status_high = 0;
@@ -305,8 +307,8 @@ diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
 +        if (stops[s].first_ps > cap_ps || stops[s].end_late_ps < stops[s].first_ps) begin
 +          continue;
 +        end
-+        earliest = follow_earliest(stops[s]);
-+        latest = follow_latest(stops[s]);
++        earliest = stop_earliest[s];
++        latest = stop_latest[s];
 +        if (!applies(earliest, edge_ps) || stops[s].end_late_ps < earliest) begin
 +          if (pass == 1 && stops[s].end_late_ps > cap_ps) begin
 +            judged_stopped = 1'b1;
@@ -334,7 +336,20 @@ diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
        return -1;
      end
      registers = setting_at(edge_ps);
-@@ -277,10 +483,25 @@
+@@ -265,6 +473,12 @@
+   endfunction
+ 
+   function automatic void check_status_samples();
++    stop_earliest.delete();
++    stop_latest.delete();
++    foreach (stops[s]) begin
++      stop_earliest.push_back(follow_earliest(stops[s]));
++      stop_latest.push_back(follow_latest(stops[s]));
++    end
+     foreach (status_samples[i]) begin
+       int expected;
+       expected = pending_expected(status_samples[i].edge_ps);
+@@ -277,10 +491,25 @@
        end
        status_checked++;
        status_high += status_samples[i].pending;
@@ -366,7 +381,7 @@ diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
 diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 --- a/tb/psync_tb_stop.svh
 +++ b/tb/psync_tb_stop.svh
-@@ -0,0 +1,532 @@
+@@ -0,0 +1,544 @@
 +// Loop settings with the correlator stopped (release 1.6)
 +
 +  // Coverage of the stop run. A stop is placed by the first smp edge after the CTRL write that
@@ -389,6 +404,7 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +  int     latest_dump = -1000;
 +  longint stop_dump_ps = -1;
 +  bit     block_stopped = 1'b0;
++  int     stop_trials = 0;
 +  int     stall_stop_count = 0;
 +  int     quick_run_count = 0;
 +  int     reset_fall_count [4];
@@ -815,24 +831,27 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +    block_stopped = 1'b1;
 +  endtask
 +
-+  task automatic run_loop_stop();
-+    int trials;
++  // The stops, from a running correlator with samples flowing or not. The run ends stopped.
++  task automatic loop_stops();
 +    int missing;
-+    bring_up(0, 32'h0E00_0000 + (random32() & 32'h00FF_FF00), 32'h0001_2000);
-+    wait_epochs(2);
 +    host_jitter = 1'b0;
 +    settings_strict = 1'b1;
++    if (!stream_on) begin
++      ctrl_write(1'b0, loop_enable, set_select, 1'b1, epoch_code);
++      wait_smp_config();
++      block_stopped = 1'b1;
++    end
 +
-+    // stops around dumps until every offset has been met by a stop and by both kinds of write
-+    trials = 0;
++    // stops around dumps until every offset has been met by a stop and by each family of write
++    stop_trials = 0;
 +    do begin
 +      int family;
-+      family = trials % Families;
++      family = stop_trials % Families;
 +      for (int f = 0; f < Families && trial_missing(family) == 0; f++) begin
 +        family = (family + 1) % Families;
 +      end
-+      stop_trial(trials, family);
-+      trials++;
++      stop_trial(stop_trials, family);
++      stop_trials++;
 +      missing = 0;
 +      for (int k = -(dump_stride - 1) / 2; k <= dump_stride / 2; k++) begin
 +        missing += stop_offset_count[k + OffsetBase] == 0;
@@ -840,7 +859,7 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +      for (int f = 0; f < Families; f++) begin
 +        missing += trial_missing(f);
 +      end
-+    end while (missing > 0 && trials < 100);
++    end while (missing > 0 && stop_trials < 100);
 +
 +    for (int number = 0; number < StallStops; number++) begin
 +      stop_stalled(number);
@@ -849,12 +868,11 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +    stop_reset(Ctl);
 +    stop_reset(Core);
 +    stop_reset(Smp);
-+
 +    reg_expect(RegId, {IdCodeVersion, 8'(elements)}, 32'hFFFF_FFFF, "ID");
-+    finish_flow();
-+    settings_strict = 1'b0;
++  endtask
 +
-+    // coverage
++  // coverage of the stops, once the STATUS reads are judged
++  function automatic void loop_stops_covered();
 +    for (int k = -(dump_stride - 1) / 2; k <= dump_stride / 2; k++) begin
 +      if (stop_offset_count[k + OffsetBase] == 0) begin
 +        fail($sformatf("coverage: no stop %0d smp edges from a dump", k));
@@ -889,14 +907,23 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +        fail($sformatf("coverage: bit 5 never fell after a %s reset while stopped", domain_name(d)));
 +      end
 +    end
-+    if (status_following < trials || status_held < trials) begin
++    if (status_following < stop_trials || status_held < stop_trials) begin
 +      fail($sformatf("coverage: %0d reads judged with the copy following and %0d with the copy held, for %0d stops",
-+                     status_following, status_held, trials));
++                     status_following, status_held, stop_trials));
 +    end
 +    $display("%0d stops around dumps, %0d in a stall, %0d STATUS reads judged, %0d of them after the copy must follow, %0d while it must hold",
-+             trials, stall_stop_count, status_checked, status_following, status_held);
++             stop_trials, stall_stop_count, status_checked, status_following, status_held);
 +    $display("latest dump written %0d smp edges after a stop, gain writes after such a stop at %0d to %0d ctl cycles: %0d",
 +             latest_dump, WriteFirst, WriteFirst + WriteOffsets - 1, late_writes());
++  endfunction
++
++  task automatic run_loop_stop();
++    bring_up(0, 32'h0E00_0000 + (random32() & 32'h00FF_FF00), 32'h0001_2000);
++    wait_epochs(2);
++    loop_stops();
++    finish_flow();
++    settings_strict = 1'b0;
++    loop_stops_covered();
 +    $display("FIGURE loop_stop_reads %0d", status_checked);
 +  endtask
 diff -ruN a/tb/psync_tb_tests.svh b/tb/psync_tb_tests.svh
@@ -933,7 +960,32 @@ diff -ruN a/tb/psync_tb_tests.svh b/tb/psync_tb_tests.svh
      if (domain == Ctl && ctl_reset_loose) begin
        content_loose_until_ps = now_ps() + 300 * core_period_ps;
      end
-@@ -2211,6 +2226,7 @@
+@@ -2050,8 +2065,9 @@
+   endfunction
+ 
+   // The epoch copy of the loop settings: writes at random points of an epoch, a core reset and a
+-  // ctl reset inside an epoch, and loop_enable set together with run, with STATUS bit 5 read
+-  // throughout
++  // ctl reset inside an epoch, loop_enable set together with run, and the stops of release 1.6,
++  // with STATUS bit 5 read throughout. The stops also run alone as loop_stop, because the bench
++  // may list no more than twelve runs.
+   task automatic run_loop_epochs();
+     int epoch_cycles;
+     int first;
+@@ -2152,8 +2168,12 @@
+       end
+     end
+ 
++    // with the correlator stopped (release 1.6)
++    loop_stops();
++
+     finish_flow();
+     settings_strict = 1'b0;
++    loop_stops_covered();
+     check_quiet_state("after the epoch copy checks");
+     $display("%0d STATUS reads judged against the epoch copy, %0d of them with loop settings pending",
+              status_checked, status_high);
+@@ -2211,6 +2231,7 @@
        "history_reads": run_history_reads();
        "loop_writes": run_loop_writes();
        "loop_epochs": run_loop_epochs();
