@@ -381,7 +381,7 @@ diff -ruN a/tb/psync_tb_settings.svh b/tb/psync_tb_settings.svh
 diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 --- a/tb/psync_tb_stop.svh
 +++ b/tb/psync_tb_stop.svh
-@@ -0,0 +1,544 @@
+@@ -0,0 +1,560 @@
 +// Loop settings with the correlator stopped (release 1.6)
 +
 +  // Coverage of the stop run. A stop is placed by the first smp edge after the CTRL write that
@@ -405,6 +405,7 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +  longint stop_dump_ps = -1;
 +  bit     block_stopped = 1'b0;
 +  int     stop_trials = 0;
++  int     epoch_stop_count = 0;
 +  int     stall_stop_count = 0;
 +  int     quick_run_count = 0;
 +  int     reset_fall_count [4];
@@ -516,12 +517,15 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +
 +  // smp edges from the nearest dump of an admitted epoch to the first smp edge after a ctl edge,
 +  // predicted from the shadow while the samples run without gaps; 1000 where no dump is near
++  int dump_sample;
++
 +  function automatic int dump_offset(input longint edge_ps);
 +    longint edge_now;
 +    longint edge_write;
 +    longint length;
 +    longint first;
 +    int best;
++    dump_sample = -1;
 +    if (!corr_tracking || !stream_on || !corr_active) begin
 +      return 1000;
 +    end
@@ -534,15 +538,17 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +      longint sample;
 +      int offset;
 +      sample = first + (edge_write + d - edge_now) - 1;
-+      if (sample < 0 || sample >= length || corr_priming) begin
++      if (sample < 0 || (sample < length && corr_priming)) begin
 +        continue;
 +      end
++      sample = sample % length;
 +      if (sample % dump_stride != 0 || sample >= longint'(dump_stride) * elements) begin
 +        continue;
 +      end
 +      offset = -d;
 +      if (offset * offset < best * best || (offset * offset == best * best && offset > best)) begin
 +        best = offset;
++        dump_sample = int'(sample);
 +      end
 +    end
 +    return best;
@@ -577,7 +583,8 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +  // are optional, because the dump at the smp edge that takes run 0 is still written. The shadow
 +  // counts one more sample after tracking_stop_ps, so that is set one smp cycle before the window
 +  // closes.
-+  task automatic stop_at_dump(input int target, output int offset);
++  // With first, the stop comes at or before the element-0 dump of an epoch, at any offset.
++  task automatic stop_at_dump(input int target, input bit first, output int offset);
 +    int waited;
 +    longint stop_ps;
 +    waited = 0;
@@ -586,9 +593,15 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +      #(drive_ps * 1ps);
 +      waited++;
 +      offset = dump_offset(now_ps() - drive_ps + 2 * ctl_period_ps);
-+      if (offset == target || (waited > 4000 && offset < 1000)) begin
++      if (first ? dump_sample == 0 && offset <= 0 : offset == target) begin
 +        break;
 +      end
++      if (waited > 4000 && offset < 1000) begin
++        break;
++      end
++    end
++    if (dump_sample == 0 && offset <= 0) begin
++      epoch_stop_count++;
 +    end
 +    stop_ps = now_ps() - drive_ps + 2 * ctl_period_ps;
 +    stop_capture_from_ps = stop_ps - ctl_period_ps;
@@ -657,7 +670,7 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +    write_offset = write_offset_least(family);
 +    core_wait(random_range(0, RecordSpacing * elements));
 +    stop_dump_ps = -1;
-+    stop_at_dump(target, offset);
++    stop_at_dump(target, family != 2 && number % 7 == 3, offset);
 +    block_stopped = 1'b1;
 +    if (offset >= -(dump_stride - 1) / 2 && offset <= dump_stride / 2) begin
 +      stop_offset_count[offset + OffsetBase]++;
@@ -899,6 +912,9 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +    if (stall_stop_count < StallStops) begin
 +      fail($sformatf("coverage: %0d of %0d stops with records in the FIFO", stall_stop_count, StallStops));
 +    end
++    if (epoch_stop_count == 0) begin
++      fail("coverage: no stop at or before the element-0 dump of an epoch");
++    end
 +    if (quick_run_count == 0) begin
 +      fail("coverage: run never set as soon as bit 5 fell");
 +    end
@@ -911,8 +927,8 @@ diff -ruN a/tb/psync_tb_stop.svh b/tb/psync_tb_stop.svh
 +      fail($sformatf("coverage: %0d reads judged with the copy following and %0d with the copy held, for %0d stops",
 +                     status_following, status_held, stop_trials));
 +    end
-+    $display("%0d stops around dumps, %0d in a stall, %0d STATUS reads judged, %0d of them after the copy must follow, %0d while it must hold",
-+             stop_trials, stall_stop_count, status_checked, status_following, status_held);
++    $display("%0d stops around dumps (%0d at an element-0 dump), %0d in a stall, %0d STATUS reads judged, %0d of them after the copy must follow, %0d while it must hold",
++             stop_trials, epoch_stop_count, stall_stop_count, status_checked, status_following, status_held);
 +    $display("latest dump written %0d smp edges after a stop, gain writes after such a stop at %0d to %0d ctl cycles: %0d",
 +             latest_dump, WriteFirst, WriteFirst + WriteOffsets - 1, late_writes());
 +  endfunction
