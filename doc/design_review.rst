@@ -617,11 +617,14 @@ requirements, the whole plan, release 1.5's RTL of the estimator, host,
 smp bridge, dump scheduler, correlator, record writer and FIFO, the
 interface document, the integration notes on spare cells and the own
 checks, with cases at stop, in drains, at resets and with ``smp_clk``
-stopped. Nothing was run. The rest held: the frozen table passes for a
-correct metal-only change, the new terms come from ctl registers and core
-synchronizer outputs so no crossing is added, and the locked testbench's
-expectations (bit 5 high while stopped, ``ID`` version 2) change only in the
-patched copy. The covering runs below are planned and have not been run.
+stopped. Nothing was run for the review. The rest held: the new terms come
+from ctl registers and core synchronizer outputs so no crossing is added,
+and the locked testbench's expectations (bit 5 high while stopped, ``ID``
+version 2) change only in the patched copy. The review took the frozen table
+with every used spare under ``except`` to pass for a correct change; the
+sign-off command refuses except names that match no change, so the table
+names only the spares on the clock tree (release record of 1.6). The
+covering runs below were run on the change and are recorded there.
 
 .. list-table::
    :header-rows: 1
@@ -646,8 +649,12 @@ patched copy. The covering runs below are planned and have not been run.
        pipeline at both grades at the worst phase with one extra resolution
        cycle per synchronizer (interface document, section Loop settings
        while stopped).
-     - ``loop_stop`` of the patched testbench (planned): stops at each smp
-       offset around a dump, writes at each core offset after the handshake
+     - The stop runs of the patched testbench (``loop_stop``, which the
+       listed run ``loop_epochs`` also runs): stops at each smp offset
+       around a dump and gain writes after the dumped record reached the
+       FIFO, passing at N = 16, 24 and 32 and both core periods;
+       ``make metal-bench-fails`` sees a 2-cycle wait refused with a split
+       epoch
    * - M2
      - serious
      - The RTL has no FIFO empty net, and the pointer compare is wrong both
@@ -661,8 +668,11 @@ patched copy. The covering runs below are planned and have not been run.
        No read is issued while the writer is down or the pointers are
        equal. The estimator is idle when no record lies between its take
        and its state capture.
-     - ``loop_stop`` (planned): a stop in a drain after a ``wgt_ready``
-       stall, and an smp reset while stopped with bit 5 required to fall
+     - The stop runs: 4 stops in a drain after a ``wgt_ready`` stall, and
+       an smp reset while stopped with bit 5 required to fall;
+       ``make metal-bench-fails`` sees a read side that is idle with a
+       record in its output register refused. A mutant with ``sram_read``
+       left out of the idle term survives (release record of 1.6)
    * - M3
      - minor
      - With ``smp_clk`` stopped after run is cleared, the handshake never
@@ -680,5 +690,7 @@ patched copy. The covering runs below are planned and have not been run.
      - The chain-length check lists used spare flops by name as functional
        flops off the chains. The hold-area check counts a spare used for
        hold as a hold cell, by cause.
-     - The own checks on the changed layout (planned), each seen to fail
-       once on a bad input
+     - ``make metal-own-checks`` on the changed layout at both core
+       periods, and ``make chain-lengths-fails hold-area-fails``, which
+       see a used spare flop on a chain and spares on ``metal_hold_`` nets
+       over the budget refused

@@ -2349,8 +2349,8 @@ core synchronizer outputs, so it adds no crossing:
   ``writer_down`` from the read side's synchronizer of the writer's
   quiesce. ``ctl_cfg_pending`` is formed from the handshake's ``cfg_dirty``,
   ``cfg_toggle`` and ``cfg_ack_sync`` in ``u_smp_bridge``.
-* ``stop_count_q`` counts the cycles with ``block_stopped`` high, stops at
-  12 and clears in a cycle with it low. Four bits hold 0 to 12, and the
+* ``stop_count_q`` counts the cycles with ``block_stopped`` high, holds
+  once it reaches 12 and clears in a cycle with it low. Four bits hold 0 to 12, and the
   count needs no reset, because a ctl reset holds the configuration
   pending and so clears it.
 * ``read_idle`` in the read side of the record FIFO is low when a read is
@@ -2364,10 +2364,43 @@ core synchronizer outputs, so it adds no crossing:
   in the cycle that starts a register read of address 0x0000. Release 1.5
   reads that bit of ``ID`` as 0.
 
-We expect about 4 flops and 16 gates from three clusters beside
-``u_estimator`` and the FIFO's read side, and one OR gate near the host's
-read data. FIGURE: the cells used, by cluster and by function, from the
-change's layout stage.
+The change's layout stage built this from 27 spare cells of seven
+clusters (report ``metal_change.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place (um)
+     - Spares used
+     - Function
+   * - 071
+     - 900, 1348, beside the copy
+     - 2 flops, ``buf_4``, and2, nand2, xor2, xnor2, a21oi, 2 nor2, inv, o21ai
+     - count bits 0 and 1, their clock, the count's steps and clears, the
+       inverted load select and the new load select
+   * - 063, 064
+     - 839, 1400 and 866, 1293
+     - 2 flops, 2 and2, xnor2, 3 nor2, nand2
+     - count bits 2 and 3, carries, steps and clears, the follow term
+   * - 053
+     - 790, 1310, beside the handshake
+     - nor2, a21oi
+     - ``block_stopped`` (as its inverse) from ``cfg_dirty``, the toggle
+       compare and ``CTRL.run``, with ``writer_down``
+   * - 117, 121
+     - 1419, 1340 and 1453, 1310, beside the read side
+     - 2 nor2, nand2
+     - ``read_idle`` (as its inverse)
+   * - 040
+     - 661, 1442, beside the host's read data
+     - or2
+     - ``ID`` bit 8
+
+``ctl_cfg_pending`` has no net of its own in release 1.5's netlist, where
+synthesis folded it into the STATUS read and the launch logic, so it is
+formed again from spares. The issue term with the quiesce has its own net
+at the D input of ``sram_read``, which the stage reads.
 
 The wait exists because the dump scheduler decides a dump from ``run`` as
 it stood before the smp edge that takes run 0, so a record can still be
@@ -2395,8 +2428,7 @@ handshake's registers and ``CTRL.run``, the ``ID`` read decode and the D
 input of ``rdata_q[8]``. It never names an anonymous net, whose name and
 polarity belong to one synthesis run (release 1.1 found gain bits held
 inverted under such nets). A term that has no net of its own in the
-netlist, such as the issue term or the pointer compare folded into a
-larger gate, is rebuilt from spare gates. The stage builds the new
+netlist is rebuilt from spare gates. The stage builds the new
 logic only from spare cells within reach of those nets, takes the inputs it
 uses off their tie nets, and routes only the nets that it touched. No cell
 is added, moved, resized or removed, and the filler cells stay, so the base
@@ -2404,10 +2436,16 @@ layers (everything up to the contacts) are release 1.5's.
 
 Each used flop is clocked from the spare report's leaf for its cluster in
 the core domain, or through the cluster's ``buf_4`` from an ungated upstream
-net of the core tree where that leaf is full or too far. Its skew against
+net of the core tree where that leaf is full or too far. The copy's own leaf
+holds 8 sinks, so the four count registers take core_clk through cluster
+071's ``buf_4`` from the net that feeds that leaf's buffer. Their outputs
+carry the RTL registers' names (``u_estimator.stop_count_q[0]`` to
+``[3]``), by which equivalence pairs them with the registers that they
+stand for, since the cells keep their spare names. Its skew against
 the core domain is measured at the slow and fast corners, with the 0.6 ns
 limit. The flops stay off the scan chains, with their scan inputs and
-enables on the tie-low nets and their resets on the tie-high net. A setup
+enables on the tie-low nets and their resets on the tie-high net, and are
+cleared through their D inputs. A setup
 or hold miss on a new path is fixed with spare buffers, inverter pairs or a
 different cluster, never with a new cell. The own checks count the used
 spares plainly. The chain-length check lists used spare flops by name as
@@ -2426,10 +2464,14 @@ Sign-off and masks
 the same locked limits as ``psync`` and ``psync_125`` and read the patched
 copy's design files. Their ``[frozen]`` table is written by the change's
 layout stage against release 1.5's routed database. It keeps the ports,
-base_layers, pins, pin_order and outline, freezes TopVia1, TopMetal1 and
-every other layer that the comparison shows the change does not need, and
-names under ``except`` only the spare cells that the change uses, with the
-reason. The goals hold cells_added, cells_moved and cells_removed at 0 and
+base_layers, pins, pin_order, outline and clock tree, freezes TopVia1,
+TopMetal1 and every other layer that the comparison shows the change does
+not need, and names under ``except`` only spare cells that the change uses,
+with the reason. The sign-off command refuses an ``except`` name that
+matches no change, and a spare gate, which keeps its cell and place, is a
+change to none of the kept items. So ``except`` names the four count
+registers and their ``buf_4``, which join the clock tree, and the table's
+comment lists the 22 spare gates. The goals hold cells_added, cells_moved and cells_removed at 0 and
 ``power_mw`` at most 30.0 mW, the goal of release 1.2. Equivalence compares the
 changed netlist with the patched RTL and with its synthesis. ``make
 signoff`` builds release 1.5's database and then the change, and signs off
@@ -2438,8 +2480,12 @@ both configurations with the own checks at both core periods.
 The masks that differ from release 1.5 come from a layer-by-layer
 comparison of the two GDS files, since the chip's mask order depends on
 them. Signals may use Metal1 to Metal5 and their vias, and TopVia1 and
-TopMetal1 (the grid) must not change. FIGURE: the layers that differ and
-the layers frozen besides TopVia1 and TopMetal1, from that comparison.
+TopMetal1 (the grid) must not change. The comparison found every base
+layer identical and Metal1 to Metal5 with Via1 to Via4 changed, so nine
+masks are new and only TopVia1 and TopMetal1 are frozen besides the base
+layers. The router's own routes of the 40 touched nets reach Metal5 on
+nine of them. Keeping Metal5 and Via4 would need the touched nets routed
+below Metal5 while every other wire stays put (release record of 1.6).
 
 The patched testbench's ``loop_stop`` run stops the correlator at each
 smp cycle offset around a dump and in a drain after a ``wgt_ready`` stall,

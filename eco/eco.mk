@@ -167,16 +167,17 @@ metal-equivalence: $(METAL_FINAL)/$(TOP).v $(METAL_SYNTH)/$(TOP).v
 	$(MAKE) --no-print-directory equivalence-final FINAL_DIR=$(METAL_FINAL) SYNTH_DIR=$(METAL_SYNTH) \
 	  RTL="$(METAL_RTL)" BUILD=$(METAL_DIR)
 
-# The stop run must refuse two bad designs at N = 24: the patched RTL with the
-# stop wait cut from 12 core cycles to 2, whose copy follows while the record
-# dumped at the stop is still on its way (a split epoch or an early fall of
-# STATUS bit 5), and release 1.5's RTL, whose bit 5 never falls while the
-# correlator is stopped.
+# The stop run must refuse three bad designs at N = 24: the patched RTL with
+# the stop wait cut from 12 core cycles to 2, whose copy follows while the
+# record dumped at the stop is still on its way (a split epoch or an early
+# fall of STATUS bit 5), the patched RTL whose read side counts as idle with
+# a record in its output register, and release 1.5's RTL, whose bit 5 never
+# falls while the correlator is stopped.
 METAL_BAD := $(METAL_DIR)/bench_bad
 METAL_BAD_LOG = bench/n24/p$(SIGNOFF_PERIOD)/loop_stop.log
 
 metal-bench-fails: $(METAL_DESIGN)
-	@mkdir -p $(METAL_BAD)/wait $(METAL_BAD)/release15
+	@mkdir -p $(METAL_BAD)/wait $(METAL_BAD)/release15 $(METAL_BAD)/output
 	sed -f tests/cases/stop_wait_short.sed $(METAL_SRC)/rtl/psync_estimator.sv > $(METAL_BAD)/wait/psync_estimator.sv
 	@! cmp -s $(METAL_SRC)/rtl/psync_estimator.sv $(METAL_BAD)/wait/psync_estimator.sv
 	@! $(MAKE) --no-print-directory bench-sizes BUILD=$(METAL_BAD)/wait BENCH_SIZES=24 BENCH_TESTS=loop_stop \
@@ -188,4 +189,10 @@ metal-bench-fails: $(METAL_DESIGN)
 	  RTL="$(RTL)" BENCH_FILES="$(METAL_BENCH_FILES)" BENCH_INC=$(METAL_SRC)/tb > $(METAL_BAD)/release15.txt 2>&1
 	grep "^FAIL bench N=24 period=$(SIGNOFF_PERIOD) test=loop_stop:" $(METAL_BAD)/release15.txt
 	grep -m 2 "ERROR.*loop settings pending \(did not fall\|still high\)" $(METAL_BAD)/release15/$(METAL_BAD_LOG)
-	@echo "loop_stop refused the short stop wait and release 1.5, as it must"
+	sed -f tests/cases/read_idle_no_output.sed $(METAL_SRC)/rtl/psync_record_fifo_read.sv > $(METAL_BAD)/output/psync_record_fifo_read.sv
+	@! cmp -s $(METAL_SRC)/rtl/psync_record_fifo_read.sv $(METAL_BAD)/output/psync_record_fifo_read.sv
+	@! $(MAKE) --no-print-directory bench-sizes BUILD=$(METAL_BAD)/output BENCH_SIZES=24 BENCH_TESTS=loop_stop \
+	  RTL="$(subst $(METAL_SRC)/rtl/psync_record_fifo_read.sv,$(METAL_BAD)/output/psync_record_fifo_read.sv,$(METAL_RTL))" \
+	  BENCH_FILES="$(METAL_BENCH_FILES)" BENCH_INC=$(METAL_SRC)/tb > $(METAL_BAD)/output.txt 2>&1
+	grep "^FAIL bench N=24 period=$(SIGNOFF_PERIOD) test=loop_stop: .*\(split epoch\|weights differ from the model\)" $(METAL_BAD)/output.txt
+	@echo "loop_stop refused the short stop wait, the read side idle with a record in its output register and release 1.5, as it must"
