@@ -162,10 +162,11 @@ metal-handoff: $(METAL_FINAL)/$(TOP).def $(METAL_FINAL)/$(TOP).v $(METAL_FINAL)/
 	fi
 
 # Equivalence of the changed netlist with the patched RTL, as for the
-# release's own
+# release's own, with the patched copy's synthesis stages
+# The sources are passed privately, so that the prerequisites keep their own.
+metal-equivalence: private RTL = $(METAL_RTL)
 metal-equivalence: $(METAL_FINAL)/$(TOP).v $(METAL_SYNTH)/$(TOP).v
-	$(MAKE) --no-print-directory equivalence-final FINAL_DIR=$(METAL_FINAL) SYNTH_DIR=$(METAL_SYNTH) \
-	  RTL="$(METAL_RTL)" BUILD=$(METAL_DIR)
+	$(call equivalence,$(METAL_FINAL)/$(TOP)_no_scan_out.v,$(METAL_SYNTH)/stages,$(METAL_DIR)/equivalence_final,$(ELEMENTS))
 
 # The stop run must refuse three bad designs at N = 24: the patched RTL with
 # the stop wait cut from 12 core cycles to 2, whose copy follows while the
