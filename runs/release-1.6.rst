@@ -1,5 +1,5 @@
 Release 1.6: STATUS bit 5 with the correlator stopped, in metal only
-===================================================================
+====================================================================
 
 Release 1.6 lets the epoch copy of the loop settings follow the registers
 while the block is stopped and drained, so that ``STATUS`` bit 5 falls
@@ -239,12 +239,120 @@ changed nets are routed below Metal5, which was not tried.
 Testbench
 ---------
 
-TESTBENCH
+The patched testbench (``eco/tb.patch``) reads ``ID`` version 3 and judges
+``STATUS`` bit 5 with the new rule wherever a run reads it. Its stop runs
+(``+test=loop_stop``, which the listed run ``loop_epochs`` also runs at its
+end, since the sign-off bench takes at most 12 runs) stop the correlator
+at each smp offset around a dump, at an epoch's element-0 dump and in 4
+drains after a ``wgt_ready`` stall, write the gains and ``loop_enable`` at
+3 to 9 ctl cycles after the stop and after the handshake, and reset ctl,
+core and smp alone while stopped. The bench sees a stop only at the ports,
+so it bounds the core's first stopped cycle by the ``STATUS`` reads around
+the fall of bit 3. Bit 5 must read 0 one core cycle after the later of 12
+cycles past that point and the last take plus 5, and must stay high before
+the earlier bound:
+
+.. list-table:: Stop runs in the working build (9c20fd4)
+   :header-rows: 1
+
+   * - N / period (ns)
+     - stops (at element-0 dump)
+     - stall stops
+     - reads judged
+     - must read 0
+     - must stay high
+   * - 16 / 8.51
+     - 35 (4)
+     - 4
+     - 327
+     - 164
+     - 98
+   * - 16 / 8.0
+     - 44 (4)
+     - 4
+     - 406
+     - 198
+     - 125
+   * - 24 / 8.51
+     - 35 (4)
+     - 4
+     - 365
+     - 164
+     - 138
+   * - 24 / 8.0
+     - 48 (4)
+     - 4
+     - 455
+     - 228
+     - 154
+   * - 32 / 8.51
+     - 35 (4)
+     - 4
+     - 365
+     - 165
+     - 137
+   * - 32 / 8.0
+     - 42 (4)
+     - 4
+     - 458
+     - 190
+     - 190
+
+``make metal-bench-sizes`` passed all 72 runs (12 runs, N = 16, 24 and 32,
+8.51 and 8.0 ns) on the patched RTL in that build. The wait's derivation
+(interface document, section The wait) needs 10 cycles at both grades; in
+the stop runs the record dumped at the stop is taken about 10 core cycles
+after the core first sees the block stopped. Copies of the patched RTL with
+waits of 2, 10, 13, 14 and 15 cycles were refused at every size and period
+and 12 passed. A wait of 11 passes as well, because reads land only on ctl
+edges, so the bench cannot tell 11 from 12. ``make metal-bench-fails``
+requires three refusals at N = 24:
+
+.. code-block:: text
+
+   wait of 2:   split epoch: record 87 ... used kp_shift 1 ... where its epoch's copy holds kp_shift 0
+   read side idle with a record in its output register:
+                ERROR at 289769.755 ns: record 713 (element 5, epoch 50, ...): weights differ from the model
+   release 1.5: loop settings pending did not fall after stop 0
+
+The locked testbench of release 1.5 fails all 12 runs on the patched RTL
+("ID reads 50530318"), as it must. The mutant draw on the patched design
+caught 28 of 30 (26 failed, 2 hung, 1 set aside) and 18 of 20 in control
+logic, against bars of 26 and 14, in ``make metal-function`` of the
+working build. One survivor is new: ``'!sram_read'`` held at 1 in the
+read side's idle term. In simulation the record dumped at the stop is read
+from the SRAM before the 12-cycle wait ends, and in a drain the busy
+estimator covers each read's cycle, so the term guards only the case with
+an extra synchronizer cycle that the simulator does not model. The other
+survivors are the release 1.5 mutants that ``make mutant-probes`` covers.
+A stopped ``smp_clk`` (finding M3) is stated in the interface document and
+not tested.
 
 Own checks
 ----------
 
-OWN_CHECKS
+``make metal-own-checks`` ran every own check on the changed layout at
+8.51 and 8.0 ns, 76 of 76 passing in the working build (CLEAN_OWN):
+
+.. code-block:: text
+
+   PASS psync-own-chain-balance: 8 chains of 905 to 906 flops, 0.11% apart (limit 5%), 7244 of 7244 scan flops,
+        266 unused spare flops off the chains, 4 in use as functional flops off the chains
+        (spare_063_flop0, spare_064_flop1, spare_071_flop0, spare_071_flop1)
+   PASS psync-own-hold-area: 5523.0 um2 in 601 cells, 0.71% of 777509 um2 of standard cells (limit 8%)
+   spare cells in use: 0 for hold of 0.0 um2, 27 for logic of 460.9 um2
+   PASS psync-own-clock-skew: core slow 0.445 ns (limit 0.6) over 2575 registers, 3 latches, 8 SRAM clock pins
+   PASS psync-own-reset-known: 0 unknown of 4717 samples from 0 core cycles after the last reset release
+
+The core's skew counts 2,575 registers against release 1.5's 2,571, the
+four count registers included, and is unchanged. The chain-balance check
+lists the used spare flops by name apart from the unused ones, and the
+hold-area check counts a spare that drives a ``metal_hold_`` net as a hold
+cell by cause (none here) and the used spares' 460.9 um2 as standard
+cells. ``make chain-lengths-fails hold-area-fails`` requires the refusal
+of a used spare flop put on a chain and of spares on ``metal_hold_`` nets
+that take a layout at 7.65% over the 8% budget, besides the earlier
+refusals (finding M4).
 
 Sign-off
 --------
@@ -259,7 +367,181 @@ BEFORE_AFTER
 The 206 hold cells added in shift mode
 --------------------------------------
 
-HOLD206
+Release 1.5's hold repair added 601 cells (5,523.0 um2). The hold-repair
+report ("Hold repair of the routed block by cause", ``psync_hold.rpt``)
+puts 206 of them (1,495.1 um2) under "paths within one clock", within
+ctl_clk and smp_clk, although every one is named ``hold_shift_N``. We
+traced them in the routed netlist. Each is an ``sg13g2_buf_1`` that drives
+exactly one functional D pin. None drives a scan input (SCD) or a lockup
+latch. The D pins belong to 136 ctl_clk registers of ``u_smp_bridge``
+(``ctl_time``, ``ctl_link_offset``, ``ctl_link_rtt``, ``ctl_link_count``,
+``ctl_drop_count`` and the two toggles), 70 of them behind two cells and 66
+behind one. The cells stand among these registers, between x = 517 and
+748 um and y = 1160 and 1418 um. The repair at global route added 197 of
+them and the hold ECO on the routed block added 9.
+
+Each D pin is the load-enable mux of a status register. Its fan-in reaches
+``status_held[k]`` (smp_clk, behind ``u_status_clock_gate``) through one
+AND-OR gate and an inverter, and the register's own Q, ``status_seen`` and
+``u_status_toggle_sync.chain_q[1]`` (all ctl_clk). In func mode this is the
+data side of the toggle-qualified status crossing, which the functional
+constraints bound by a maximum delay and take out of hold as asynchronous.
+In shift mode both ends run on scan_clk, and the timer keeps the hold
+check of D although scan_en selects SCD. The Liberty of
+``sg13g2_sdfrbpq_1`` gives that check no condition on SCE, and the shift
+constraints do not remove it. In the routed session the D pin of
+``ctl_link_rtt[23]`` has a shift-mode hold check from ``status_held[103]``
+(+0.157 ns at fast), just as its SCD has one in func mode. So these are
+shift-only hold paths between smp and ctl flops, as was supposed, but they
+are functional paths into a deselected input and not scan shift paths. The
+chains change domain only at their 11 lockup latches, whose shift paths
+keep +20.04 ns of hold slack at fast (hold-repair report). In the netlist
+only 10 hold cells feed a scan input, and all of those are named io.
+
+.. list-table:: Cells named ``hold_shift`` by path and domain pair
+   :header-rows: 1
+
+   * - Load of the cell
+     - Launch to capture
+     - Cells
+     - Area (um2)
+     - Traced cause in the report
+   * - D of a ``u_smp_bridge`` status register
+     - smp_clk to ctl_clk
+     - 206
+     - 1,495.1
+     - within one clock
+   * - D of a synchronizer's first stage
+     - smp_clk to core_clk
+     - 17
+     - 123.4
+     - shift
+   * - D of a synchronizer's first stage
+     - smp_clk to ctl_clk
+     - 2
+     - 21.8
+     - shift
+   * - D of a synchronizer's first stage
+     - smp_clk to lrx_clk
+     - 1
+     - 7.3
+     - shift
+   * - SCD or lockup latch (scan shift)
+     - any
+     - 0
+     - 0.0
+     - none
+   * - Total
+     -
+     - 226
+     - 1,647.5
+     -
+
+The hold risk comes from the scan_clk tree. In func mode the ctl tree is
+the shorter one at fast (mean register arrival 0.455 ns against 0.598 ns
+for smp in the routed session). In shift mode scan_clk reaches
+``u_ctl_clock_mux`` through four more tree buffers than
+``u_smp_clock_mux`` (0.771 against 0.496 ns at the mux outputs), so the
+order turns round, with ctl registers at 1.071 ns and smp registers at
+0.991 ns. The data path from ``status_held`` is only clock-to-output and
+two gates (0.20 ns at fast). Still, before the repair at global route the
+136 endpoints met the 0.05 ns hold margin (least +0.063 ns). The repair
+also pads ends that meet the margin narrowly. In the global-route session
+every D pin fed from smp with up to about +0.13 ns got cells (145 pins),
+and the 14 with +0.132 ns or more got none. Without the cells the routed
+block keeps +0.089 ns at shift_fast, +0.153 ns at shift_typ and +0.304 ns
+at shift_slow. In func mode the only hold path through the cells is each
+register's own feedback, at +0.264 ns or more at fast.
+
+.. list-table:: Worst hold slack at shift_fast over the 136 D pins (ns)
+   :header-rows: 1
+
+   * - Layout
+     - Wires
+     - Least
+     - Mean
+   * - Global route, before its hold repair (global-route session)
+     - global routes
+     - +0.063
+     - +0.098
+   * - Routed block with the cells (routed session)
+     - extracted
+     - +0.143
+     - +0.166
+   * - Routed block with the cells (routed session)
+     - placement estimate
+     - +0.143
+     - +0.170
+   * - Routed block without the 206 cells (routed session)
+     - placement estimate
+     - +0.089
+     - +0.112
+
+The own check's ``traced_cause`` (``checks/hold_causes.tcl``) goes wrong
+on these cells in two places. ``hold_loads`` finds only a logic D pin, so the io,
+SRAM and scan branches pass. The test ``if {![hold_timed $through]}`` that
+would call the cell a shift cell is false, because the ctl feedback is a
+func-mode hold path through it (+0.73 ns or more at slow, which never
+needed a cell). The pair smp_clk to ctl_clk is not hold-timed, and
+ctl_clk to ctl_clk is skipped by ``$from ne $to``, so no pair is left and
+the procedure falls through to
+``return [list functional "within ..."]`` with two clocks in the list.
+The fall-through never checks that the launching clocks equal the
+capturing one, and the func-mode test asks whether any func hold path
+passes the cell, not whether the path that made the repair add it is one.
+The trace session repeated these steps on each of the 206 cells with the
+same result. The repair's own name, taken from the worst path through the
+cell, was right.
+
+For the next new layout the shift constraints can take the D pins of the
+registers fed from smp out of hold, with the reason that scan_en selects
+SCD while the chains shift. In the trial session, with that exception added
+to shift mode, the repair at global route added no shift cells and 70 hold
+cells in all instead of 277, and hold was met in every scene. The
+classifier should return "within one clock" only when every launching
+clock is the capturing clock, and should otherwise trace the cell in shift
+mode as well. Chain order and lockup latches play no part here. Note that a
+capture cycle on scan_clk would make these real same-clock paths. Neither
+mode of the project times capture, but if it is added, scan_clk must reach
+the four root muxes balanced (they are now 0.28 ns apart).
+
+The figures come from the release build's own reports and logs and from
+five timing sessions in the layout tool on copies of its databases, at
+4 threads. The routed session read the routed block (stage 12_hold_eco),
+extracted it and timed all six scenes, then removed the 206 cells and timed
+them again on placement estimates, since the removal drops the routes of
+136 nets. A second routed session listed the input checks of
+``ctl_link_rtt[23]`` in both modes. The global-route session repeated the global-route stage on the
+tree stage's database up to and through its hold repair, and gave the
+stage's counts exactly. The trial session did the same with the exception
+above. The trace session ran the own check's procedures cell by cell on the
+routed DEF at slow. Sign-off, the own checks as a whole, routing without
+the cells and any capture-mode timing were not run.
+
+.. code-block:: text
+
+   no cause (paths within one clock)                                   206   1495.0656     0.192      0      0.0000
+   shift      no cause          206   1495.0656  within ctl_clk, smp_clk
+
+   [INFO RSZ-0046] Found 53 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 277 hold buffers.
+   hold cells: shift 211, 1538.6 um2
+
+        1    0.010    0.028    0.069    0.488 ^ u_smp_clock_mux.u_mux/X (sg13g2_mux2_2)
+                      0.027    0.001    0.991 ^ u_smp_bridge.status_held[103]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+                      0.018    0.000    1.190 ^ u_smp_bridge.ctl_link_rtt[23]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+        1    0.025    0.072    0.106    0.811 ^ u_ctl_clock_mux.u_mux/X (sg13g2_mux2_1)
+                      0.032    0.001    1.214 ^ u_smp_bridge.ctl_link_rtt[23]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+                                        0.063   slack (MET)
+
+The first two lines are from the hold-repair report, the next three from
+the global-route stage's log, and the rest from the global-route session's
+shift_fast path to ``ctl_link_rtt[23]`` before its hold repair.
+
+These cells stay in release 1.6, which changes no cell, and the hand-off
+hold report keeps calling them within one clock. The classifier's fault
+is listed as open in the README, with the two corrections above, for the
+next new layout.
 
 What was not checked
 --------------------
