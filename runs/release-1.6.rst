@@ -25,7 +25,11 @@ The figures come from two builds of the same sources:
   own checks on the changed layout at 8.51 and 8.0 ns (called the clean
   build below).
 
-RESULTS_CLEAN
+In the clean build, release 1.5's routed DEF came out with the same
+SHA-256 as release 1.5's own clean builds (14af0224...), and the changed
+DEF with the same SHA-256 as the working build's (9eca0834...), so every
+stage report of the working build below belongs to the released layout.
+The run took 166 minutes on 8 threads beside other runs and exited 0.
 
 Nets found by query
 -------------------
@@ -184,7 +188,12 @@ on), by which both checks pair them. The same runs showed that the RTL's
 ``stop_count_q == 12`` differed from the gates in the unreachable counts 13
 to 15. The RTL now holds at 12 or more, which is what the gates do.
 
-EQUIV_FIGURES
+In the clean build both checks passed under both configurations:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
 
 Frozen table
 ------------
@@ -332,7 +341,7 @@ Own checks
 ----------
 
 ``make metal-own-checks`` ran every own check on the changed layout at
-8.51 and 8.0 ns, 76 of 76 passing in the working build (CLEAN_OWN):
+8.51 and 8.0 ns, 76 of 76 passing in the working build (the clean build gave the same 76 of 76):
 
 .. code-block:: text
 
@@ -357,12 +366,106 @@ refusals (finding M4).
 Sign-off
 --------
 
-SIGNOFF
+``make signoff`` in the clean build (``--record``, runs/signoff.csv
+recorded by it):
+
+.. code-block:: text
+
+   SIGNOFF PASS psync_metal: 31 passed; not applicable: levels, faults, record
+   SIGNOFF PASS psync_metal_125: 31 passed; not applicable: levels, faults, record
+   PASS  frozen       9 of 9 items passed
+   PASS  goals        7 of 7 items passed
+         cells_added 0, cells_moved 0, cells_removed 0 (at most 0); power_mw 26.12 / 26.66 (at most 30)
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=64
+
+The frozen check counts 64 rerouted nets where the stage counts the 40
+whose pins changed, as in release 1.1, since the router also rewrote
+wires of neighbouring nets. The release runs (``signoff run ... --release``,
+each with its own ``--out``) in the same build:
+
+.. code-block:: text
+
+   SIGNOFF PASS psync_metal: 32 passed; not applicable: levels, faults      (52 minutes)
+   SIGNOFF FAIL psync_metal_125 (not signed off): 31 passed; failed: record  (32 minutes)
+         error run: runs/signoff.csv has no row for psync_metal_125: run once with --record, and commit it
+
+The release run of ``psync_metal_125`` failed only its ``record`` check:
+``runs/signoff.csv`` was reset in the clone, to pull later commits, while
+the run was going, so the row that ``make signoff`` had written was gone
+when the check read it. The file is committed at 2196f22 and the release
+run of ``psync_metal_125`` is run again there.
+
+``make metal-handoff`` (16 minutes) wrote the views from the changed
+layout and read them back, and found the abstract LEF equal to release
+1.5's, which the same target built in the same build:
+
+.. code-block:: text
+
+   PASS metal-handoff: the abstract equals release 1.5's (build/metal/handoff/psync.lef)
+
+The integration report gives the same tolerated ``ctl_clk`` pin skew as
+release 1.5 (0.308 ns later, 0.118 ns earlier at both grades) and counts
+2,586 core sinks against 2,582. The hold report keeps the 601 cells
+(5,523.0 um2, 0.710% of 777,508.5 um2), and the models agree with the
+block within 10.3 ps outside the transmit window and 146.6 ps at it.
+``make metal-equivalence`` ran the team's equivalence check of the changed
+netlist against the patched RTL: EQUIVALENT, with the registers free (not
+paired one to one).
 
 Release 1.5 against release 1.6
 -------------------------------
 
-BEFORE_AFTER
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - ``ID`` at N = 32
+     - 0x5053_0220
+     - 0x5053_0320
+   * - ``STATUS`` bit 5 after ``run`` is cleared
+     - high until the next element-0 take
+     - falls once stopped and drained
+   * - workload power, 117.5 / 125 MHz
+     - 26.09 / 26.62 mW
+     - 26.12 / 26.66 mW
+   * - core register to register setup at slow, 117.5 / 125 MHz
+     - +0.657 / +0.147 ns
+     - +0.658 / +0.148 ns
+   * - worst setup, worst hold
+     - +0.129 ns, +0.076 ns
+     - +0.129 ns, +0.076 ns
+   * - static IR drop, VDD / VSS at 125 MHz
+     - 0.050% / 0.082%
+     - 0.050% / 0.082%
+   * - hold repair
+     - 601 cells, 5,523.0 um2, 0.71%
+     - the same, no spare used for hold
+   * - spares
+     - 3,105 cells unused
+     - 27 in use (4 flops, 22 gates, 1 ``buf_4``), 3,078 unused
+   * - scan chains
+     - 905 to 906 flops, 270 spare flops off them
+     - the same, 266 unused and 4 used spare flops off them
+   * - core skew at slow
+     - 0.445 ns over 2,571 registers
+     - 0.445 ns over 2,575 registers
+   * - tolerated ``ctl_clk`` pin skew
+     - 0.308 ns later, 0.118 ns earlier
+     - the same
+   * - models against the block, outside the transmit window
+     - within 10.2 ps
+     - within 10.3 ps (``host_awvalid`` setup at slow)
+   * - abstract LEF
+     -
+     - equal to release 1.5's
+   * - mutants caught
+     - 29 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+Power rises by 0.03 to 0.04 mW, which is the count, its clock buffer and
+the wires of the touched nets in the workload run.
 
 The 206 hold cells added in shift mode
 --------------------------------------
@@ -546,4 +649,18 @@ next new layout.
 What was not checked
 --------------------
 
-NOT_CHECKED
+* Metal5 and Via4 were not kept; the fixed-wiring method that might keep
+  them was not tried (section Masks).
+* The 22 spare gates of the change are not under the frozen table's
+  ``except``, because the sign-off command refuses names that match no
+  change; the table's comment lists them.
+* The testbench places a stop within about one core cycle, so it cannot
+  tell a wait of 11 from 12, and it does not test a stopped ``smp_clk``.
+  The mutant that leaves ``sram_read`` out of the idle term survives.
+* The shift-mode hold cells were traced, and neither the constraint
+  exception nor the classifier fix was made.
+* The hand-off and the team's equivalence check ran in the clean build
+  at commit a38dc7a, and the second release run of ``psync_metal_125`` at
+  2196f22; neither commit changes an input of the layout or of the checks
+  against d208847.
+* CI ran on a loaded machine (72 minutes).

@@ -174,3 +174,12 @@ with ideal clocks before the clock tree. Area is standard-cell area
      - 4 placed
      - 0 router, 0 DRC
      - 820,650 (43,600 of spares)
+   * - ``release-1.6.rst``: release 1.6, metal-only change on release 1.5 (N = 32, both grades)
+     - d208847
+     - clean clone: release 1.5 to GDS, then 27 spares connected and 40 nets rerouted, 0 cells added, moved or removed, 9 masks changed; SIGNOFF PASS under ``psync_metal`` (26.12 mW) and ``psync_metal_125`` (26.66 mW), every own check at both periods
+     - +0.129 (func, fast corner, transmit window); core +0.148 at 8.0 ns, +0.658 at 8.51 ns; new paths +1.992 at 8.0 ns
+     - 0
+     - +0.076 (func and shift, fast); new paths +0.265
+     - 0 (incremental)
+     - 0 router, 0 DRC
+     - 820,648 (460.9 of used spares)
