@@ -392,8 +392,12 @@ each with its own ``--out``) in the same build:
 The release run of ``psync_metal_125`` failed only its ``record`` check:
 ``runs/signoff.csv`` was reset in the clone, to pull later commits, while
 the run was going, so the row that ``make signoff`` had written was gone
-when the check read it. The file is committed at 2196f22 and the release
-run of ``psync_metal_125`` is run again there.
+when the check read it. The file is committed at 2196f22, and the release
+run of ``psync_metal_125`` run again there passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS psync_metal_125: 32 passed; not applicable: levels, faults
 
 ``make metal-handoff`` (16 minutes) wrote the views from the changed
 layout and read them back, and found the abstract LEF equal to release
@@ -663,4 +667,6 @@ What was not checked
   at commit a38dc7a, and the second release run of ``psync_metal_125`` at
   2196f22; neither commit changes an input of the layout or of the checks
   against d208847.
-* CI ran on a loaded machine (72 minutes).
+* CI passed in 72 minutes at a38dc7a on a loaded machine and in 32
+  minutes at 908dae0 beside one sign-off run; it was not timed on an idle
+  machine.

@@ -54,8 +54,8 @@ passed all 76 own checks on the changed layout at both core periods (166
 minutes, beside other runs). In the same build the release run of
 `psync_metal` gave SIGNOFF PASS (52 minutes); the first release run of
 `psync_metal_125` passed every check but `record`, because runs/signoff.csv
-was reset in the clone while it ran, and it is being run again at 2196f22,
-which commits that file. `make metal-handoff` wrote and read back the
+was reset in the clone while it ran, and run again at 2196f22, which
+commits that file, it gave SIGNOFF PASS. `make metal-handoff` wrote and read back the
 hand-off views with an abstract equal to release 1.5's (16 minutes), and
 `make metal-equivalence` found the changed netlist EQUIVALENT to the
 patched RTL (2 minutes). Release 1.5 stays buildable: `git checkout
@@ -184,7 +184,8 @@ RTL, and the early sign-off of the constraints on the placed design.
 On a clean clone of a38dc7a with an empty HOME, `.ci/run` passed in 72
 minutes while two sign-off runs and the own checks used the same machine
 (the testbench check alone took 64 minutes, against 15 when the machine
-was idle before).
+was idle before). On a clean clone of 908dae0 with an empty HOME it
+passed in 32 minutes beside one sign-off run.
 
 `make signoff` rebuilds release 1.5 from a clean checkout to GDS, makes
 the metal-only change on its routed database with the mask comparison and
