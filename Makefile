@@ -45,7 +45,7 @@ LAYOUT_DIR := $(BUILD)/layout
 REPORTS := $(LAYOUT_DIR)/reports
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl tools/tools.mk $(FUNC_SDC)
 
-.PHONY: ci ci-function ci-benches signoff-function signoff-function-grade signoff-function-125 bench-sizes bench-sizes-fails vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch spares detail_place placed \
+.PHONY: ci ci-benches signoff-function signoff-function-grade signoff-function-125 bench-sizes bench-sizes-fails vectors regions all synth floorplan power_grid scan_replace global_place scan_stitch spares detail_place placed \
   clock_tree global_route detail_route sram_lead hold_eco corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
   handoff check-handoff check-sdc-fails design-grades design-grades-fails grade-check-bad bench-latency-fails bench-fast-grade \
@@ -417,27 +417,25 @@ handoff:
 	@$(MAKE) --no-print-directory -j $(THREADS) check-handoff
 	@cat $(HANDOFF_REPORTS)
 
-# Sign-off from a clean checkout: synthesis to GDS of release 1.5, the
-# metal-only change of release 1.6 on its routed database, the sign-off
-# command on both grades of the change and the project's own checks on the
-# changed layout. The run writes its figures to runs/signoff.csv, which
-# later runs are compared with. The scripts run even when the command
-# fails, and any failure fails the target.
+# Sign-off from a clean checkout: synthesis to GDS, the sign-off command
+# and the project's own checks. The run writes its figures to
+# runs/signoff.csv, which later runs are compared with. The scripts run
+# even when the command fails, and any failure fails the target.
 # The layout repeats exactly only at a fixed thread count, so every step
 # of the run is pinned to it.
-# The command takes the core period from each mode's variables, so the one
-# that make exports is taken out of its way.
+# Both grades are signed off on the one layout, each under its own
+# configuration. The command takes the core period from each mode's
+# variables, so the one that make exports is taken out of its way.
 SIGNOFF_THREADS := 8
 SIGNOFF_RUN := env -u CORE_PERIOD signoff run
 signoff:
 	$(MAKE) clean
 	$(MAKE) final sources THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) metal-final metal-masks metal-timing THREADS=$(SIGNOFF_THREADS)
 	@status=0; \
-	for grade in $(METAL_GRADES); do \
+	for grade in $(GRADES); do \
 	  $(SIGNOFF_RUN) signoff/$$grade.toml --record || status=1; \
 	done; \
-	$(MAKE) metal-own-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) own-checks THREADS=$(SIGNOFF_THREADS) || status=1; \
 	exit $$status
 
 # Netlist of the last stage, and a copy without scan outputs for the
@@ -699,24 +697,20 @@ docs-fails:
 	@echo "refused, as it must: $$(grep -m1 'WARNING/2' $(DOCS_DIR)/bad/result.txt)"
 
 # The README's test command
-# The function checks of release 1.6's patched sources, the testbench
-# runs and the flow through placement are independent, so they run side by
-# side once the patched copy exists, each printing when done.
+# The function checks, the testbench runs and the flow through placement
+# are independent, so they run side by side, each printing when done.
 ci: docs docs-fails design-grades design-grades-fails
-	$(MAKE) --no-print-directory metal-src
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-benches ci-flow
+	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-function ci-benches ci-flow
 
-ci-function: metal-function
-
-# The patched testbench at N = 16 at 117.5 MHz and N = 24 at 125 MHz (the
-# function checks run N = 32 at both), and the bench's refusals
+# The testbench at N = 16 at 117.5 MHz and N = 24 at 125 MHz (the function
+# checks run N = 32 at both), and the bench's refusals
 ci-benches:
-	$(MAKE) --no-print-directory metal-bench-sizes METAL_BENCH_SIZES=16 METAL_BENCH_PERIODS=$(SIGNOFF_PERIOD)
-	$(MAKE) --no-print-directory metal-bench-sizes METAL_BENCH_SIZES=24 METAL_BENCH_PERIODS=$(FAST_PERIOD)
-	$(MAKE) --no-print-directory metal-bench-fails bench-sizes-fails bench-latency-fails bench-phase-fails
+	$(MAKE) --no-print-directory bench-sizes BENCH_SIZES=16 BENCH_PERIODS=$(SIGNOFF_PERIOD)
+	$(MAKE) --no-print-directory bench-sizes BENCH_SIZES=24 BENCH_PERIODS=$(FAST_PERIOD)
+	$(MAKE) --no-print-directory bench-sizes-fails bench-latency-fails bench-phase-fails
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts $(BUILD)/metal
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts
 
 FORCE:
 
@@ -728,6 +722,3 @@ include flow/spares.mk
 
 # Mutant probes, outside CI
 include tests/mutants/mutants.mk
-
-# Release 1.6, the metal-only change on release 1.5
-include eco/eco.mk

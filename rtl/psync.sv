@@ -247,6 +247,9 @@ module psync #(
   logic [31:0] rec_q_b_dout;
 
   logic        rec_valid;
+  logic        writer_down;
+  logic        read_idle;
+  logic        block_stopped;
   logic        rec_ready;
   logic [4:0]  rec_elem;
   logic [26:0] rec_i;
@@ -271,6 +274,8 @@ module psync #(
     .core_rst_n   (core_reset_n),
     .core_quiesce (core_quiesce),
     .rec_valid    (rec_valid),
+    .writer_down  (writer_down),
+    .read_idle    (read_idle),
     .rec_ready    (rec_ready),
     .rec_elem     (rec_elem),
     .rec_i        (rec_i),
@@ -464,6 +469,10 @@ module psync #(
   logic [31:0] hist_mem_dout2;
   logic [31:0] hist_mem_dout3;
 
+  // Stopped: the smp side has taken run = 0, or the record writer is down.
+  // Both terms are ctl registers or a core synchronizer output.
+  assign block_stopped = (!ctl_cfg_pending && !ctl_run) || writer_down;
+
   psync_estimator #(
     .ELEMENTS (ELEMENTS)
   ) u_estimator (
@@ -487,6 +496,8 @@ module psync #(
     .cfg_loop_enable    (cfg_loop_enable),
     .cfg_kp_shift       (cfg_kp_shift),
     .cfg_ki_shift       (cfg_ki_shift),
+    .block_stopped      (block_stopped),
+    .read_idle          (read_idle),
     .epoch_loop_enable  (epoch_loop_enable),
     .epoch_kp_shift     (epoch_kp_shift),
     .epoch_ki_shift     (epoch_ki_shift),

@@ -6,9 +6,10 @@
 // from u_loop in the same cycle, and the loop filter returns the residual
 // angle exactly 10 cycles after the take. The loop settings apply to whole
 // epochs: a copy of them is loaded at each element-0 take, and each record
-// takes its own settings from that copy at its state capture. The unit also
-// writes the history ring and serves the host windows on loop state and
-// history.
+// takes its own settings from that copy at its state capture. While the
+// block is stopped and drained the copy follows the registers in every
+// cycle. The unit also writes the history ring and serves the host windows
+// on loop state and history.
 module psync_estimator #(
   parameter int ELEMENTS = 24
 ) (
@@ -35,6 +36,8 @@ module psync_estimator #(
   input  logic        cfg_loop_enable,
   input  logic [3:0]  cfg_kp_shift,
   input  logic [3:0]  cfg_ki_shift,
+  input  logic        block_stopped,
+  input  logic        read_idle,
   output logic        epoch_loop_enable,
   output logic [3:0]  epoch_kp_shift,
   output logic [3:0]  epoch_ki_shift,
@@ -89,6 +92,10 @@ module psync_estimator #(
   logic               measured_valid;
   logic [23:0]        measured;
   logic               state_capture;
+  logic               record_pending;
+  logic [3:0]         stop_count_q;
+  logic               stop_waited;
+  logic               settings_follow;
   logic [63:0]        loop_state;
   logic               update_valid;
   logic               update_write;
@@ -126,12 +133,31 @@ module psync_estimator #(
     end
   end
 
+  // wait after the block is seen stopped
+  // A record dumped at the smp edge that took run = 0 reaches the read
+  // side's write pointer up to 10 core cycles after the core first sees the
+  // block stopped, so the copy waits 12 before it follows (interface
+  // document, section Loop settings while stopped).
+  localparam logic [3:0] STOP_WAIT = 4'd12;
+
+  always_ff @(posedge clk) begin
+    if (!block_stopped) begin
+      stop_count_q <= '0;
+    end else if (!stop_waited) begin
+      stop_count_q <= stop_count_q + 4'd1;
+    end
+  end
+
+  assign stop_waited = stop_count_q >= STOP_WAIT;
+  assign settings_follow = block_stopped && stop_waited && read_idle && !record_pending;
+
   // loop settings of the epoch
   // The copy has no reset. It loads in every cycle of a core reset, so that
-  // it leaves the reset holding the registers as they stand, and at each
-  // element-0 take.
+  // it leaves the reset holding the registers as they stand, at each
+  // element-0 take, and in every cycle while the block is stopped and
+  // drained.
   always_ff @(posedge clk) begin
-    if (!rst_n || wburst_epoch_start) begin
+    if (!rst_n || wburst_epoch_start || settings_follow) begin
       epoch_loop_enable_q <= cfg_loop_enable;
       epoch_kp_shift_q <= cfg_kp_shift;
       epoch_ki_shift_q <= cfg_ki_shift;
@@ -185,6 +211,7 @@ module psync_estimator #(
     .phase_next    (phase_next),
     .freq_next     (freq_next),
     .state_capture (state_capture),
+    .record_pending (record_pending),
     .loop_state    (loop_state),
     .loop_req      (loop_req),
     .loop_write    (loop_write),

@@ -92,9 +92,10 @@ module psync_host #(
   localparam logic [2:0] RESPOND = 3'd4;
 
   // ID[15:8]: version of the block's function as software sees it.
-  // 1: releases 1.0 to 1.2; 2: from release 1.3, the epoch rule for loop
-  // settings (interface document, section on the ID register).
-  localparam logic [7:0] IdVersion = 8'h02;
+  // 1: releases 1.0 to 1.2; 2: releases 1.3 to 1.5, the epoch rule for loop
+  // settings; 3: from release 1.6, loop settings follow while stopped
+  // (interface document, section on the ID register).
+  localparam logic [7:0] IdVersion = 8'h03;
   localparam logic [3:0] ID_INDEX = 4'd0;
   localparam logic [3:0] CTRL_INDEX = 4'd1;
   localparam logic [3:0] STATUS_INDEX = 4'd2;

@@ -23,6 +23,7 @@ module psync_loop_window #(
   input  logic [23:0] phase_next,
   input  logic [23:0] freq_next,
   output logic        state_capture,
+  output logic        record_pending,
   output logic [63:0] loop_state,
   // host window
   input  logic        loop_req,
@@ -130,6 +131,7 @@ module psync_loop_window #(
   end
 
   assign state_capture = datapath_tag_q[2];
+  assign record_pending = take_pending_q;
 
   // pin registers; address and data matter only with MEN high
   always_ff @(posedge clk) begin

@@ -11,6 +11,8 @@ module psync_record_fifo_read (
   input  logic        writer_quiesce,
   output logic [8:0]  read_pointer,
   output logic        reader_ready,
+  output logic        writer_down,
+  output logic        read_idle,
   output logic        rec_valid,
   input  logic        rec_ready,
   output logic [4:0]  rec_elem,
@@ -25,7 +27,6 @@ module psync_record_fifo_read (
 
   logic [8:0]  write_gray;
   logic [8:0]  write_count;
-  logic        writer_down;
   logic [2:0]  phase;
   logic        running;
   logic        take;
@@ -126,6 +127,9 @@ module psync_record_fifo_read (
       word_q <= sram_dout_q;
     end
   end
+
+  // Nothing read, landing or held, and no read about to be issued
+  assign read_idle = !(issue && !quiesce) && !sram_read && !landing && !rec_valid;
 
   assign rec_elem = word_i[31:27];
   assign rec_i = word_i[26:0];

@@ -304,5 +304,6 @@ module psync_tb;
 `include "psync_tb_records.svh"
 `include "psync_tb_link.svh"
 `include "psync_tb_tests.svh"
+`include "psync_tb_stop.svh"
 
 endmodule

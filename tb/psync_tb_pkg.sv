@@ -1,9 +1,9 @@
 // Testbench arithmetic: the bit-exact datapath of the models in model/, random numbers and the link CRC
 package psync_tb_pkg;
 
-  // ID[31:8]: the block's code and its function's version, 2 from
-  // release 1.3 (interface document, ID register)
-  localparam logic [23:0] IdCodeVersion = 24'h5053_02;
+  // ID[31:8]: the block's code and its function's version, 3 from
+  // release 1.6 (interface document, ID register)
+  localparam logic [23:0] IdCodeVersion = 24'h5053_03;
   localparam int PhaseBits = 24;
   localparam int PhaseMask = (1 << PhaseBits) - 1;
   localparam int Quarter = 1 << (PhaseBits - 2);

@@ -110,6 +110,8 @@
   dump_t dump_line [$];
   bit    force_optional = 1'b0;
   longint optional_until_ps = 0;
+  longint stop_capture_from_ps = Never;
+  longint stop_capture_to_ps = 0;
   longint tracking_stop_ps = 0;
 
   function automatic dump_t corr_count(input bit first, input int sample_i, input int sample_q, input bit [31:0] angle);
@@ -265,6 +267,7 @@
         record.gap_mask = corr_epoch_gap;
         record.write_ps = item.capture_ps + RecordWriteDelay * smp_period_ps;
         record.optional = written == Maybe || force_optional || now_ps() < optional_until_ps || ready != Yes
+                          || (item.capture_ps >= stop_capture_from_ps && item.capture_ps <= stop_capture_to_ps)
                           || reset_overlaps(Core, now_ps() - 40 * core_period_ps, now_ps());
         record.exact = corr_tracking;
         record.admission_unknown = written == Maybe;
@@ -621,6 +624,7 @@
       void'(pending.pop_front());
     end
     record = pending.pop_front();
+    stop_record_out(record);
 
     // Every epoch between two delivered ones was dropped, so the epoch last delivered fixes the gap of an
     // element-0 record, and of the rest of its epoch, where the model could not decide the admissions.

@@ -64,6 +64,7 @@
       if (reset_edges[domain] >= SyncStages + 1) begin
         if (domain == Core) begin
           copy_reset_loaded();
+          core_reset_stop();
         end
         logic_reset[domain] = 1'b0;
         reset_settling[domain] = 1'b0;

@@ -33,8 +33,11 @@
       end
       Ctl: begin
         ctl_reset_model();
+        stop_end(now_ps(), now_ps() + (SyncStages + 2) * ctl_period_ps);
       end
       Smp: begin
+        stop_end(now_ps(), now_ps() + (SyncStages + 1) * smp_period_ps + 4 * core_period_ps);
+        stop_begin(now_ps() + core_period_ps, Never, 1'b0);
         link_counter_stop();
         link_restart();
         drops_low = 0;
@@ -62,6 +65,18 @@
     end
     if (domain == Smp && ctrl_shadow[0]) begin
       link_counter_start();
+    end
+
+    // stops: the writer comes back up, and the configuration is sent again after an smp or ctl reset
+    if (domain == Smp) begin
+      stop_end(now_ps(), now_ps() + (SyncStages + 1) * smp_period_ps + 4 * core_period_ps);
+      if (!run_register) begin
+        stop_begin(now_ps() + core_period_ps, Never, 1'b1);
+      end
+    end
+    if (domain == Ctl) begin
+      run_register = 1'b0;
+      stop_begin(now_ps() + core_period_ps, Never, 1'b1);
     end
     if (domain == Ctl && ctl_reset_loose) begin
       content_loose_until_ps = now_ps() + 300 * core_period_ps;
@@ -2050,8 +2065,9 @@
   endfunction
 
   // The epoch copy of the loop settings: writes at random points of an epoch, a core reset and a
-  // ctl reset inside an epoch, and loop_enable set together with run, with STATUS bit 5 read
-  // throughout
+  // ctl reset inside an epoch, loop_enable set together with run, and the stops of release 1.6,
+  // with STATUS bit 5 read throughout. The stops also run alone as loop_stop, because the bench
+  // may list no more than twelve runs.
   task automatic run_loop_epochs();
     int epoch_cycles;
     int first;
@@ -2152,8 +2168,12 @@
       end
     end
 
+    // with the correlator stopped (release 1.6)
+    loop_stops();
+
     finish_flow();
     settings_strict = 1'b0;
+    loop_stops_covered();
     check_quiet_state("after the epoch copy checks");
     $display("%0d STATUS reads judged against the epoch copy, %0d of them with loop settings pending",
              status_checked, status_high);
@@ -2211,6 +2231,7 @@
       "history_reads": run_history_reads();
       "loop_writes": run_loop_writes();
       "loop_epochs": run_loop_epochs();
+      "loop_stop": run_loop_stop();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
