@@ -1,15 +1,15 @@
 // Phase estimator of the panel synchronizer
 //
-// A record is taken from the record FIFO at most once every 8 cycles and only
-// while the weight unit can accept a burst. Its phase is measured by the
-// normaliser and a 7-stage vectoring CORDIC, the element's loop state is read
-// from u_loop in the same cycle, and the loop filter returns the residual
-// angle exactly 10 cycles after the take. The loop settings apply to whole
-// epochs: a copy of them is loaded at each element-0 take, and each record
-// takes its own settings from that copy at its state capture. While the
-// block is stopped and drained the copy follows the registers in every
-// cycle. The unit also writes the history ring and serves the host windows
-// on loop state and history.
+// A record is taken from the record FIFO at most once every 8 cycles, or 9
+// after a record of the same element, and only while the weight unit can
+// accept a burst. Its phase is measured by the normaliser and a 7-stage
+// vectoring CORDIC, the element's loop state is read from u_loop in the same
+// cycle, and the loop filter returns the residual angle exactly 10 cycles
+// after the take. The loop settings apply to whole epochs: a copy of them is
+// loaded at each element-0 take, and each record takes its own settings from
+// that copy at its state capture. While the block is stopped and drained the
+// copy follows the registers in every cycle. The unit also writes the history
+// ring and serves the host windows on loop state and history.
 module psync_estimator #(
   parameter int ELEMENTS = 24
 ) (
@@ -78,7 +78,7 @@ module psync_estimator #(
   input  logic [31:0] hist_mem_dout3
 );
 
-  logic [2:0]         spacing_q;
+  logic [3:0]         spacing_q;
   logic               take;
   logic [4:0]         record_elem_q;
   logic [4:0]         record_gap_q;
@@ -105,16 +105,21 @@ module psync_estimator #(
   logic [31:0]        history_word;
 
   // record take, once per 8 cycles at most
-  assign rec_ready = rot_can_accept & (spacing_q == 3'd0) & ~quiesce;
+  // The previous record writes its loop state back 9 cycles after its take,
+  // after the read of a take 8 cycles later. A record of the same element
+  // therefore waits one more cycle, so that its read is deferred behind the
+  // write-back.
+  assign rec_ready = rot_can_accept & ~quiesce
+                   & ((spacing_q == 4'd0) | ((spacing_q == 4'd1) & (rec_elem != record_elem_q)));
   assign take = rec_valid & rec_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spacing_q <= '0;
     end else if (take) begin
-      spacing_q <= 3'd7;
-    end else if (spacing_q != 3'd0) begin
-      spacing_q <= spacing_q - 3'd1;
+      spacing_q <= 4'd8;
+    end else if (spacing_q != 4'd0) begin
+      spacing_q <= spacing_q - 4'd1;
     end
   end
 

@@ -1,10 +1,12 @@
 // Sample counter and receive timestamp (T4).
-// The counter runs on every smp cycle while run is set. T4 takes the counter
-// value in the cycle in which the synchronized receive strobe is first seen
-// high, and stays pending until the frame's content has crossed. After a reset
-// the synchronizers hold their cleared value for two cycles, so a strobe that
-// is already high then gives no T4, and armed tells the receive crossing when
-// it may start capturing (three cycles after release).
+// The counter runs on every smp cycle while run is set. A strobe's time is the
+// counter value in the cycle in which the synchronized receive strobe is first
+// seen high, and it becomes T4 only once that strobe has been high for 15
+// cycles, so a short strobe never replaces the T4 of a frame still crossing.
+// T4 stays pending until the frame's content has crossed. After a reset the
+// synchronizers hold their cleared value for two cycles, so a strobe that is
+// already high then gives no T4, and armed tells the receive crossing when it
+// may start capturing (three cycles after release).
 module psync_timestamp (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,10 +19,13 @@ module psync_timestamp (
   output logic        rx_time_pending
 );
 
-  logic [2:0] arm;
-  logic       strobe;
-  logic       strobe_prev;
-  logic       strobe_rise;
+  logic [2:0]  arm;
+  logic        strobe;
+  logic        strobe_prev;
+  logic        strobe_rise;
+  logic [3:0]  strobe_length;
+  logic        strobe_long;
+  logic [47:0] strobe_time;
 
   // sample counter
   always_ff @(posedge clk or negedge rst_n) begin
@@ -62,19 +67,48 @@ module psync_timestamp (
 
   assign strobe_rise = arm[1] && strobe && !strobe_prev;
 
+  // strobe length
+  // A good frame's strobe is high for 31 to 33 cycles here, and its word is
+  // accepted at most 9 cycles after the strobe falls. Any later strobe rises
+  // after that fall and needs 15 cycles to count, so it cannot replace the
+  // frame's T4 before the accept.
+  localparam logic [3:0] FRAME_LENGTH = 4'd14;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_length <= '0;
+    end else if (strobe_rise) begin
+      strobe_length <= 4'd1;
+    end else if (!strobe) begin
+      strobe_length <= '0;
+    end else if ((strobe_length != '0) && (strobe_length != 4'hF)) begin
+      strobe_length <= strobe_length + 4'd1;
+    end
+  end
+
+  assign strobe_long = strobe && (strobe_length == FRAME_LENGTH);
+
   // T4 capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_time <= '0;
+      strobe_time <= '0;
     end else if (strobe_rise) begin
-      rx_time <= sample_time;
+      strobe_time <= sample_time;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_time <= '0;
+    end else if (strobe_long) begin
+      rx_time <= strobe_time;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_time_pending <= 1'b0;
-    end else if (strobe_rise) begin
+    end else if (strobe_long) begin
       rx_time_pending <= 1'b1;
     end else if (rx_time_taken) begin
       rx_time_pending <= 1'b0;
