@@ -49,7 +49,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl t
   clock_tree global_route detail_route sram_lead hold_eco corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
   handoff check-handoff check-sdc-fails design-grades design-grades-fails grade-check-bad bench-latency-fails bench-fast-grade \
-  bench-phase-fails docs docs-fails
+  bench-phase-fails bench-stop-fails docs docs-fails
 .DELETE_ON_ERROR:
 
 all: detail_place check-floorplan pictures
@@ -667,6 +667,33 @@ bench-phase-fails:
 	  $(PHASE_BENCH)/result.txt
 	@echo "loop_writes refused the sweep with its takes on one ctl phase, as it must"
 
+# loop_stop must refuse three bad inputs at N = 24: a stop wait of 2 core
+# cycles instead of 12, a read side that counts as idle with a record in
+# its output register, and release 1.5's rule, whose bit 5 never falls
+# while the correlator is stopped.
+STOP_BAD := $(BUILD)/bench_bad/stop
+STOP_BAD_LOG = bench/n24/p$(SIGNOFF_PERIOD)/loop_stop.log
+bench-stop-fails:
+	@rm -rf $(STOP_BAD); mkdir -p $(STOP_BAD)/wait $(STOP_BAD)/output $(STOP_BAD)/release15
+	sed -f tests/cases/stop_wait_short.sed rtl/psync_estimator.sv > $(STOP_BAD)/wait/psync_estimator.sv
+	@! cmp -s rtl/psync_estimator.sv $(STOP_BAD)/wait/psync_estimator.sv
+	@! $(MAKE) --no-print-directory bench-sizes BUILD=$(STOP_BAD)/wait BENCH_SIZES=24 BENCH_TESTS=loop_stop \
+	  RTL="$(subst rtl/psync_estimator.sv,$(STOP_BAD)/wait/psync_estimator.sv,$(RTL))" > $(STOP_BAD)/wait.txt 2>&1
+	grep "^FAIL bench N=24 period=$(SIGNOFF_PERIOD) test=loop_stop:" $(STOP_BAD)/wait.txt
+	grep -m 2 "ERROR.*\(split epoch\|loop settings pending fell while the block was stopped\)" $(STOP_BAD)/wait/$(STOP_BAD_LOG)
+	sed -f tests/cases/read_idle_no_output.sed rtl/psync_record_fifo_read.sv > $(STOP_BAD)/output/psync_record_fifo_read.sv
+	@! cmp -s rtl/psync_record_fifo_read.sv $(STOP_BAD)/output/psync_record_fifo_read.sv
+	@! $(MAKE) --no-print-directory bench-sizes BUILD=$(STOP_BAD)/output BENCH_SIZES=24 BENCH_TESTS=loop_stop \
+	  RTL="$(subst rtl/psync_record_fifo_read.sv,$(STOP_BAD)/output/psync_record_fifo_read.sv,$(RTL))" > $(STOP_BAD)/output.txt 2>&1
+	grep "^FAIL bench N=24 period=$(SIGNOFF_PERIOD) test=loop_stop: .*\(split epoch\|weights differ from the model\)" $(STOP_BAD)/output.txt
+	cp -r rtl $(STOP_BAD)/release15/
+	patch -d $(STOP_BAD)/release15 -p1 -s --no-backup-if-mismatch < tests/cases/release_1_5_stop.patch
+	@! $(MAKE) --no-print-directory bench-sizes BUILD=$(STOP_BAD)/release15 BENCH_SIZES=24 BENCH_TESTS=loop_stop \
+	  RTL="$(addprefix $(STOP_BAD)/release15/,$(RTL))" > $(STOP_BAD)/release15.txt 2>&1
+	grep "^FAIL bench N=24 period=$(SIGNOFF_PERIOD) test=loop_stop:" $(STOP_BAD)/release15.txt
+	grep -m 2 "ERROR.*loop settings pending \(did not fall\|still high\)" $(STOP_BAD)/release15/$(STOP_BAD_LOG)
+	@echo "loop_stop refused the short stop wait, the read side idle with a record in its output register and release 1.5, as it must"
+
 # Documents
 # Debian's docutils and MyST parser sit under the system interpreter, which
 # another python3 on the PATH would hide.
@@ -707,7 +734,7 @@ ci: docs docs-fails design-grades design-grades-fails
 ci-benches:
 	$(MAKE) --no-print-directory bench-sizes BENCH_SIZES=16 BENCH_PERIODS=$(SIGNOFF_PERIOD)
 	$(MAKE) --no-print-directory bench-sizes BENCH_SIZES=24 BENCH_PERIODS=$(FAST_PERIOD)
-	$(MAKE) --no-print-directory bench-sizes-fails bench-latency-fails bench-phase-fails
+	$(MAKE) --no-print-directory bench-sizes-fails bench-latency-fails bench-phase-fails bench-stop-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts
