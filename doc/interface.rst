@@ -13,8 +13,12 @@ cycle behaviour. Release 1.3 changes only the version that ``ID`` reads
 clock, and release 1.5 adds spare cells and nothing that a port shows.
 Release 1.6 changes when ``STATUS`` bit 5 falls while the correlator is
 stopped, and the version that ``ID`` reads (section Loop settings while
-stopped). This document holds for releases 1.1 to 1.6, and where a rule
-differs before release 1.6 it says so. Where a figure in nanoseconds depends
+stopped). Release 1.7 is a new layout with the same pins. It keeps a good
+frame's receive time from being replaced by a later strobe before the frame
+is echoed, and takes two records of one element in a row 9 core cycles
+apart, which leaves one idle cycle between their bursts in a drain. This
+document holds for releases 1.1 to 1.7, and where a rule differs in an
+earlier release it says so. Where a figure in nanoseconds depends
 on the grade, both are given.
 
 
@@ -60,7 +64,8 @@ registers, and "pin" budgets from the clock at its own pin. A port on
      - 1
      -
      -
-     - 100 MHz clock forwarded by the neighbouring panel
+     - 100 MHz clock forwarded by the neighbouring panel. It may stop and
+       restart between frames, and the receiver takes the next whole frame
    * - ``scan_clk``
      - in
      - 1
@@ -277,9 +282,10 @@ Registers
 
 Registers are 32-bit words at byte addresses. Unlisted bits read 0 and
 ignore writes. A register read returns its value at the ``ctl_clk`` edge
-that starts the transaction. Values that come from smp are copied by a
-status handshake about every 100 ns and are at most about 130 ns old. Values
-marked core are sampled directly from core registers.
+at which the access starts (section AXI ordering). Values that come from
+smp are copied by a status handshake about every 100 ns and are at most
+about 130 ns old. Values marked core are sampled directly from core
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -311,12 +317,12 @@ marked core are sampled directly from core registers.
      - [0] active_set (core), [1] set change pending (core, set_select
        differs from active_set), [2] weight write buffer busy (core), [3]
        smp configuration pending (from a ``CTRL`` or ``NCO_STEP`` write,
-       or a ctl or smp reset, until smp holds the values), [4] link echo seen
-       since the smp reset, [5] loop settings pending (core, the
-       ``LOOP_GAIN`` fields or ``CTRL.loop_enable`` differ from the core's
-       copy. The copy loads at each element-0 take and, from release 1.6,
-       in every cycle while the block is stopped and drained. Always 0 in
-       release 1.0)
+       or a ctl or smp reset, until smp holds the values), [4] a good frame
+       with echo valid received since the smp reset, a measurement or not,
+       [5] loop settings pending (core, the ``LOOP_GAIN`` fields or
+       ``CTRL.loop_enable`` differ from the core's copy. The copy loads at
+       each element-0 take and, from release 1.6, in every cycle while the
+       block is stopped and drained. Always 0 in release 1.0)
    * - 0x000C
      - ``IRQ_STATUS``
      - W1C
@@ -435,7 +441,7 @@ new layout or a change that keeps every port cycle for cycle.
    * - 1.3 to 1.5
      - 2
      - The epoch rule, as in 1.1 and 1.2
-   * - 1.6
+   * - 1.6, 1.7
      - 3
      - The epoch rule while the correlator runs. While it is stopped and
        drained, the copy follows the registers, so ``STATUS`` bit 5 falls
@@ -471,9 +477,12 @@ its request.
   ``host_awready`` and ``host_wready`` rise together, after both valids are
   seen.
 * When a read and a write are both waiting, they alternate. After a write
-  the read goes first, and after a read the write goes first.
-* A register access has its ready one ``ctl_clk`` cycle after the valid is
-  seen and its response one cycle later, held until taken.
+  the read goes first, and after a read the write goes first. After a ctl
+  reset the write goes first.
+* A register access starts at the first ``ctl_clk`` edge at which the idle
+  slave samples its valid (both valids for a write) and the access has the
+  turn. Its ready is high from that edge, so the master sees it at the next
+  edge, and sees its response from the edge after, held until taken.
 * A window access (loop, weights, history) gets its ready only when the
   core has taken it, and its response after the owner's answer. A window
   access that waits (a second posted weight write, or a commit to an element
@@ -483,7 +492,9 @@ its request.
 SLVERR
 ~~~~~~
 
-An access answered with SLVERR changes nothing and reads 0.
+An access answered with SLVERR changes nothing and reads 0, except a loop
+commit or a weight write caught by a core reset after its SRAM pins were
+loaded, which is written whole.
 
 .. list-table::
    :header-rows: 1
@@ -674,9 +685,11 @@ the copy follows only when no record of the stopped epoch can still reach
 its state capture.
 
 The rule needs ``smp_clk`` running, as the configuration handshake does. If
-``smp_clk`` stops after ``run`` is cleared, the handshake never completes,
-bit 3 stays high, the writer is never seen down, and bit 5 stays high until
-the clock runs again.
+``smp_clk`` stops before the smp side takes run 0, the handshake never
+completes, bit 3 stays high, the writer is never seen down, and bit 5 stays
+high until the clock runs again. After a ``CTRL`` write that clears ``run``,
+``smp_clk`` must keep running until 8 smp cycles after a ``STATUS`` read
+returns bit 3 at 0.
 
 The count has no reset of its own. A core reset loads the copy in every
 cycle, as in earlier releases, and the count goes on through it while the
@@ -776,11 +789,14 @@ the posted word, and a read always returns the latest accepted write.
        ``u_wgt`` is idle
    * - host write during a drain after a stall
      - the buffer retires when the drain ends, since the bursts are back to
-       back. The wait is bounded by the stall plus the backlog (at most 256
-       records, 2,048 cycles). A second write waits that long for its
-       response
+       back, or in the idle cycle between the bursts of two records of one
+       element. The wait is bounded by the stall plus the drain, which lasts
+       at most about 3,600 cycles with the records that arrive during it
+       (plan, section Weight throughput). A second write waits that long for
+       its response
    * - host read during a drain
-     - issued when the drain ends, answered 3 cycles after issue
+     - issued when the drain ends or in such an idle cycle, answered 3 cycles
+       after issue
 
 ``CTRL.set_select`` requests a weight set. The active set changes only at
 the burst of an element-0 record (an epoch boundary), and only when the
@@ -847,11 +863,12 @@ and link frames are ignored during their domain's reset.
        history interrupt
      - not affected
    * - ctl
-     - Registers return to their reset values. Status registers read 0
-       until the first copy after the release. The core sees set_select at
-       its reset value at once, and loop_enable and the gains at their
-       reset values from the next element-0 take (release 1.1; at once in
-       1.0), with ``STATUS`` bit 5 high until then. From release 1.6 they
+     - Registers return to their reset values. The loop staging register
+       is kept. Status registers read 0 until the first copy after the
+       release. The core sees set_select at its reset value at once, and
+       loop_enable and the gains at their reset values from the next
+       element-0 take (release 1.1; at once in 1.0), with ``STATUS`` bit 5
+       high until then. From release 1.6 they
        also apply once the handshake has sent run 0 and the block has
        stopped and drained, if that comes first. smp receives
        run 0, link_enable 0, code 0 and step 0 by the handshake, so the
@@ -862,9 +879,10 @@ and link frames are ignored during their domain's reset.
        is 0 (in 1.0 write-back stopped at once). A set change back to set 0
        is pending if set 1 was active
      - The transaction in progress is dropped without a response, and the
-       master must be reset with ctl. A window access already taken by the
-       core completes with its owner. Its answer is dropped, and the first
-       access after the reset waits for it
+       master must be reset with ctl. A window write caught by a ctl reset
+       before its response may or may not be written, and is written whole.
+       An answer still due from the core is dropped, and the first access
+       after the reset waits for it
      - A frame in progress finishes, and no new frame starts once
        link_enable 0 has reached smp
    * - smp
@@ -883,8 +901,9 @@ and link frames are ignored during their domain's reset.
      - not affected. No false interrupt
      - A frame at the pins is cut short. Received frames whose strobe rose
        before the release are dropped. The first frame after the release
-       has sequence 0 and echo valid 0, and measurements resume once four
-       frames have been sent
+       has sequence 0, and echo valid 0 unless a good frame whose strobe
+       rose after the release has arrived. Measurements resume once four
+       frames have been loaded
    * - lrx
      - nothing outside the receiver
      - not affected
