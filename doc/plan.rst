@@ -86,9 +86,10 @@ on the weight port with ``wgt_last`` on beam 7.
 
 A record is taken only when the weight unit can read all 8 of its weights
 in one burst and hold them whatever ``wgt_ready`` does (``rot_can_accept``),
-and at least 8 cycles after the previous take. A stalled weight port
-therefore stops the core side between records, never inside one, and leaves
-``u_wgt`` idle for the host. Records wait in the FIFO meanwhile. When the
+and at least 8 cycles after the previous take, or 9 after a record of the
+same element (section Weight throughput). A stalled weight port therefore
+stops the core side between records, never inside one, and leaves ``u_wgt``
+idle for the host. Records wait in the FIFO meanwhile. When the
 FIFO cannot take a whole epoch, the correlator drops the epoch and counts
 it, and the records of the next admitted epoch carry the number of epochs
 since the previous one, so the loops catch up.
@@ -226,6 +227,13 @@ core edge. A late capture (metastability, or a pointer that arrives late
 within its crossing bound of one core period, 8.51 or 8.0 ns) moves these
 figures one cycle later, which still leaves the eighth weight at 32.
 
+After the input register at the tone pins, a record passes the scheduler,
+table, product, mixed and record registers, the record writer's output
+register and the FIFO's SRAM pin register, so it is written at the eighth
+``smp_clk`` edge after the one that samples its dump sample. Seen at the
+ports, the eighth weight is on the port within 8 smp cycles plus 32 core
+cycles of the ``smp_clk`` edge that samples the record's dump sample.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 44 44
@@ -282,9 +290,10 @@ it have 10 cycles left.
 Weight throughput
 -----------------
 
-The port must deliver one weight per core cycle whenever records wait. The
-workload run of the testbench measures this as ``weights_per_cycle``. It
-holds ``wgt_ready`` low until at least 2N records wait, releases it, and
+The port must deliver one weight per core cycle whenever records wait,
+apart from the idle cycle between two records of one element given below.
+The workload run of the testbench measures this as ``weights_per_cycle``.
+It holds ``wgt_ready`` low until at least 2N records wait, releases it, and
 notes the records waiting at the release. Their weights are divided by the
 core cycles from the release until the last of those weights is accepted,
 cycles with ``wgt_valid`` low included. The figure is the least over all the
@@ -294,8 +303,33 @@ A backlog drains without a bubble because the estimator takes a new record
 every 8 cycles and the line buffer holds 18 words. When record n+2 is taken
 in cycle T, record n still holds beams 6 and 7 and record n+1 holds 8 words.
 Those 10 words leave in cycles T to T+9, and beam 0 of record n+2, whose
-angle arrives at T+10, follows with no gap. A backlog is at most the FIFO's
-256 records, so a drain lasts at most 2,048 cycles.
+angle arrives at T+10, follows with no gap.
+
+A record of the same element as the one before is taken 9 cycles after it
+instead of 8. The earlier record's loop write-back is loaded at the
+``u_loop`` pins 9 cycles after its take, later than the state read of a
+take 8 cycles after it, so the extra cycle defers the later record's read
+behind the write-back. Two records of one element come one after the other
+only after a stop (``CTRL.run`` cleared after an element-0 dump), an epoch
+cut by a ``tone_first`` out of place, or an smp reset while an element-0
+record is offered to the estimator. They are taken back to back only in a
+drain after a stall, where the weight stream then shows one idle cycle
+between their bursts. With the port free such records are at least an
+epoch apart, so the record to weight latency is unchanged.
+
+A backlog is at most the FIFO's 256 records, and records keep arriving
+while it drains, one per L sample cycles on average (18.8 core cycles at
+117.5 MHz and 20 at 125 MHz for L = 16), against 8 cycles each on the way
+out. With T the core period and Tsmp the sample period, a backlog of B
+records therefore drains in about
+
+::
+
+    8B / (1 - 8T/(L·Tsmp))  core cycles
+
+With B = 256 and L = 16 that is 3,565 core cycles at 117.5 MHz and 3,413 at
+125 MHz, so a drain lasts at most about 3,600 cycles. A longer epoch brings
+fewer records and a shorter drain.
 
 
 Numerics
@@ -403,12 +437,12 @@ advances it as follows, with gap from the record and the gains from
 * angle = phase' - (ref_phase << 8), the residual that the weights are
   rotated by
 
-With ``loop_enable`` at 0, predicted and phase' are the stored phase,
-nothing is written back, and the angle comes from the stored phase. The
-history word is {err[23:8], phase'[23:8]}. From release 1.1 ``loop_enable``
-and the gains apply to whole epochs (section Release 1.1). Release 1.0
-sampled ``loop_enable`` at the take and the gains in the second filter cycle
-(take + 9).
+With ``loop_enable`` at 0, whatever the gap, predicted and phase' are the
+stored phase, nothing is written back, and the angle comes from the stored
+phase. The history word is {err[23:8], phase'[23:8]}. From release 1.1
+``loop_enable`` and the gains apply to whole epochs (section Release 1.1).
+Release 1.0 sampled ``loop_enable`` at the take and the gains in the second
+filter cycle (take + 9).
 
 Weight rotation
 ~~~~~~~~~~~~~~~
@@ -478,9 +512,21 @@ The CRC has polynomial x^8 + x^2 + x + 1 over bits [127:8], MSB first,
 initial value 0xFF, no reflection and no final XOR. The initial value makes
 an all-zero frame fail. With echo valid at 0 both echo fields are 0. For
 example, the first frame after reset, with time 0, sequence 0 and no echo,
-is 0x0000...0090. A frame is good when ``lrx_frame`` was high for 32
-consecutive ``lrx_clk`` cycles, its CRC checks and the receive handshake
+is 0x0000...0090. A frame is good when ``lrx_frame`` was high for exactly
+32 consecutive ``lrx_clk`` cycles, its CRC checks and the receive handshake
 was idle throughout. Anything else is dropped.
+
+A frame whose strobe rises fewer than 8 ``lrx_clk`` cycles after the
+previous good frame's strobe fell may find the handshake busy and is then
+dropped. The previous frame's request toggles one ``lrx_clk`` cycle after
+the pin register takes its strobe's fall. The smp side's first synchronizer
+stage samples the toggle within one smp cycle, the second shows it one
+cycle later, and the capture answers on ``rx_ack`` at the next smp edge.
+The lrx side's first stage samples ``rx_ack`` within one ``lrx_clk`` cycle
+and its second stage shows it one cycle later. With both clocks at 10 ns
+the handshake is idle again 5 or 6 cycles after the fall is registered, or
+8 when both first stages resolve late, and the next frame must find it idle
+from its first nibble.
 
 Echo rule
 ~~~~~~~~~
@@ -491,10 +537,22 @@ another good frame arrives, and if two good frames arrive before a frame is
 sent, the later one is echoed. After an smp reset the first frames carry echo
 valid 0 until a good frame has arrived since the reset.
 
+A good frame is echoed by the first frame loaded at least K sample cycles
+after its strobe falls at the pins, counting a frame's load from the start
+of the cycle in which it takes T1. The pin register takes the fall 0.55 to
+0.85 cycles after it reaches the pin, and the request toggles one cycle
+later. The smp side's first synchronizer stage samples the toggle within
+one cycle (two with a late resolution), and the word is accepted with its
+echo pending 5 cycles after that sample: one for the second stage, one for
+the capture and three for the commit, the last of which is the accept cycle
+with ``echo_write``. A frame loaded in the accept cycle takes its payload
+from the state before the accept and leaves the echo to the next frame. K is therefore 6.55 to
+7.85 cycles, or up to 8.85 with a late resolution.
+
 A good frame with echo valid is a measurement when its echo sequence is one
-of the last four frames sent and at least four frames have been sent since
-the smp reset. The second condition rejects an echo of a frame sent before
-the reset. With T1 from a table of the last four transmit times:
+of the last four frames loaded and at least four frames have been loaded
+since the smp reset. The second condition rejects an echo of a frame sent
+before the reset. With T1 from a table of the last four transmit times:
 
 * ``LINK_RTT`` = (T4 - T1) - (T3 - T2)
 * ``LINK_OFFSET`` = (T2 - T1) - (T4 - T3)
@@ -517,6 +575,16 @@ is 1 to 2 smp cycles after P, plus 1 when the first stage resolves late. The
 strobe reaches the pin 5.5 to 8.5 ns before P, so T4 is taken at most 3
 sample cycles after the strobe arrives, or 4 with a late resolution (the
 bound is 6).
+
+The counter value is kept with the strobe and becomes the frame's T4 only
+once the synchronized strobe has been high for 15 smp cycles. A good
+frame's strobe is high there for 31 to 33 cycles, and its word is accepted
+at most 8.85 sample cycles after its strobe falls at the pins (section Echo
+rule). A later strobe rises at the pins at least one cycle after that fall
+and gives a T4 no earlier than 16.55 cycles after its rise, so a short
+strobe, a frame with a bad CRC, a frame that meets the handshake busy or a
+strobe seen after an lrx reset never replaces the T4 of the good frame
+being handed over, with more than 8 cycles to spare.
 
 For two panels with this logic, T2 - T1 = 4 + d + f + offset in each
 direction, where d is the pin-to-pin link delay in sample cycles, f (0 to 1)
@@ -2337,7 +2405,9 @@ derivation of the wait (section Loop settings while stopped).
 This is the kind of fix that a block gets after it has gone into a chip,
 so release 1.6 is made as a metal-only change on release 1.5's routed
 database, from the spare cells that release 1.5 placed for it (section
-Spare cells (release 1.5)).
+Spare cells (release 1.5)). From release 1.7 this logic is ordinary RTL,
+laid out by the main flow, and its four count flops are scan flops on the
+chains.
 
 The logic
 ~~~~~~~~~
@@ -2413,11 +2483,11 @@ section Loop settings while stopped, The wait).
 Method
 ~~~~~~
 
-Release 1.5's ``rtl/``, ``tb/`` and layout scripts stay as they are, so
-``make`` still rebuilds release 1.5's database. The RTL, model and
-testbench changes are patches under ``eco/`` that ``make`` applies to a
+Release 1.5's ``rtl/``, ``tb/`` and layout scripts stayed as they were, so
+``make`` still rebuilt release 1.5's database. The RTL, model and
+testbench changes were patches under ``eco/`` that ``make`` applied to a
 copy of the sources (``build/metal/src``, ``make metal-src``), and the
-copy is synthesised once with the same synthesis script
+copy was synthesised once with the same synthesis script
 (``make metal-synth``) as the reference netlist for equivalence.
 
 The change itself is a scripted stage on release 1.5's routed database at
@@ -2473,9 +2543,9 @@ change to none of the kept items. So ``except`` names the four count
 registers and their ``buf_4``, which join the clock tree, and the table's
 comment lists the 22 spare gates. The goals hold cells_added, cells_moved and cells_removed at 0 and
 ``power_mw`` at most 30.0 mW, the goal of release 1.2. Equivalence compares the
-changed netlist with the patched RTL and with its synthesis. ``make
-signoff`` builds release 1.5's database and then the change, and signs off
-both configurations with the own checks at both core periods.
+changed netlist with the patched RTL and with its synthesis. For release
+1.6, ``make signoff`` built release 1.5's database and then the change, and
+signed off both configurations with the own checks at both core periods.
 
 The masks that differ from release 1.5 come from a layer-by-layer
 comparison of the two GDS files, since the chip's mask order depends on
