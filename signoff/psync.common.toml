@@ -41,7 +41,8 @@ reason = "configuration, status and received-frame words are held while their to
 [[crossing]]
 scheme = "other"
 from = ["u_ctl_reset_sync.chain_q[3]", "u_smp_reset_sync.chain_q[3]"]
-reason = "the ctl and smp bridge's sender registers are cleared by the receiving domain's reset, so that the receiver never samples a word that the sender's reset clears; the sender only launches again after it has seen the receiver up through a synchronizer"
+to = ["u_smp_bridge.cfg_dirty", "u_smp_bridge.cfg_toggle", "u_smp_bridge.cfg_held", "u_smp_bridge.u_smp_up_sync.chain_q", "u_smp_bridge.u_cfg_ack_sync.chain_q", "u_smp_bridge.status_toggle", "u_smp_bridge.status_held", "u_smp_bridge.dropped_toggle", "u_smp_bridge.meas_toggle", "u_smp_bridge.u_ctl_up_sync.chain_q", "u_smp_bridge.u_status_ack_sync.chain_q"]
+reason = "the ctl and smp bridge's sender registers (the toggles, held words and update flag of the configuration and status handshakes) and the sender's synchronizers of the receiver's up flag and acknowledge are cleared by the receiving domain's reset, so that the receiver never samples a word that the sender's reset clears; the sender only launches again after it has seen the receiver up through a synchronizer"
 
 # Netlist structure
 [[allow]]
