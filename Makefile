@@ -49,7 +49,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/timing.tcl flow/supply.tcl t
   clock_tree global_route detail_route sram_lead hold_eco corner-reports sources final equivalence-final signoff \
   netlist equivalence check-floorplan check-floorplan-fails pictures counts signoff-early ci-flow clean FORCE \
   handoff check-handoff check-sdc-fails design-grades design-grades-fails grade-check-bad bench-latency-fails bench-fast-grade \
-  bench-phase-fails docs docs-fails
+  bench-phase-fails extra-bench extra-bench-fails docs docs-fails
 .DELETE_ON_ERROR:
 
 all: detail_place check-floorplan pictures
@@ -667,6 +667,70 @@ bench-phase-fails:
 	  $(PHASE_BENCH)/result.txt
 	@echo "loop_writes refused the sweep with its takes on one ctl phase, as it must"
 
+# The second bench (tb_extra) as its [[extra_bench]] entry in the sign-off
+# configuration gives it, at each size of EXTRA_SIZES and period of
+# EXTRA_PERIODS, with the same result lines and signoff/pending keys as
+# bench-sizes: psync-extra-nN-TEST at the sign-off period and
+# psync-extra-nN-pPERIOD-TEST at any other.
+EXTRA_CONFIG := signoff/$(TOP).common.toml
+extra_entry = $(shell python3 -c "import tomllib; bench = tomllib.load(open('$(EXTRA_CONFIG)', 'rb'))['extra_bench'][0]; print($(1))")
+EXTRA_TOP := $(call extra_entry,bench['top'])
+EXTRA_FILES := $(call extra_entry,' '.join(bench['files']))
+EXTRA_INC := $(call extra_entry,' '.join('+incdir+' + folder for folder in bench.get('inc', [])))
+EXTRA_TESTS ?= $(call extra_entry,' '.join(word.split('=')[1] for word in bench['plusargs']))
+EXTRA_SIZES ?= 16 24 32
+EXTRA_PERIODS ?= $(SIGNOFF_PERIOD) $(FAST_PERIOD)
+extra-bench:
+	@status=0; \
+	for n in $(EXTRA_SIZES); do \
+	  folder=$(BUILD)/extra/n$$n; mkdir -p $$folder; \
+	  sed 's/parameter int ELEMENTS = [0-9]*/parameter int ELEMENTS = '$$n'/' $(BENCH_TOP_RTL) > $$folder/$(TOP).sv; \
+	  printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(filter-out $(BENCH_TOP_RTL),$(RTL)) $$folder/$(TOP).sv $(EXTRA_INC) $(EXTRA_FILES) > $$folder/files.f; \
+	  for period in $(EXTRA_PERIODS); do \
+	    mkdir -p $$folder/p$$period; \
+	    if [ "$$period" = "$(SIGNOFF_PERIOD)" ]; then prefix=psync-extra-n$$n; else prefix=psync-extra-n$$n-p$$period; fi; \
+	    for test in $(EXTRA_TESTS); do \
+	      log=$$folder/p$$period/$$test.log; \
+	      passed=0; \
+	      if $(call simulate,$$folder/files.f,$(EXTRA_TOP),$$log,+test=$$test +period_ns=$$period) \
+	        && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then passed=1; fi; \
+	      key=$$prefix-$$test; \
+	      run="N=$$n period=$$period test=$$test"; \
+	      listed=$$(grep -c "^$$key " signoff/pending); \
+	      if [ $$passed -eq 1 ]; then \
+	        if [ $$listed -gt 0 ]; then echo "FAIL extra-bench $$run passes: remove $$key from signoff/pending"; status=1; \
+	        else echo "PASS extra-bench $$run"; fi; \
+	      elif [ $$listed -gt 0 ]; then echo "MISS extra-bench $$run, listed as $$key in signoff/pending"; \
+	      else echo "FAIL extra-bench $$run: $$(grep -m1 'BENCH FAIL\|ERROR' $$log)"; status=1; fi; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
+
+# Each run of the second bench must fail at N = 24 on a copy of the RTL with
+# the repair that it covers undone: a T4 taken at every strobe's rise, which
+# a short strobe after a good frame then replaces, and a record taken 8
+# cycles after one of the same element, whose loop read misses that record's
+# write-back.
+EXTRA_BAD := $(BUILD)/extra_bad
+extra-bench-fails:
+	@mkdir -p $(EXTRA_BAD)/strobe $(EXTRA_BAD)/take
+	sed -f tests/cases/strobe_time_at_rise.sed rtl/psync_timestamp.sv > $(EXTRA_BAD)/strobe/psync_timestamp.sv
+	sed -f tests/cases/same_element_take.sed rtl/psync_estimator.sv > $(EXTRA_BAD)/take/psync_estimator.sv
+	@! cmp -s rtl/psync_timestamp.sv $(EXTRA_BAD)/strobe/psync_timestamp.sv
+	@! cmp -s rtl/psync_estimator.sv $(EXTRA_BAD)/take/psync_estimator.sv
+	@! $(MAKE) --no-print-directory extra-bench BUILD=$(EXTRA_BAD)/strobe EXTRA_SIZES=24 EXTRA_PERIODS=$(SIGNOFF_PERIOD) \
+	  EXTRA_TESTS=link_strobes RTL="$(subst rtl/psync_timestamp.sv,$(EXTRA_BAD)/strobe/psync_timestamp.sv,$(RTL))" \
+	  > $(EXTRA_BAD)/strobe.txt 2>&1
+	grep "^FAIL extra-bench N=24 period=$(SIGNOFF_PERIOD) test=link_strobes: .*echoes peer frame [0-9]* (gap .*) with receive time" \
+	  $(EXTRA_BAD)/strobe.txt
+	@! $(MAKE) --no-print-directory extra-bench BUILD=$(EXTRA_BAD)/take EXTRA_SIZES=24 EXTRA_PERIODS=$(SIGNOFF_PERIOD) \
+	  EXTRA_TESTS=same_element_takes RTL="$(subst rtl/psync_estimator.sv,$(EXTRA_BAD)/take/psync_estimator.sv,$(RTL))" \
+	  > $(EXTRA_BAD)/take.txt 2>&1
+	grep "^FAIL extra-bench N=24 period=$(SIGNOFF_PERIOD) test=same_element_takes: .*loop state of element 0 after a stop" \
+	  $(EXTRA_BAD)/take.txt
+	@echo "extra-bench refused both undone repairs, as it must"
+
 # Documents
 # Debian's docutils and MyST parser sit under the system interpreter, which
 # another python3 on the PATH would hide.
@@ -703,11 +767,14 @@ ci: docs docs-fails design-grades design-grades-fails
 	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-function ci-benches ci-flow
 
 # The testbench at N = 16 at 117.5 MHz and N = 24 at 125 MHz (the function
-# checks run N = 32 at both), and the bench's refusals
+# checks run N = 32 at both), each run of the second bench at one of those,
+# and the refusals of both benches
 ci-benches:
 	$(MAKE) --no-print-directory bench-sizes BENCH_SIZES=16 BENCH_PERIODS=$(SIGNOFF_PERIOD)
 	$(MAKE) --no-print-directory bench-sizes BENCH_SIZES=24 BENCH_PERIODS=$(FAST_PERIOD)
-	$(MAKE) --no-print-directory bench-sizes-fails bench-latency-fails bench-phase-fails
+	$(MAKE) --no-print-directory extra-bench EXTRA_SIZES=16 EXTRA_PERIODS=$(SIGNOFF_PERIOD) EXTRA_TESTS=link_strobes
+	$(MAKE) --no-print-directory extra-bench EXTRA_SIZES=24 EXTRA_PERIODS=$(FAST_PERIOD) EXTRA_TESTS=same_element_takes
+	$(MAKE) --no-print-directory bench-sizes-fails bench-latency-fails bench-phase-fails extra-bench-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(BUILD)/equivalence $(BUILD)/counts
