@@ -359,7 +359,7 @@
 
   task automatic run_link_strobes();
     int gaps [8] = '{1, 2, 3, 4, 5, 6, 8, 12};
-    int follows [9] = '{2, 3, 4, 5, 6, 7, 8, FollowBadCrc, FollowGood};
+    int follows [11] = '{2, 3, 4, 5, 6, 7, 8, 15, 31, FollowBadCrc, FollowGood};
     int cases;
     int seconds_echoed;
     bring_up();
