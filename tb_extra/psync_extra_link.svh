@@ -18,12 +18,10 @@
   typedef struct {
     bit       frame;
     bit [3:0] nibble;
-    int       mark;
   } lrx_cycle_t;
 
   lrx_cycle_t lrx_queue [$];
   longint     lrx_edges = 0;
-  longint     mark_edge [2];
 
   initial begin
     lrx_data = 4'h0;
@@ -32,18 +30,12 @@
 
   always @(posedge lrx_clk) begin
     lrx_cycle_t cycle;
-    longint this_edge;
-    this_edge = lrx_edges;
     lrx_edges++;
     if (lrx_queue.size() > 0) begin
       cycle = lrx_queue.pop_front();
-      if (cycle.mark >= 0) begin
-        mark_edge[cycle.mark] = this_edge;
-      end
     end else begin
       cycle.frame = 1'b0;
       cycle.nibble = 4'(random32());
-      cycle.mark = -1;
     end
     lrx_frame <= #(PeerDrivePs * 1ps) cycle.frame;
     lrx_data <= #(PeerDrivePs * 1ps) cycle.nibble;
@@ -54,17 +46,15 @@
     for (int c = 0; c < cycles; c++) begin
       cycle.frame = 1'b0;
       cycle.nibble = 4'(random32());
-      cycle.mark = -1;
       lrx_queue.push_back(cycle);
     end
   endfunction
 
-  function automatic void queue_strobe(input bit [127:0] frame, input int cycles, input int mark);
+  function automatic void queue_strobe(input bit [127:0] frame, input int cycles);
     lrx_cycle_t cycle;
     for (int c = 0; c < cycles; c++) begin
       cycle.frame = 1'b1;
       cycle.nibble = (cycles == FrameNibbles) ? frame[127 - 4 * c -: 4] : 4'(random32());
-      cycle.mark = (c == 0) ? mark : -1;
       lrx_queue.push_back(cycle);
     end
   endfunction
@@ -288,7 +278,7 @@
     good.echoes = 0;
     good.expired = 1'b0;
     frame = build_frame(good.t3, good.number, 1'b1, echoed.number, good.t2);
-    queue_strobe(frame, FrameNibbles, 0);
+    queue_strobe(frame, FrameNibbles);
     queue_idle(gap);
     peer_number = (peer_number + 1) % 2048;
     peer_frames.push_back(good);
@@ -303,22 +293,22 @@
       second.measures = 1'b0;
       second.t3 = peer_base + second.start_edge;
       frame = build_frame(second.t3, second.number, 1'b0, 0, 0);
-      queue_strobe(frame, FrameNibbles, 1);
+      queue_strobe(frame, FrameNibbles);
       peer_number = (peer_number + 1) % 2048;
       peer_frames.push_back(second);
       second_index = peer_frames.size() - 1;
     end else if (follow == FollowBadCrc) begin
       frame = build_frame(peer_base + good.start_edge + FrameNibbles + gap, peer_number, 1'b1, echoed.number,
-                          good.t2 + 1);
+                          good.t2);
       flipped = random_range(8, 127);
       frame[flipped] = !frame[flipped];
       if (link_crc(frame) == frame[7:0]) begin
         fail($sformatf("frame with bit %0d flipped still passes its CRC", flipped));
       end
-      queue_strobe(frame, FrameNibbles, 1);
+      queue_strobe(frame, FrameNibbles);
       peer_number = (peer_number + 1) % 2048;
     end else begin
-      queue_strobe('0, follow, 1);
+      queue_strobe('0, follow);
     end
     measurements++;
 
