@@ -60,10 +60,11 @@ what = "unread_input"
 names = ["host_awaddr[0]", "host_awaddr[1]", "host_araddr[0]", "host_araddr[1]"]
 reason = "registers are 32-bit words, so the two low byte-address bits are ignored"
 
-# A second bench of the top, for the receive strobes that follow a good frame
-# and for two takes of one element in a drain
+# A second bench of the top, for the receive strobes that follow a good frame,
+# an smp reset released inside a good frame and two takes of one element in a
+# drain
 [[extra_bench]]
 top = "psync_extra_tb"
 files = ["tb/psync_tb_pkg.sv", "tb_extra/psync_extra_tb.sv"]
 inc = ["tb_extra"]
-plusargs = ["+test=link_strobes", "+test=same_element_takes"]
+plusargs = ["+test=link_strobes", "+test=smp_reset_in_frame", "+test=same_element_takes"]

@@ -124,6 +124,7 @@
     longint start_edge;
     int     echoes;
     bit     expired;
+    bit     barred;
     longint echo_time;
   } peer_frame_t;
 
@@ -205,6 +206,11 @@
                      heard.number, heard.echo_sequence));
       return;
     end
+    if (peer_frames[found].barred) begin
+      fail($sformatf("psync frame %0d echoes peer frame %0d (%s), whose strobe rose before the smp release, with receive time %0d",
+                     heard.number, peer_frames[found].number, peer_frames[found].label, heard.echo_time));
+      return;
+    end
     for (int j = 0; j < found; j++) begin
       peer_frames[j].expired = 1'b1;
     end
@@ -224,6 +230,11 @@
                      heard.number, peer_frames[found].number, peer_frames[found].label, heard.echo_time, latency,
                      expected, expected - pin_counter(peer_frames[found].start_edge), ReceiveBound));
     end
+  endfunction
+
+  // peer's counter when psync's frame reached it
+  function automatic longint peer_t2(input psync_frame_t echoed);
+    return peer_base + (smp_edge_time(echoed.launch_edge) - lrx_first_ps) / lrx_period_ps + 1;
   endfunction
 
   function automatic string follow_text(input int follow);
@@ -273,10 +284,11 @@
     good.label = label;
     good.measures = 1'b1;
     good.t1 = echoed.t1;
-    good.t2 = peer_base + (smp_edge_time(echoed.launch_edge) - lrx_first_ps) / lrx_period_ps + 1;
+    good.t2 = peer_t2(echoed);
     good.t3 = peer_base + good.start_edge;
     good.echoes = 0;
     good.expired = 1'b0;
+    good.barred = 1'b0;
     frame = build_frame(good.t3, good.number, 1'b1, echoed.number, good.t2);
     queue_strobe(frame, FrameNibbles);
     queue_idle(gap);
@@ -378,4 +390,156 @@
     if (echoes_checked < cases) begin
       fail($sformatf("%0d echoes for %0d good frames", echoes_checked, cases));
     end
+  endtask
+
+  // smp reset released inside a good frame
+  localparam int SmpResetCycles = 4;
+
+  // The reset clears rx_ack, so the lrx side's request must be at 0 when the reset starts. Otherwise
+  // the handshake is busy across the reset and the frame that spans it is dropped before smp sees it.
+  bit peer_request = 1'b0;
+
+  task automatic wait_psync_frames(input int count, input string what);
+    int limit;
+    limit = 64 * (count - int'(psync_frames.size()) + 2);
+    for (int cycle = 0; psync_frames.size() < count; cycle++) begin
+      if (cycle == limit) begin
+        fail($sformatf("%0d psync frames after %0d smp cycles, expected %0d (%s)", psync_frames.size(), limit, count,
+                       what));
+        finish_run();
+      end
+      smp_wait(1);
+    end
+  endtask
+
+  task automatic link_exchange();
+    strobe_case(12, 4);
+    peer_request = !peer_request;
+  endtask
+
+  function automatic int queue_good_frame(input int lead, input string label, input psync_frame_t echoed);
+    peer_frame_t good;
+    queue_idle(lead);
+    good.start_edge = lrx_edges + lead;
+    good.number = peer_number;
+    good.label = label;
+    good.measures = 1'b0;
+    good.t1 = echoed.t1;
+    good.t2 = peer_t2(echoed);
+    good.t3 = peer_base + good.start_edge;
+    good.echoes = 0;
+    good.expired = 1'b0;
+    good.barred = 1'b0;
+    good.echo_time = 0;
+    queue_strobe(build_frame(good.t3, good.number, 1'b1, echoed.number, good.t2), FrameNibbles);
+    peer_number = (peer_number + 1) % 2048;
+    peer_request = !peer_request;
+    peer_frames.push_back(good);
+    return peer_frames.size() - 1;
+  endfunction
+
+  task automatic expect_link_registers(input bit echo_seen, input string when);
+    bit [31:0] status;
+    bit [31:0] count;
+    bit [31:0] rtt;
+    bit [31:0] offset;
+    reg_read(RegStatus, status);
+    reg_read(RegLinkCount, count);
+    reg_read(RegLinkRtt, rtt);
+    reg_read(RegLinkOffset, offset);
+    if (status[4] != echo_seen) begin
+      fail($sformatf("STATUS bit 4 at %0d, expected %0d, %s", status[4], echo_seen, when));
+    end
+    if (count[15:0] != 16'(measurements)) begin
+      fail($sformatf("LINK_COUNT %0d %s, expected %0d", count[15:0], when, measurements));
+    end
+    if (measurements == 0 && (rtt != 0 || offset != 0)) begin
+      fail($sformatf("LINK_RTT %0d LINK_OFFSET %0d %s, with no measurement since the smp reset", $signed(rtt),
+                     $signed(offset), when));
+    end
+  endtask
+
+  // offset: lrx cycles from the frame's first nibble at the pins to the raw release
+  task automatic reset_in_frame(input int offset);
+    psync_frame_t echoed;
+    int spanning;
+    int length;
+    longint release_edge;
+    longint assert_ps;
+    longint release_ps;
+    string label;
+
+    while (measurements == 0 || peer_request) begin
+      link_exchange();
+    end
+    expect_link_registers(1'b1, "before the smp reset");
+
+    // frame across the release, echoing psync's latest
+    wait_psync_frames(psync_frames.size() + 1, "before the smp reset");
+    echoed = psync_frames[$];
+    label = $sformatf("smp release %0d cycles into it", offset);
+    @(posedge lrx_clk);
+    #1ps;
+    spanning = queue_good_frame(16 + random_range(0, 7), label, echoed);
+
+    // reset timing
+    // Both edges of smp_rst_n are driven just after an smp edge, so exactly length edges see it low.
+    release_edge = smp_edge_at(lrx_edge_time(peer_frames[spanning].start_edge) + PeerDrivePs
+                               + offset * lrx_period_ps + random_range(0, int'(lrx_period_ps) - 1));
+    length = random_range(SmpResetCycles, 3 * SmpResetCycles);
+    assert_ps = smp_edge_time(release_edge - length) + DrivePs;
+    release_ps = smp_edge_time(release_edge) + DrivePs;
+    if (assert_ps <= now_ps()) begin
+      fail($sformatf("smp reset for the %s due %0d ps ago", label, now_ps() - assert_ps));
+    end
+
+    // smp reset
+    // The reset cuts short any psync frame at the pins, so the watch stops until psync is clear.
+    #((assert_ps - now_ps()) * 1ps);
+    link_watch = 1'b0;
+    smp_rst_n = 1'b0;
+    foreach (peer_frames[j]) begin
+      peer_frames[j].barred = 1'b1;
+    end
+    #((release_ps - now_ps()) * 1ps);
+    smp_rst_n = 1'b1;
+    psync_frames.delete();
+    counter_known = 1'b0;
+    measurements = 0;
+    smp_wait(SmpResetCycles + 1);
+    link_watch = 1'b1;
+    ctrl_write(1'b1, 1'b0, 1'b1, 0);
+
+    // quiet link for psync's first five frames
+    wait_psync_frames(1, label);
+    if (psync_frames[0].number != 0) begin
+      fail($sformatf("psync's first frame after the %s has sequence %0d", label, psync_frames[0].number));
+    end
+    wait_psync_frames(3, label);
+    expect_link_registers(1'b0, $sformatf("after the %s", label));
+    wait_psync_frames(5, label);
+    foreach (psync_frames[j]) begin
+      if (psync_frames[j].echo_valid) begin
+        fail($sformatf("psync frame %0d after the %s has echo valid before a good frame has arrived since",
+                       psync_frames[j].number, label));
+      end
+    end
+
+    // first good frame after the release, a measurement
+    link_exchange();
+    expect_link_registers(1'b1, $sformatf("after the first good frame since the %s", label));
+  endtask
+
+  task automatic run_smp_reset_in_frame();
+    int offsets [5] = '{2, 9, 16, 23, 26};
+    bring_up();
+    peer_base = longint'(random64() >> 17);
+    link_watch = 1'b1;
+    ctrl_write(1'b1, 1'b0, 1'b1, 0);
+    wait_psync_frames(5, "after the first CTRL write");
+    foreach (offsets[k]) begin
+      reset_in_frame(offsets[k]);
+    end
+    $display("%0d smp releases inside a good frame, %0d echoes checked", $size(offsets), echoes_checked);
+    $display("receive time %0d to %0d sample cycles after the strobe at the pins", latency_least, latency_worst);
   endtask

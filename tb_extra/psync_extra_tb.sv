@@ -1,4 +1,4 @@
-// Second testbench of psync: strobes after a good frame, and one element taken twice in a drain
+// Second testbench of psync: strobes after a good frame, an smp reset inside a frame, and one element taken twice in a drain
 module psync_extra_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -398,6 +398,7 @@ module psync_extra_tb;
     case (test_name)
       "link_strobes": run_link_strobes();
       "same_element_takes": run_same_element_takes();
+      "smp_reset_in_frame": run_smp_reset_in_frame();
       default: fail($sformatf("no test named '%s'", test_name));
     endcase
     finish_run();
