@@ -735,27 +735,37 @@ extra-bench:
 
 # Each run of the second bench must fail at N = 24 on a copy of the RTL with
 # the repair that it covers undone: a T4 taken at every strobe's rise, which
-# a short strobe after a good frame then replaces, and a record taken 8
-# cycles after one of the same element, whose loop read misses that record's
-# write-back.
+# a short strobe after a good frame then replaces, a strobe length that rests
+# at 2, so that a strobe already high when the synchronizer settles after an
+# smp reset still reaches a T4, and a record taken 8 cycles after one of the
+# same element, whose loop read misses that record's write-back.
 EXTRA_BAD := $(BUILD)/extra_bad
 extra-bench-fails:
-	@mkdir -p $(EXTRA_BAD)/strobe $(EXTRA_BAD)/take
+	@mkdir -p $(EXTRA_BAD)/strobe $(EXTRA_BAD)/length $(EXTRA_BAD)/take
 	sed -f tests/cases/strobe_time_at_rise.sed rtl/psync_timestamp.sv > $(EXTRA_BAD)/strobe/psync_timestamp.sv
+	sed -f tests/cases/strobe_length_cleared_to_two.sed rtl/psync_timestamp.sv > $(EXTRA_BAD)/length/psync_timestamp.sv
 	sed -f tests/cases/same_element_take.sed rtl/psync_estimator.sv > $(EXTRA_BAD)/take/psync_estimator.sv
 	@! cmp -s rtl/psync_timestamp.sv $(EXTRA_BAD)/strobe/psync_timestamp.sv
+	@! cmp -s rtl/psync_timestamp.sv $(EXTRA_BAD)/length/psync_timestamp.sv
 	@! cmp -s rtl/psync_estimator.sv $(EXTRA_BAD)/take/psync_estimator.sv
 	@! $(MAKE) --no-print-directory extra-bench BUILD=$(EXTRA_BAD)/strobe EXTRA_SIZES=24 EXTRA_PERIODS=$(SIGNOFF_PERIOD) \
 	  EXTRA_TESTS=link_strobes RTL="$(subst rtl/psync_timestamp.sv,$(EXTRA_BAD)/strobe/psync_timestamp.sv,$(RTL))" \
 	  > $(EXTRA_BAD)/strobe.txt 2>&1
 	grep "^FAIL extra-bench N=24 period=$(SIGNOFF_PERIOD) test=link_strobes: .*echoes peer frame [0-9]* (gap .*) with receive time" \
 	  $(EXTRA_BAD)/strobe.txt
+	@! $(MAKE) --no-print-directory extra-bench BUILD=$(EXTRA_BAD)/length EXTRA_SIZES=24 EXTRA_PERIODS=$(SIGNOFF_PERIOD) \
+	  EXTRA_TESTS=smp_reset_in_frame RTL="$(subst rtl/psync_timestamp.sv,$(EXTRA_BAD)/length/psync_timestamp.sv,$(RTL))" \
+	  > $(EXTRA_BAD)/length.txt 2>&1
+	grep "^FAIL extra-bench N=24 period=$(SIGNOFF_PERIOD) test=smp_reset_in_frame: .*echoes peer frame [0-9]* (smp release [0-9]* cycles into it), whose strobe rose before the smp release, with receive time 0" \
+	  $(EXTRA_BAD)/length.txt
+	grep -m 1 "ERROR.*STATUS bit 4 at 1, expected 0, after the smp release" \
+	  $(EXTRA_BAD)/length/extra/n24/p$(SIGNOFF_PERIOD)/smp_reset_in_frame.log
 	@! $(MAKE) --no-print-directory extra-bench BUILD=$(EXTRA_BAD)/take EXTRA_SIZES=24 EXTRA_PERIODS=$(SIGNOFF_PERIOD) \
 	  EXTRA_TESTS=same_element_takes RTL="$(subst rtl/psync_estimator.sv,$(EXTRA_BAD)/take/psync_estimator.sv,$(RTL))" \
 	  > $(EXTRA_BAD)/take.txt 2>&1
 	grep "^FAIL extra-bench N=24 period=$(SIGNOFF_PERIOD) test=same_element_takes: .*loop state of element 0 after a stop" \
 	  $(EXTRA_BAD)/take.txt
-	@echo "extra-bench refused both undone repairs, as it must"
+	@echo "extra-bench refused all three undone repairs, as it must"
 
 # Documents
 # Debian's docutils and MyST parser sit under the system interpreter, which
@@ -798,7 +808,7 @@ ci: docs docs-fails design-grades design-grades-fails
 ci-benches:
 	$(MAKE) --no-print-directory bench-sizes BENCH_SIZES=16 BENCH_PERIODS=$(SIGNOFF_PERIOD)
 	$(MAKE) --no-print-directory bench-sizes BENCH_SIZES=24 BENCH_PERIODS=$(FAST_PERIOD)
-	$(MAKE) --no-print-directory extra-bench EXTRA_SIZES=16 EXTRA_PERIODS=$(SIGNOFF_PERIOD) EXTRA_TESTS=link_strobes
+	$(MAKE) --no-print-directory extra-bench EXTRA_SIZES=16 EXTRA_PERIODS=$(SIGNOFF_PERIOD) EXTRA_TESTS="link_strobes smp_reset_in_frame"
 	$(MAKE) --no-print-directory extra-bench EXTRA_SIZES=24 EXTRA_PERIODS=$(FAST_PERIOD) EXTRA_TESTS=same_element_takes
 	$(MAKE) --no-print-directory bench-sizes-fails bench-latency-fails bench-phase-fails bench-stop-fails extra-bench-fails
 
