@@ -2567,3 +2567,39 @@ interface document's bound once none can, and that every record of an
 admitted epoch uses one setting. It runs at both core periods and N = 16,
 24 and 32 on the patched RTL, and at N = 32 on the changed netlist in the
 sign-off bench.
+
+Release 1.7: release 1.6 in the sources, and two repairs
+--------------------------------------------------------
+
+Release 1.6 is signed off at both grades, but its logic lived in patches
+under ``eco/`` and in 27 spare cells on release 1.5's base layers. Release
+1.7 applies those patches to ``rtl/`` and ``tb/`` once, so that both equal,
+file for file, the copy that release 1.6's build patched, and lays the
+block out again from the sources by the main flow at 8.0 ns, on the same
+floorplan, pins, outline, grid and stage scripts. It is signed off at both
+grades under ``signoff/psync.toml`` and ``signoff/psync_125.toml``. The
+stop wait's four count registers are now scan flops of the core domain on
+the chains. The spare clusters are placed by release 1.5's rules, which give
+134 on this placement (135 on release 1.5's), and are left unused.
+
+Two repairs of the RTL come with it:
+
+* A receive strobe's time becomes the frame's T4 only once the strobe has
+  been high for 15 sample cycles (section Pins to timestamp). Before, every
+  rising strobe replaced T4, so a short strobe or a dropped frame that rose
+  within about 8 sample cycles after a good frame's strobe fell gave that
+  frame's echo and measurement a wrong receive time.
+* A record of the same element as the record taken 8 cycles before is
+  taken one cycle later (section Weight throughput). Before, its loop state
+  read came ahead of the earlier record's write-back, and that update was
+  lost.
+
+Both change what the ports show only for the inputs that the repairs are
+about, so ``ID[15:8]`` stays 3. The second testbench of the top
+(``tb_extra/``) holds the runs that cover them, and each run fails on a
+copy of the RTL with its repair undone (``make extra-bench-fails``).
+
+The metal-only stage, its patches under ``eco/``, its two sign-off
+configurations and frozen table stay in the tree but out of the build and
+CI. They apply to release 1.5's database and run at commit c23d340, the
+last commit of release 1.6.
