@@ -13,10 +13,9 @@ cycle behaviour. Release 1.3 changes only the version that ``ID`` reads
 clock, and release 1.5 adds spare cells and nothing that a port shows.
 Release 1.6 changes when ``STATUS`` bit 5 falls while the correlator is
 stopped, and the version that ``ID`` reads (section Loop settings while
-stopped). Release 1.7 is a new layout with the same pins. It keeps a good
-frame's receive time from being replaced by a later strobe before the frame
-is echoed, and takes two records of one element in a row 9 core cycles
-apart, which leaves one idle cycle between their bursts in a drain. This
+stopped). Release 1.7 is a new layout with the same pins, and it takes
+two records of one element in a row 9 core cycles apart, which leaves one
+idle cycle between their bursts in a drain. This
 document holds for releases 1.1 to 1.7, and where a rule differs in an
 earlier release it says so. Where a figure in nanoseconds depends
 on the grade, both are given.

@@ -2585,14 +2585,12 @@ the chains. The spare clusters are placed by release 1.5's rules, which give
 Two repairs of the RTL come with it:
 
 * A receive strobe's time becomes the frame's T4 only once the strobe has
-  been high for 15 sample cycles (section Pins to timestamp). Before, every
-  rising strobe replaced T4, so a short strobe or a dropped frame that rose
-  within about 8 sample cycles after a good frame's strobe fell gave that
-  frame's echo and measurement a wrong receive time.
+  been high for 15 sample cycles, so that no later strobe can replace the
+  T4 of a good frame before its echo and measurement (section Pins to
+  timestamp).
 * A record of the same element as the record taken 8 cycles before is
-  taken one cycle later (section Weight throughput). Before, its loop state
-  read came ahead of the earlier record's write-back, and that update was
-  lost.
+  taken one cycle later, so that its loop state read follows the earlier
+  record's write-back (section Weight throughput).
 
 Both change what the ports show only for the inputs that the repairs are
 about, so ``ID[15:8]`` stays 3. The second testbench of the top

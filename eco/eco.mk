@@ -1,5 +1,7 @@
 # Release 1.6: STATUS bit 5 with the correlator stopped, made as a
 # metal-only change on the routed database of release 1.5.
+# From release 1.7 the Makefile no longer includes this file, because rtl/
+# and tb/ hold the change. It runs at commit c23d340.
 #
 # The sources of release 1.5 stay as they are. The patches here are
 # applied to a copy of rtl/, tb/, model/ and the design files under

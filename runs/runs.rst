@@ -183,3 +183,12 @@ with ideal clocks before the clock tree. Area is standard-cell area
      - 0 (incremental)
      - 0 router, 0 DRC
      - 820,648 (460.9 of used spares)
+   * - ``release-1.7.rst``: release 1.7, release 1.6 in the sources and two RTL repairs, new layout (N = 32, both grades)
+     - ffcb5a7
+     - clean clone: synthesis to GDS at 8.0 ns; SIGNOFF PASS under ``psync`` (26.90 mW) and ``psync_125`` (27.46 mW), both release runs, every own check at both periods
+     - +0.126 (func, fast corner, transmit window); core +0.376 at 8.0 ns, +0.886 at 8.51 ns
+     - 0
+     - +0.048 (func and shift, fast)
+     - 0
+     - 0 router, 0 DRC
+     - 831,353 (43,277 of unused spares)
