@@ -583,10 +583,11 @@ loads while the block is stopped and drained, as the next section gives.
    * - gain or ``loop_enable`` write at that edge or after it
      - the whole epoch uses the old value, and the new one applies from the
        next element-0 take. ``STATUS`` bit 5 stays high until then
-   * - records of two epochs in flight in a drain (element N-1 taken 8
-       cycles before element 0 of the next epoch)
-     - each uses its own epoch's settings, since element N-1 captures them
-       before the next take loads the copy
+   * - records of two epochs in flight in a drain (the epoch's last record,
+       element (N-1)S mod N, taken 8 cycles before element 0 of the next
+       epoch)
+     - each uses its own epoch's settings, since the last record captures
+       them before the next take loads the copy
    * - gain or ``loop_enable`` write while an element's commit is held
      - no interaction. The commit writes the host's 64 bits, whatever the
        gains

@@ -1683,8 +1683,9 @@ For example, with N = 32, a gain write that lands while element 5 of epoch
 E is in flight changes nothing in epoch E. The take of element 0 of E+1
 loads the new gains into the copy, and every record of E+1 is filtered with
 them. In a drain after a stall the take of element 0 of E+1 comes 8 cycles
-after that of element 31 of E, whose capture at take + 3 or + 4 has already
-read E's settings.
+after that of E's last record (element 23, since the last dump of an
+epoch visits element (N-1)S mod N), whose capture at take + 3 or + 4 has
+already read E's settings.
 
 A write, or a ctl reset alone, between two element-0 takes applies from the
 next element-0 take. ``STATUS`` bit 5 (loop settings pending) is high while
