@@ -281,4 +281,4 @@ What was not checked
   8.51 ns only.
 * The plan's record to weight bound at the ports has no run of its own.
 * CI passed in 16 minutes at bdf833e while the clean build's sign-off run
-  used the same machine. It was not timed on an idle machine.
+  used the same machine, and in 19 minutes at 90d2400 with no other run.

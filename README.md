@@ -185,8 +185,9 @@ floorplan, power grid, scan insertion, placement and scan stitching at 8.0
 ns), the floorplan and scan check (and its refusal of a bad placement),
 the equivalence check of the placed netlist against the RTL, and the early
 sign-off of the constraints on the placed design. On a clean clone of
-bdf833e with an empty HOME, `.ci/run` passed in 16 minutes while the
-clean build's sign-off run used the same machine.
+90d2400 with an empty HOME, with no other run on the machine, `.ci/run`
+passed in 19 minutes (the sign-off command's function checks took 18 of
+them), and at bdf833e it passed in 16 minutes beside a sign-off run.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and runs
 the whole sign-off command with `--record` under `signoff/psync.toml` and
